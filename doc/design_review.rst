@@ -1,0 +1,213 @@
+Iddingsite-SSB design review
+============================
+
+The plan was reviewed against the requirements alone, for faults in normal
+operation, at limits, on errors and at mode changes, and against its budgets.
+Each row gives the failing case, its severity, the fix taken (or the reason
+for none) and the test or run that covers it. Bench runs are named as in the
+verification guide, and flow runs as in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Seven FFT stage changes on single-port banks and the last write-back
+       bring a candidate to at least 2,062 cycles against 2,050.
+     - serious
+     - The next candidate's first stage (symbol buffer into WB0) runs while
+       the lanes read WB1, which brings a candidate near 1,925 cycles. The
+       plan also fed the first lane pass from the last stage. That is not
+       built, because the last stage leaves the bins in bit-reversed order
+       and the overlap alone meets the budget.
+     - bench run ``workload`` (``FIGURE candidate_cycles``), goal
+       ``bench_candidate_cycles``
+   * - R2
+     - A radix-2 last stage writes bins ``k`` and ``k + 128`` as one word,
+       and no such pair lies in the SSS band, so lanes would get one RE a
+       cycle.
+     - serious
+     - The last stage writes each RE into half a word by the write mask, two
+       REs a word. DMRS butterflies with two REs take two cycles.
+     - FFT unit test against the model's RE lists, bench run ``workload``
+   * - R3
+     - The lag-one differential phase has about 8.8 kHz rms error at 10 dB
+       SNR, and the SSS sum loses 3.9 dB at 7.5 kHz.
+     - serious
+     - None in the engine, because the differential estimate is the only
+       frequency step that the requirements give. The specification states
+       the accuracy and the loss as a known limit.
+     - bench run ``freq_offset``
+   * - R4
+     - The DMRS seed takes a 3-bit index, so at L_max 8 both half-frames of
+       an SSB index give one sequence.
+     - serious
+     - Sixteen hypotheses are kept. Equal sequences tie, the lower index
+       wins, and ``hf_unresolved`` is set for L_max 8.
+     - bench runs ``workload`` (L_max 8) and ``lmax4``
+   * - R5
+     - A Doppler of 10 ppm moves the timing by 0.77 samples per 20 ms, so a
+       held timing loses most of the SSS sum by the second track burst.
+     - serious
+     - The correlator runs on the locked root in track bursts, and the
+       timing follows its peak within 8 samples.
+     - bench run ``workload`` (timing drift of one sample a burst)
+   * - R6
+     - Six drift bins lose 13.6 dB over 16 bursts, and DMRS results were
+       added without rotation.
+     - serious
+     - A search has at most four bursts (1.5 dB worst loss). DMRS results
+       are turned by the leading drift bin.
+     - bench run ``workload`` (phase step between two bins)
+   * - R7
+     - The DMRS words mix two cells when the leader changes between bursts.
+     - serious
+     - The DMRS words are rewritten whenever the leading hypothesis or
+       drift bin changes.
+     - bench run ``leader_change``
+   * - R8
+     - A start write completes 30 ns after ``rst_n`` falls, and the start is
+       lost in the held synchronizer.
+     - serious
+     - A third synchronizer brings ``rst_n`` into ``pclk``. While it is
+       asserted, commands end with ``pslverr`` and busy and done read 0.
+     - bench run ``reset_core``
+   * - R9
+     - Without a burst marker a core reset at sample 1,000 leaves every later
+       window 1,048 samples off.
+     - serious
+     - ``s_axis_tlast`` marks each packet. The capture starts from the first
+       sample after a reset or abort and drops a window that ends early
+       (second review S2).
+     - bench runs ``reset_core`` and ``partial``
+   * - R10
+     - A synthesized gate whose enable decodes to 0 in shift stops its flops
+       and the chain drops bits.
+     - serious
+     - Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+     - gate check script and scan shift simulation (not yet written)
+   * - R11
+     - A 16-bit delay line needs 4,064 scan flops (0.26 mm2).
+     - serious
+     - The delay line holds 4-bit I and Q (1,016 flops).
+     - first synthesis area by unit
+   * - R12
+     - ``cells = 64000`` lets synthesis hold 96,000 logic cells.
+     - minor
+     - No change to the limit. The planned size is met by ``LANES`` and
+       reported from placed cells.
+     - placed-cell count in the runs table
+   * - R13
+     - The limits do not bound insertion delay and skew over SRAM clock
+       pins.
+     - serious
+     - The project's own script measures them across flops and SRAM clock
+       pins.
+     - clock tree runs (not yet run)
+   * - R14
+     - The budget pattern ``p*`` also matches ``pclk`` and ``presetn``.
+     - minor
+     - The APB budgets name the bus signals only.
+     - ``signoff run --early``
+   * - R15
+     - I = Q = 32,767 at 45 degrees gives 46,335, which wraps to -19,201.
+     - minor
+     - The NCO, the input rotator and every butterfly saturate, in the model
+       too.
+     - bench run ``fullscale``
+   * - R16
+     - A PSS start past the window wraps the SSS or DMRS transforms, and
+       stale delay-line taps feed the first outputs.
+     - minor
+     - Only starts up to 970 are kept, and the delay line is cleared at each
+       capture.
+     - bench run ``late_pss``
+   * - R17
+     - DIN hold of 0.99 ns at the slow corner needs 0.71 ns of clock lead.
+     - minor
+     - SRAM clocks lead by about 0.4 ns and delay cells are budgeted in the
+       channels.
+     - hold slack at the slow and fast corners (not yet run)
+   * - R18
+     - 25 - 12.5 - 12.5 - 0.25 = -0.25 ns for an APB path from input to
+       output.
+     - minor
+     - APB outputs come from flops.
+     - setup slack in ``func``
+   * - R19
+     - The PSS grid of two samples costs the SSS sum up to 3.9 dB on an odd
+       start.
+     - minor
+     - Left as a stated loss. The second review (S1) shows that the DMRS
+       sum suffers more.
+     - see S1
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A PSS that starts on an odd sample puts every FFT window one sample
+       off. The SSS still finds the cell, but the DMRS sum of the correct
+       hypothesis falls to about 8 of 144, and a wrong SSB index is
+       reported. A model with the same timing grid agrees with the wrong
+       answer.
+     - serious
+     - Open. A search of the leading SSS hypothesis at -1, 0 and +1 sample
+       after the lock is the planned fix.
+     - listed as open in ``signoff/pending``
+   * - S2
+     - After a reset or abort between packets, discarding through the next
+       ``s_axis_tlast`` throws the next complete burst away and the search
+       hangs.
+     - serious
+     - The capture starts from the first sample after a reset or abort and
+       drops only a window that ends early.
+     - bench runs ``reset_core``, ``partial`` and ``commands``
+   * - S3
+     - At a residual frequency error of 3.95 kHz the phase advances about
+       100 degrees a symbol, and the three-symbol DMRS sum cancels.
+     - serious
+     - Open. Keeping the three symbol sums apart and adding them with trial
+       phase steps is the planned fix.
+     - listed as open in ``signoff/pending``
+   * - S4
+     - With L_max 4, SSB index 4 in half-frame 1 has the seed of index 0 in
+       half-frame 1, so every L_max 4 result is flagged unresolved or wrong.
+     - serious
+     - For L_max 4 only indices 0 to 3 are ranked, and ``hf_unresolved`` is
+       set only for L_max 8.
+     - bench run ``lmax4``
+   * - S5
+     - A start whose setup phase is the last cycle of the core-reset flag
+       returns ``pslverr`` and still starts a search, and the flag reaches
+       the APB output flops asynchronously.
+     - serious
+     - Each transfer samples the flag through two more flops with
+       ``pready`` low, and that one value decides the status, ``pslverr``
+       and the write.
+     - bench run ``reset_core``
+   * - S6
+     - If the NCO steps only with samples, the drift-rate register corrects
+       only 0.27 Hz a window, and the drift over the burst gaps costs 3.3 dB
+       in four bursts.
+     - serious
+     - The NCO runs on elapsed time. ``BURST_INTERVAL`` gives the gap, which
+       the NCO steps through between bursts.
+     - bench run ``workload``

@@ -1,0 +1,1 @@
+"""Iddingsite-SSB bit-exact reference model."""
