@@ -1,0 +1,388 @@
+// Sample capture and NCO
+
+module ssb_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  input  logic        nco_init,
+  input  logic [31:0] cfg_nco_freq,
+  input  logic [31:0] cfg_nco_drift,
+  input  logic [23:0] cfg_burst_interval,
+
+  input  logic        capture_start,
+  input  logic        gap_start,
+  input  logic        abort,
+  output logic        capture_done,
+  output logic        capture_restart,
+  output logic        gap_done,
+  output logic        busy,
+
+  output logic        sample_valid,
+  output logic [15:0] sample_i,
+  output logic [15:0] sample_q,
+  output logic        sample_last,
+  input  logic        sample_ready,
+
+  output logic        sb_en,
+  output logic        sb_bank,
+  output logic [8:0]  sb_addr,
+  output logic [63:0] sb_wdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FLUSH,
+    RUN,
+    RESTART,
+    DRAIN,
+    GAP
+  } state_t;
+
+  state_t state;
+
+  logic        packet_open;
+  logic [10:0] window_count;
+  logic        accept;
+  logic        take_sample;
+  logic        early_last;
+
+  logic [31:0] nco_phase;
+  logic [47:0] nco_freq;
+  logic [31:0] start_phase;
+  logic [47:0] start_freq;
+  logic [47:0] drift_step;
+  logic [31:0] next_phase;
+  logic [47:0] next_freq;
+  logic [23:0] gap_count;
+
+  logic [15:0]        x_phase;
+  logic [10:0]        x_index;
+  logic [4:0]         stage;
+  logic               result_pending;
+  logic signed [11:0] cosine;
+  logic signed [11:0] sine;
+  logic signed [11:0] c_reg;
+  logic signed [11:0] s_reg;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [27:0] product_a;
+  logic signed [27:0] product_b;
+  logic signed [28:0] rotated_sum;
+  logic signed [15:0] y_i;
+  logic signed [15:0] y_q;
+  logic [10:0]        y_index;
+  logic               move_result;
+  logic               derotator_idle_next;
+  logic               window_flushed;
+
+  logic [31:0] even_word;
+
+  // Round by 11 bits, ties away from zero, and saturate to 16 bits
+  function automatic logic signed [15:0] round_saturate(input logic signed [28:0] value);
+    logic signed [29:0] biased;
+    logic signed [18:0] shifted;
+    biased  = {value[28], value} + 30'sd1024 - {29'd0, value[28]};
+    shifted = biased[29:11];
+    if (shifted > 19'sd32767) begin
+      round_saturate = 16'sh7fff;
+    end else if (shifted < -19'sd32768) begin
+      round_saturate = 16'sh8000;
+    end else begin
+      round_saturate = shifted[15:0];
+    end
+  endfunction
+
+  assign drift_step = {{16{cfg_nco_drift[31]}}, cfg_nco_drift};
+  assign next_phase = nco_phase + nco_freq[47:16];
+  assign next_freq  = nco_freq + drift_step;
+
+  assign accept      = s_axis_tvalid & s_axis_tready;
+  assign early_last  = s_axis_tlast & (window_count != 11'd2047);
+  assign take_sample = accept & (state == RUN) & ~early_last;
+
+  // Control state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      packet_open     <= 1'b0;
+      window_count    <= '0;
+      gap_count       <= '0;
+      capture_done    <= 1'b0;
+      capture_restart <= 1'b0;
+      gap_done        <= 1'b0;
+    end else begin
+      capture_done    <= 1'b0;
+      capture_restart <= 1'b0;
+      gap_done        <= 1'b0;
+
+      if (abort) begin
+        state       <= IDLE;
+        packet_open <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (capture_start) begin
+              window_count <= '0;
+              if (packet_open) begin
+                state <= FLUSH;
+              end else begin
+                state <= RUN;
+              end
+            end else if (gap_start) begin
+              gap_count <= (cfg_burst_interval < 24'd2048) ? 24'd0 : cfg_burst_interval - 24'd2048;
+              state     <= GAP;
+            end
+          end
+
+          FLUSH: begin
+            if (accept && s_axis_tlast) begin
+              packet_open <= 1'b0;
+              state       <= RUN;
+            end
+          end
+
+          RUN: begin
+            if (accept) begin
+              if (early_last) begin
+                state <= RESTART;
+              end else if (window_count == 11'd2047) begin
+                packet_open <= ~s_axis_tlast;
+                state       <= DRAIN;
+              end else begin
+                window_count <= window_count + 11'd1;
+              end
+            end
+          end
+
+          // Wait until the partial window has left, so the correlator clears after its last sample
+          RESTART: begin
+            if (window_flushed) begin
+              window_count    <= '0;
+              capture_restart <= 1'b1;
+              state           <= RUN;
+            end
+          end
+
+          DRAIN: begin
+            if (sample_valid && sample_ready && sample_last) begin
+              capture_done <= 1'b1;
+              state        <= IDLE;
+            end
+          end
+
+          GAP: begin
+            if (gap_count == 24'd0) begin
+              gap_done <= 1'b1;
+              state    <= IDLE;
+            end else begin
+              gap_count <= gap_count - 24'd1;
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // NCO phase and frequency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_phase   <= '0;
+      nco_freq    <= '0;
+      start_phase <= '0;
+      start_freq  <= '0;
+    end else if (nco_init) begin
+      nco_phase <= '0;
+      nco_freq  <= {cfg_nco_freq, 16'd0};
+    end else if (!abort) begin
+      if (state == IDLE && capture_start) begin
+        start_phase <= nco_phase;
+        start_freq  <= nco_freq;
+      end
+
+      if (take_sample || (state == GAP && gap_count != 24'd0)) begin
+        nco_phase <= next_phase;
+        nco_freq  <= next_freq;
+      end else if (state == RESTART) begin
+        nco_phase <= start_phase;
+        nco_freq  <= start_freq;
+      end
+    end
+  end
+
+  // Stream ready from a flop
+  assign derotator_idle_next = (stage == 5'd0) && (!result_pending || move_result);
+  assign window_flushed      = (stage == 5'd0) && !result_pending && !sample_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else if (abort) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          s_axis_tready <= capture_start & (packet_open | derotator_idle_next);
+        end
+        FLUSH: begin
+          s_axis_tready <= ~(accept & s_axis_tlast) | derotator_idle_next;
+        end
+        RUN: begin
+          s_axis_tready <= ~accept & derotator_idle_next;
+        end
+        RESTART: begin
+          s_axis_tready <= window_flushed;
+        end
+        default: begin
+          s_axis_tready <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Load the sample and its phase, then swap I and Q for the second product pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+      operand_b <= '0;
+      x_phase   <= '0;
+      x_index   <= '0;
+    end else if (take_sample) begin
+      operand_a <= s_axis_tdata[15:0];
+      operand_b <= s_axis_tdata[31:16];
+      x_phase   <= nco_phase[31:16];
+      x_index   <= window_count;
+    end else if (stage[1]) begin
+      operand_a <= operand_b;
+      operand_b <= operand_a;
+    end
+  end
+
+  // Step through table, products, sums and rounding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (abort) begin
+      stage <= '0;
+    end else if (take_sample) begin
+      stage <= 5'd1;
+    end else begin
+      stage <= {stage[3:0], 1'b0};
+    end
+  end
+
+  ssb_sincos u_sincos (
+    .phase  (x_phase),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_reg <= '0;
+      s_reg <= '0;
+    end else if (stage[0]) begin
+      c_reg <= cosine;
+      s_reg <= sine;
+    end
+  end
+
+  // Take xI*c and xQ*s first, then xQ*c and xI*s
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_a <= '0;
+      product_b <= '0;
+    end else if (stage[1] || stage[2]) begin
+      product_a <= operand_a * c_reg;
+      product_b <= operand_b * s_reg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_sum <= '0;
+    end else if (stage[2]) begin
+      rotated_sum <= product_a + product_b;
+    end else if (stage[3]) begin
+      rotated_sum <= product_a - product_b;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_i            <= '0;
+      y_q            <= '0;
+      y_index        <= '0;
+      result_pending <= 1'b0;
+    end else if (abort) begin
+      result_pending <= 1'b0;
+    end else begin
+      if (stage[3]) begin
+        y_i     <= round_saturate(rotated_sum);
+        y_index <= x_index;
+      end
+
+      if (stage[4]) begin
+        y_q            <= round_saturate(rotated_sum);
+        result_pending <= 1'b1;
+      end else if (move_result) begin
+        result_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Hand the sample to the correlator
+  assign move_result = result_pending & (~sample_valid | sample_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i     <= '0;
+      sample_q     <= '0;
+      sample_last  <= 1'b0;
+    end else if (abort) begin
+      sample_valid <= 1'b0;
+    end else if (move_result) begin
+      sample_valid <= 1'b1;
+      sample_i     <= y_i;
+      sample_q     <= y_q;
+      sample_last  <= (y_index == 11'd2047);
+    end else if (sample_ready) begin
+      sample_valid <= 1'b0;
+    end
+  end
+
+  // Write the symbol buffer after each odd sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_word <= '0;
+      sb_en     <= 1'b0;
+      sb_bank   <= 1'b0;
+      sb_addr   <= '0;
+      sb_wdata  <= '0;
+    end else begin
+      sb_en <= 1'b0;
+      if (move_result && !abort) begin
+        if (!y_index[0]) begin
+          even_word <= {y_q, y_i};
+        end else begin
+          sb_en    <= 1'b1;
+          sb_bank  <= y_index[7];
+          sb_addr  <= {y_index[10:8], y_index[6:1]};
+          sb_wdata <= {y_q, y_i, even_word};
+        end
+      end
+    end
+  end
+
+  assign busy = (state != IDLE) | (stage != 5'd0) | result_pending | sample_valid | sb_en;
+
+endmodule

@@ -1,0 +1,45 @@
+// Metric magnitude
+
+module ssb_magnitude (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load,
+  input  logic [31:0] value_i,
+  input  logic [31:0] value_q,
+  output logic [31:0] magnitude
+);
+
+  logic        load_1;
+  logic [31:0] absolute_i;
+  logic [31:0] absolute_q;
+  logic [31:0] larger;
+  logic [31:0] smaller;
+
+  // Take absolute values
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_1     <= 1'b0;
+      absolute_i <= '0;
+      absolute_q <= '0;
+    end else begin
+      load_1 <= load;
+      if (load) begin
+        absolute_i <= value_i[31] ? -value_i : value_i;
+        absolute_q <= value_q[31] ? -value_q : value_q;
+      end
+    end
+  end
+
+  // Add half the smaller to the larger
+  assign larger  = (absolute_i >= absolute_q) ? absolute_i : absolute_q;
+  assign smaller = (absolute_i >= absolute_q) ? absolute_q : absolute_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+    end else if (load_1) begin
+      magnitude <= larger + (smaller >> 1);
+    end
+  end
+
+endmodule
