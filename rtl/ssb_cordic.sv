@@ -7,6 +7,7 @@ module ssb_cordic (
   input  logic        start,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
+  input  logic [15:0] offset,
   output logic        busy,
   output logic        done,
   output logic [15:0] phase
@@ -21,6 +22,7 @@ module ssb_cordic (
   logic signed [17:0] x_shifted;
   logic signed [17:0] y_shifted;
   logic [15:0]        angle;
+  logic [15:0]        z_next;
 
   assign start_x = {{4{in_i[11]}}, in_i, 2'b00};
   assign start_y = {{4{in_q[11]}}, in_q, 2'b00};
@@ -49,6 +51,11 @@ module ssb_cordic (
     endcase
   end
 
+  // The phase is taken straight from the last iteration, valid while done is high
+  assign z_next = (y >= 0) ? z + angle : z - angle;
+  assign done   = busy & (iteration == 4'd13);
+  assign phase  = z_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x         <= '0;
@@ -56,44 +63,37 @@ module ssb_cordic (
       z         <= '0;
       iteration <= '0;
       busy      <= 1'b0;
-      done      <= 1'b0;
-      phase     <= '0;
     end else begin
-      done <= 1'b0;
-
       if (abort) begin
         busy <= 1'b0;
       end else if (start) begin
         iteration <= '0;
         busy      <= 1'b1;
 
-        // Fold the left half plane over by half a turn
+        // Fold the left half plane over by half a turn, and start from the offset to remove it
         if (start_x < 0) begin
           x <= -start_x;
           y <= -start_y;
-          z <= 16'd32768;
+          z <= 16'd32768 - offset;
         end else begin
           x <= start_x;
           y <= start_y;
-          z <= 16'd0;
+          z <= 16'd0 - offset;
         end
       end else if (busy) begin
         if (y >= 0) begin
           x <= x + y_shifted;
           y <= y - x_shifted;
-          z <= z + angle;
         end else begin
           x <= x - y_shifted;
           y <= y + x_shifted;
-          z <= z - angle;
         end
+        z <= z_next;
 
         iteration <= iteration + 4'd1;
 
         if (iteration == 4'd13) begin
-          busy  <= 1'b0;
-          done  <= 1'b1;
-          phase <= (y >= 0) ? z + angle : z - angle;
+          busy <= 1'b0;
         end
       end
     end

@@ -36,6 +36,10 @@ module ssb_pss
   localparam logic [9:0]  DETECT_HIGH = 10'd613;
   localparam logic [10:0] LAST_TIMING = 11'd970;
 
+  // Reference signs indexed by root and entry, entry 127 unused
+  localparam logic [511:0] REF_I = {128'd0, 1'b0, PSS_REF_I2, 1'b0, PSS_REF_I1, 1'b0, PSS_REF_I0};
+  localparam logic [511:0] REF_Q = {128'd0, 1'b0, PSS_REF_Q2, 1'b0, PSS_REF_Q1, 1'b0, PSS_REF_Q0};
+
   logic clear;
   logic running;
 
@@ -48,15 +52,23 @@ module ssb_pss
   logic signed [16:0] prev_i;
   logic signed [16:0] prev_q;
   logic               pair_last;
-  logic [7:0]         calc;
+  logic [12:0]        calc;
   logic               take_even;
   logic               take_odd;
+  logic               calc_operand;
+  logic               calc_pair_i;
+  logic               calc_prev_i;
+  logic               calc_high;
+  logic signed [16:0] prev_part;
   logic signed [16:0] operand_a;
-  logic signed [16:0] operand_b;
+  logic signed [9:0]  operand_b;
+  logic               product_high;
+  logic               product_first;
+  logic               product_minus;
+  logic signed [34:0] product_term;
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
-  logic signed [33:0] product;
-  logic signed [33:0] partial;
+  logic signed [26:0] product;
   logic signed [34:0] round_in;
   logic signed [35:0] biased;
   logic signed [35:0] shifted;
@@ -69,14 +81,17 @@ module ssb_pss
   logic signed [3:0]  q_new_q;
   logic               q_new_last;
 
-  // Delay line and pass sequencer
-  logic signed [3:0]  line_i [0:126];
-  logic signed [3:0]  line_q [0:126];
+  // Delay ring and pass sequencer
+  logic signed [3:0]  ring_i [0:126];
+  logic signed [3:0]  ring_q [0:126];
+  logic               ring_step;
   logic [10:0]        q_count;
   logic               line_done;
   logic [9:0]         range_low;
   logic [9:0]         range_high;
   logic               seq_active;
+  logic               seq_in_range;
+  logic               seq_step_end;
   logic [1:0]         seq_root;
   logic [3:0]         seq_group;
   logic [9:0]         seq_n;
@@ -95,8 +110,16 @@ module ssb_pss
   logic signed [7:0]  group_q;
   logic signed [7:0]  lanes_i;
   logic signed [7:0]  lanes_q;
-  logic signed [11:0] acc_i;
-  logic signed [11:0] acc_q;
+  logic signed [4:0]  tap_sum [0:7];
+  logic signed [4:0]  tap_diff [0:7];
+  logic signed [11:0] acc_i [0:2];
+  logic signed [11:0] acc_q [0:2];
+  logic signed [11:0] hold_i [1:2];
+  logic signed [11:0] hold_q [1:2];
+  logic               later_valid;
+  logic [1:0]         later_root;
+  logic [3:0]         later_count;
+  logic               later_go;
   logic               corr_valid;
   logic [1:0]         corr_root;
   logic [9:0]         corr_n;
@@ -108,7 +131,8 @@ module ssb_pss
   logic [1:0]         energy_root;
   logic [9:0]         energy_n;
   logic signed [11:0] square_in;
-  logic signed [23:0] square_full;
+  logic [11:0]        square_magnitude;
+  logic [23:0]        square_full;
   logic [21:0]        square;
   logic [21:0]        square_i;
   logic [21:0]        square_q;
@@ -116,7 +140,8 @@ module ssb_pss
   logic [22:0]        energy;
 
   // Peaks and track window
-  logic [22:0]        energy_prev [0:2];
+  logic [2:0]         rising;
+  logic               not_above;
   logic [22:0]        energy_cur [0:2];
   logic [11:0]        peak_c_i [0:2];
   logic [11:0]        peak_c_q [0:2];
@@ -127,19 +152,14 @@ module ssb_pss
 
   // Candidate list
   logic               offer_valid;
-  logic [10:0]        offer_timing;
-  logic [1:0]         offer_root;
   logic [22:0]        offer_energy;
-  logic [11:0]        offer_c_i;
-  logic [11:0]        offer_c_q;
   logic               offer_take;
   logic [3:0]         offer_slot;
-  logic [10:0]        slot_timing [0:SLOTS-1];
+  logic [9:0]         slot_timing [0:SLOTS-1];
   logic [1:0]         slot_root [0:SLOTS-1];
   logic [22:0]        slot_energy [0:SLOTS-1];
   logic [15:0]        slot_freq [0:SLOTS-1];
   logic [3:0]         cordic_slot;
-  logic [1:0]         cordic_root;
   logic [15:0]        phase_bias;
   logic               cordic_busy;
   logic               cordic_done;
@@ -148,11 +168,8 @@ module ssb_pss
   logic [3:0]         scan_pair;
   logic               scan_pair_valid;
   logic               scan_first;
-  logic               scan_last;
   logic [22:0]        pair_energy;
   logic [3:0]         pair_slot;
-  logic [22:0]        weakest_energy;
-  logic [3:0]         weakest_slot;
   logic [22:0]        scan_energy;
   logic [3:0]         scan_slot;
   logic               list_idle;
@@ -201,7 +218,7 @@ module ssb_pss
   end
 
   // Take samples in pairs
-  assign sample_ready = running & (~have_even | (calc == 8'd0));
+  assign sample_ready = running & (~have_even | (calc == 13'd0));
   assign take_even    = sample_valid & sample_ready & ~have_even;
   assign take_odd     = sample_valid & sample_ready & have_even;
   assign sum_i        = {even_i[15], even_i} + {sample_i[15], sample_i};
@@ -229,47 +246,51 @@ module ssb_pss
     end
   end
 
-  // Step through the four products, the two roundings and the hand-over
+  // Step through the eight half products, the two roundings and the hand-over
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       calc <= '0;
     end else if (abort || clear) begin
       calc <= '0;
     end else if (take_odd) begin
-      calc <= 8'd1;
-    end else if (calc[7]) begin
+      calc <= 13'd1;
+    end else if (calc[12]) begin
       if (!q_pending || shift_now) begin
         calc <= '0;
       end
     end else begin
-      calc <= {calc[6:0], 1'b0};
+      calc <= {calc[11:0], 1'b0};
     end
   end
 
-  // Load the operands a step ahead, for products dI*pI, dQ*pQ, dQ*pI and dI*pQ
+  // Split the previous pair into a low part of nine bits and a signed high part, so that the
+  // multiplier is 17 x 10 bits. Half product k of dI*pI, dQ*pQ, dQ*pI and dI*pQ uses pair
+  // component (k = 0, 1, 6, 7 ? I : Q) and previous component (k = 0, 1, 4, 5 ? I : Q).
+  assign calc_operand = |calc[7:0];
+  assign calc_pair_i  = calc[0] | calc[1] | calc[6] | calc[7];
+  assign calc_prev_i  = calc[0] | calc[1] | calc[4] | calc[5];
+  assign calc_high    = calc[1] | calc[3] | calc[5] | calc[7];
+  assign prev_part    = calc_prev_i ? prev_i : prev_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
-    end else if (take_odd) begin
-      operand_a <= sum_i;
-      operand_b <= prev_i;
-    end else if (calc[0]) begin
-      operand_a <= pair_q;
-      operand_b <= prev_q;
-    end else if (calc[1]) begin
-      operand_a <= pair_q;
-      operand_b <= prev_i;
-    end else if (calc[2]) begin
-      operand_a <= pair_i;
-      operand_b <= prev_q;
+    end else if (calc_operand) begin
+      operand_a <= calc_pair_i ? pair_i : pair_q;
+      operand_b <= calc_high ? {{2{prev_part[16]}}, prev_part[16:9]} : {1'b0, prev_part[8:0]};
     end
   end
+
+  // Add the half products of each lag-one component
+  assign product_high  = calc[3] | calc[5] | calc[7] | calc[9];
+  assign product_first = calc[2] | calc[6];
+  assign product_minus = calc[8] | calc[9];
+  assign product_term  = product_high ? {product[25:0], 9'd0} : {{9{product[25]}}, product[25:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product  <= '0;
-      partial  <= '0;
       round_in <= '0;
       prev_i   <= '0;
       prev_q   <= '0;
@@ -277,21 +298,15 @@ module ssb_pss
       prev_i <= '0;
       prev_q <= '0;
     end else begin
-      if (calc[0] || calc[1] || calc[2] || calc[3]) begin
+      if (|calc[8:1]) begin
         product <= operand_a * operand_b;
       end
 
-      if (calc[1] || calc[3]) begin
-        partial <= product;
+      if (|calc[9:2]) begin
+        round_in <= (product_first ? 35'sd0 : round_in) + (product_minus ? -product_term : product_term);
       end
 
-      if (calc[2]) begin
-        round_in <= {partial[33], partial} + {product[33], product};
-      end else if (calc[4]) begin
-        round_in <= {partial[33], partial} - {product[33], product};
-      end
-
-      if (calc[4]) begin
+      if (calc[8]) begin
         prev_i <= pair_i;
         prev_q <= pair_q;
       end
@@ -318,15 +333,15 @@ module ssb_pss
       quant_i <= '0;
       quant_q <= '0;
     end else begin
-      if (calc[3] || calc[5]) begin
+      if (calc[6] || calc[10]) begin
         biased <= {round_in[34], round_in} + (36'sd1 <<< (shift - 5'd1)) - {35'd0, round_in[34]};
       end
 
-      if (calc[4]) begin
+      if (calc[7]) begin
         quant_i <= clamped;
       end
 
-      if (calc[6]) begin
+      if (calc[11]) begin
         quant_q <= clamped;
       end
     end
@@ -340,7 +355,7 @@ module ssb_pss
       q_new_last <= 1'b0;
     end else if (abort || clear) begin
       q_pending <= 1'b0;
-    end else if (calc[7] && (!q_pending || shift_now)) begin
+    end else if (calc[12] && (!q_pending || shift_now)) begin
       q_pending  <= 1'b1;
       q_new_i    <= quant_i;
       q_new_q    <= quant_q;
@@ -350,91 +365,101 @@ module ssb_pss
     end
   end
 
-  // Shift the line as the last group of the previous n is read
-  assign seq_final      = seq_active & (seq_group == 4'd15) & (track | (seq_root == 2'd2));
+  // Insert the next q once the ring has turned through the previous n
+  assign seq_step_end   = track | (seq_root == 2'd2) | ~seq_in_range;
+  assign seq_final      = seq_active & (seq_group == 4'd15) & seq_step_end;
   assign shift_now      = running & q_pending & (~seq_active | seq_final);
   assign shift_n        = q_count[9:0];
   assign shift_in_range = (shift_n >= range_low) & (shift_n <= range_high);
+  assign ring_step      = seq_active & seq_step_end & (seq_group != 4'd15);
 
-  // The line is neither reset nor cleared at start. Only n >= 126 is correlated, and by
-  // then every entry holds a q of the current window, so the old contents never show.
+  // The ring turns by eight entries a step. With 127 entries, sixteen steps move every entry down by
+  // one, so the sixteenth step is the shift and writes the new q over the oldest entry.
+  // The ring is neither reset nor cleared at start. Only n >= 126 is correlated, and by then every
+  // entry holds a q of the current window, so the old contents never show.
   always_ff @(posedge clk) begin
-    if (shift_now) begin
-      for (int i = 0; i < 126; i++) begin
-        line_i[i] <= line_i[i + 1];
-        line_q[i] <= line_q[i + 1];
+    if (ring_step || shift_now) begin
+      for (int k = 0; k < 127; k++) begin
+        ring_i[k] <= ring_i[(k + 8) % 127];
+        ring_q[k] <= ring_q[(k + 8) % 127];
       end
-      line_i[126] <= q_new_i;
-      line_q[126] <= q_new_q;
+      if (shift_now) begin
+        ring_i[126] <= q_new_i;
+        ring_q[126] <= q_new_q;
+      end
     end
   end
 
+  // Visit every root at each ring step in a detect burst, and only the locked root in a track burst
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_count    <= '0;
-      line_done  <= 1'b0;
-      seq_active <= 1'b0;
-      seq_root   <= '0;
-      seq_group  <= '0;
-      seq_n      <= '0;
+      q_count      <= '0;
+      line_done    <= 1'b0;
+      seq_active   <= 1'b0;
+      seq_in_range <= 1'b0;
+      seq_root     <= '0;
+      seq_group    <= '0;
+      seq_n        <= '0;
     end else if (abort || clear) begin
       q_count    <= '0;
       line_done  <= 1'b0;
       seq_active <= 1'b0;
     end else if (shift_now) begin
-      q_count    <= q_count + 11'd1;
-      line_done  <= q_new_last;
-      seq_active <= shift_in_range;
-      seq_root   <= track ? locked_root : 2'd0;
-      seq_group  <= '0;
-      seq_n      <= shift_n;
+      q_count      <= q_count + 11'd1;
+      line_done    <= q_new_last;
+      seq_active   <= 1'b1;
+      seq_in_range <= shift_in_range;
+      seq_root     <= track ? locked_root : 2'd0;
+      seq_group    <= '0;
+      seq_n        <= shift_n;
     end else if (seq_active) begin
-      seq_group <= seq_group + 4'd1;
-      if (seq_group == 4'd15) begin
-        if (seq_final) begin
-          seq_active <= 1'b0;
-        end else begin
-          seq_root <= seq_root + 2'd1;
-        end
+      if (seq_final) begin
+        seq_active <= 1'b0;
+      end else if (seq_step_end) begin
+        seq_group <= seq_group + 4'd1;
+        seq_root  <= track ? locked_root : 2'd0;
+      end else begin
+        seq_root <= seq_root + 2'd1;
       end
     end
   end
 
-  // Multiply eight entries by their conjugate reference signs and add them
+  // Form the sum and difference of each tap
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      tap_sum[lane]  = {ring_i[lane][3], ring_i[lane]} + {ring_q[lane][3], ring_q[lane]};
+      tap_diff[lane] = {ring_q[lane][3], ring_q[lane]} - {ring_i[lane][3], ring_i[lane]};
+    end
+  end
+
+  // Multiply the taps by the conjugate reference signs and add them
   always_comb begin
     logic [6:0]        entry;
-    logic signed [7:0] value_i;
-    logic signed [7:0] value_q;
+    logic [8:0]        index;
     logic              ref_i;
     logic              ref_q;
-    logic [127:0]      table_i;
-    logic [127:0]      table_q;
-
-    case (seq_root)
-      2'd1: begin
-        table_i = {1'b0, PSS_REF_I1};
-        table_q = {1'b0, PSS_REF_Q1};
-      end
-      2'd2: begin
-        table_i = {1'b0, PSS_REF_I2};
-        table_q = {1'b0, PSS_REF_Q2};
-      end
-      default: begin
-        table_i = {1'b0, PSS_REF_I0};
-        table_q = {1'b0, PSS_REF_Q0};
-      end
-    endcase
+    logic signed [4:0] real_term;
+    logic signed [4:0] imag_term;
+    logic signed [7:0] real_wide;
+    logic signed [7:0] imag_wide;
 
     lanes_i = '0;
     lanes_q = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      entry = {seq_group, 3'(lane)};
-      value_i = (entry == 7'd127) ? 8'sd0 : 8'(line_i[entry]);
-      value_q = (entry == 7'd127) ? 8'sd0 : 8'(line_q[entry]);
-      ref_i = table_i[entry];
-      ref_q = table_q[entry];
-      lanes_i = lanes_i + (ref_i ? -value_i : value_i) + (ref_q ? -value_q : value_q);
-      lanes_q = lanes_q + (ref_i ? -value_q : value_q) + (ref_q ? value_i : -value_i);
+      entry     = {seq_group, 3'(lane)};
+      index     = {seq_root, entry};
+      ref_i     = REF_I[index];
+      ref_q     = REF_Q[index];
+      real_term = (ref_i ^ ref_q) ? tap_diff[lane] : tap_sum[lane];
+      imag_term = (ref_i ^ ref_q) ? tap_sum[lane] : tap_diff[lane];
+      real_wide = {{3{real_term[4]}}, real_term};
+      imag_wide = {{3{imag_term[4]}}, imag_term};
+
+      // Skip the read past entry 126, which wraps onto the oldest entry
+      if (entry != 7'd127) begin
+        lanes_i = lanes_i + (ref_q ? -real_wide : real_wide);
+        lanes_q = lanes_q + (ref_i ? -imag_wide : imag_wide);
+      end
     end
   end
 
@@ -450,20 +475,25 @@ module ssb_pss
     end else if (abort || clear) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= seq_active;
-      group_first <= (seq_group == 4'd0);
-      group_last  <= (seq_group == 4'd15);
-      group_root  <= seq_root;
-      group_n     <= seq_n;
-      group_i     <= lanes_i;
-      group_q     <= lanes_q;
+      group_valid <= seq_active & seq_in_range;
+      if (seq_active && seq_in_range) begin
+        group_first <= (seq_group == 4'd0);
+        group_last  <= seq_final;
+        group_root  <= seq_root;
+        group_n     <= seq_n;
+        group_i     <= lanes_i;
+        group_q     <= lanes_q;
+      end
     end
   end
 
+  // Accumulate one root a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_i      <= '0;
-      acc_q      <= '0;
+      for (int root = 0; root < 3; root++) begin
+        acc_i[root] <= '0;
+        acc_q[root] <= '0;
+      end
       corr_valid <= 1'b0;
       corr_root  <= '0;
       corr_n     <= '0;
@@ -472,18 +502,65 @@ module ssb_pss
     end else begin
       corr_valid <= group_valid & group_last;
       if (group_valid) begin
-        acc_i     <= (group_first ? 12'sd0 : acc_i) + 12'(group_i);
-        acc_q     <= (group_first ? 12'sd0 : acc_q) + 12'(group_q);
-        corr_root <= group_root;
+        corr_root <= track ? locked_root : 2'd0;
         corr_n    <= group_n;
+        acc_i[group_root] <= (group_first ? 12'sd0 : acc_i[group_root]) + {{4{group_i[7]}}, group_i};
+        acc_q[group_root] <= (group_first ? 12'sd0 : acc_q[group_root]) + {{4{group_q[7]}}, group_q};
       end
     end
   end
 
+  // Hand roots 1 and 2 to the energy stage 16 and 32 cycles after root 0, so that the candidate list
+  // sees their peaks as far apart as it did with one root per pass. The next pass overwrites the
+  // accumulators within three cycles, so their sums are held here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later_valid <= 1'b0;
+      later_root  <= '0;
+      later_count <= '0;
+      for (int root = 1; root < 3; root++) begin
+        hold_i[root] <= '0;
+        hold_q[root] <= '0;
+      end
+    end else if (abort || clear) begin
+      later_valid <= 1'b0;
+    end else if (corr_valid && !track) begin
+      later_valid <= 1'b1;
+      later_root  <= 2'd1;
+      later_count <= '0;
+      for (int root = 1; root < 3; root++) begin
+        hold_i[root] <= acc_i[root];
+        hold_q[root] <= acc_q[root];
+      end
+    end else if (later_valid) begin
+      later_count <= later_count + 4'd1;
+      if (later_count == 4'd15) begin
+        later_root <= later_root + 2'd1;
+        if (later_root == 2'd2) begin
+          later_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign later_go = later_valid & (later_count == 4'd15);
+
   // Square I and Q on one multiplier
-  assign square_in = energy_step[0] ? energy_c_i : energy_c_q;
-  assign square_full = square_in * square_in;
-  assign square      = square_full[21:0];
+  assign square_in        = energy_step[0] ? energy_c_i : energy_c_q;
+  assign square_magnitude = square_in[11] ? 12'(-square_in) : 12'(square_in);
+
+  // Add each cross product once, doubled, which needs about half the partial products of a multiplier
+  always_comb begin
+    square_full = '0;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      if (square_magnitude[bit_index]) begin
+        square_full = square_full + ((24'(square_magnitude) >> (bit_index + 1)) << (2 * bit_index + 2))
+                    + (24'd1 << (2 * bit_index));
+      end
+    end
+  end
+
+  assign square = square_full[21:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,13 +577,17 @@ module ssb_pss
       energy_step  <= '0;
       energy_valid <= 1'b0;
     end else begin
-      energy_step  <= {energy_step[1:0], corr_valid};
+      energy_step  <= {energy_step[1:0], corr_valid | later_go};
       energy_valid <= energy_step[2];
       if (corr_valid) begin
-        energy_c_i  <= acc_i;
-        energy_c_q  <= acc_q;
+        energy_c_i  <= acc_i[corr_root];
+        energy_c_q  <= acc_q[corr_root];
         energy_root <= corr_root;
         energy_n    <= corr_n;
+      end else if (later_go) begin
+        energy_c_i  <= hold_i[later_root];
+        energy_c_q  <= hold_q[later_root];
+        energy_root <= later_root;
       end
 
       if (energy_step[0]) begin
@@ -525,46 +606,31 @@ module ssb_pss
 
   // Decide peaks in detect bursts and follow the timing in track bursts
   assign timing_now = {energy_n, 1'b0} - 11'd254;
-  assign is_peak    = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH)
-                    & (energy_cur[energy_root] > energy_prev[energy_root])
-                    & (energy_cur[energy_root] >= energy);
+  assign not_above  = (energy_cur[energy_root] >= energy);
+  assign is_peak    = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[energy_root] & not_above;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rising <= '0;
       for (int root = 0; root < 3; root++) begin
-        energy_prev[root] <= '0;
         energy_cur[root]  <= '0;
         peak_c_i[root]    <= '0;
         peak_c_q[root]    <= '0;
       end
-      offer_valid  <= 1'b0;
-      offer_timing <= '0;
-      offer_root   <= '0;
-      offer_energy <= '0;
-      offer_c_i    <= '0;
-      offer_c_q    <= '0;
       track_valid  <= 1'b0;
       track_energy <= '0;
       track_timing <= '0;
     end else if (abort || clear) begin
-      offer_valid <= 1'b0;
       track_valid <= 1'b0;
       if (clear) begin
         track_timing <= prev_timing;
       end
     end else begin
-      offer_valid <= 1'b0;
       if (energy_valid && !track) begin
-        energy_prev[energy_root] <= energy_cur[energy_root];
+        rising[energy_root]      <= ~not_above;
         energy_cur[energy_root]  <= energy;
         peak_c_i[energy_root]    <= energy_c_i;
         peak_c_q[energy_root]    <= energy_c_q;
-        offer_valid              <= is_peak;
-        offer_timing             <= timing_now - 11'd2;
-        offer_root               <= energy_root;
-        offer_energy             <= energy_cur[energy_root];
-        offer_c_i                <= peak_c_i[energy_root];
-        offer_c_q                <= peak_c_q[energy_root];
       end
 
       // Keep the first maximum, so the lowest timing wins a tie
@@ -577,19 +643,22 @@ module ssb_pss
   end
 
   // Offer the peak to the list
-  assign offer_take = offer_valid & ((cand_count != 5'd16) | (offer_energy > weakest_energy));
-  assign offer_slot = (cand_count != 5'd16) ? cand_count[3:0] : weakest_slot;
+  // Offer the previous n of the root straight from the peak registers, before they move on
+  assign offer_valid  = energy_valid & ~track & ~abort & ~clear & is_peak;
+  assign offer_energy = energy_cur[energy_root];
+
+  // The scan result is the weakest slot once the scan is over, and no peak is offered during a scan
+  assign offer_take = offer_valid & ((cand_count != 5'd16) | (offer_energy > scan_energy));
+  assign offer_slot = (cand_count != 5'd16) ? cand_count[3:0] : scan_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_count  <= '0;
       cordic_slot <= '0;
-      cordic_root <= '0;
     end else if (clear && !track) begin
       cand_count <= '0;
     end else if (offer_take && !abort) begin
       cordic_slot <= offer_slot;
-      cordic_root <= offer_root;
       if (cand_count != 5'd16) begin
         cand_count <= cand_count + 5'd1;
       end
@@ -598,19 +667,19 @@ module ssb_pss
 
   always_ff @(posedge clk) begin
     if (offer_take) begin
-      slot_timing[offer_slot] <= offer_timing;
-      slot_root[offer_slot]   <= offer_root;
+      slot_timing[offer_slot] <= energy_n - 10'd128;
+      slot_root[offer_slot]   <= energy_root;
       slot_energy[offer_slot] <= offer_energy;
     end
 
     if (cordic_done) begin
-      slot_freq[cordic_slot] <= cordic_phase - phase_bias;
+      slot_freq[cordic_slot] <= cordic_phase;
     end
   end
 
   // Remove the phase that the sign reference of the root adds to C
   always_comb begin
-    case (cordic_root)
+    case (energy_root)
       2'd1:    phase_bias = PSS_PHASE_BIAS1;
       2'd2:    phase_bias = PSS_PHASE_BIAS2;
       default: phase_bias = PSS_PHASE_BIAS0;
@@ -622,8 +691,9 @@ module ssb_pss
     .rst_n (rst_n),
     .abort (abort | clear),
     .start (offer_take),
-    .in_i  (offer_c_i),
-    .in_q  (offer_c_q),
+    .in_i  (peak_c_i[energy_root]),
+    .in_q  (peak_c_q[energy_root]),
+    .offset(phase_bias),
     .busy  (cordic_busy),
     .done  (cordic_done),
     .phase (cordic_phase)
@@ -638,13 +708,10 @@ module ssb_pss
       scan_pair       <= '0;
       scan_pair_valid <= 1'b0;
       scan_first      <= 1'b0;
-      scan_last       <= 1'b0;
       pair_energy     <= '0;
       pair_slot       <= '0;
       scan_energy     <= '0;
       scan_slot       <= '0;
-      weakest_energy  <= '0;
-      weakest_slot    <= '0;
     end else if (abort || clear) begin
       scan_active     <= 1'b0;
       scan_pair_valid <= 1'b0;
@@ -663,7 +730,6 @@ module ssb_pss
       odd_energy  = slot_energy[{scan_pair[2:0], 1'b1}];
       scan_pair_valid <= scan_active;
       scan_first      <= (scan_pair == 4'd0);
-      scan_last       <= (scan_pair == 4'd7);
       if (odd_energy < even_energy) begin
         pair_energy <= odd_energy;
         pair_slot   <= {scan_pair[2:0], 1'b1};
@@ -676,13 +742,6 @@ module ssb_pss
         if (scan_first || pair_energy < scan_energy) begin
           scan_energy <= pair_energy;
           scan_slot   <= pair_slot;
-          if (scan_last) begin
-            weakest_energy <= pair_energy;
-            weakest_slot   <= pair_slot;
-          end
-        end else if (scan_last) begin
-          weakest_energy <= scan_energy;
-          weakest_slot   <= scan_slot;
         end
       end
     end
@@ -695,14 +754,14 @@ module ssb_pss
       cand_root   <= '0;
       cand_freq   <= '0;
     end else begin
-      cand_timing <= slot_timing[cand_slot];
+      cand_timing <= {slot_timing[cand_slot], 1'b0};
       cand_root   <= slot_root[cand_slot];
       cand_freq   <= slot_freq[cand_slot];
     end
   end
 
-  assign list_idle = ~offer_valid & ~cordic_busy & ~cordic_done & ~scan_active & ~scan_pair_valid;
-  assign pipe_idle = ~q_pending & (calc == 8'd0) & ~seq_active & ~group_valid & ~corr_valid
-                   & (energy_step == 3'd0) & ~energy_valid & list_idle;
+  assign list_idle = ~cordic_busy & ~scan_active & ~scan_pair_valid;
+  assign pipe_idle = ~q_pending & (calc == 13'd0) & ~seq_active & ~group_valid & ~corr_valid
+                   & ~later_valid & (energy_step == 3'd0) & ~energy_valid & list_idle;
 
 endmodule
