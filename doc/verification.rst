@@ -199,3 +199,150 @@ saturation, which the bench checks bit for bit. The timing of a case is
 even, because the correlator places ``T`` on even samples and a one-sample
 error turns the DMRS REs by up to 170 degrees across the band (design
 review S1). Only ``workload`` has odd timings, in bursts 1 and 3.
+
+Testbench
+---------
+
+The testbench ``iddingsite_ssb_tb`` (``tb/iddingsite_ssb_tb.sv``) holds the
+engine as ``dut`` with its default parameters and drives only its ports.
+``clk`` runs at the period given by ``+period_ns`` (8.51 ns unless told
+otherwise), and ``pclk`` runs at 25 ns with no fixed phase to it. The bench
+reads the case files by paths relative to the repository root, so you must
+start it from there. Every run is chosen with
+``+test=NAME``, and ``backpressure`` also takes ``+seed=N``.
+
+You run all of them with
+
+.. code-block:: text
+
+   signoff run signoff/iddingsite_ssb.toml --only design,bench
+
+which builds the bench with Verilator, adds the models of the SRAM macros
+and kit cells, and runs each entry of ``plusargs`` in ``design.json``. The
+command line of the build and of each run is written beside its log under
+``build/signoff/iddingsite_ssb/bench/``, so you can repeat one run alone.
+
+A search is run as the interface guide describes it. The bench writes the
+case configuration and reads it back, writes ``START``, sends the packets
+and takes every result packet. It then waits for ``irq`` and for
+``STATUS.DONE``, checks ``STATUS`` and the ``RESULT`` words, and clears
+``DONE``. Samples are sent as fast as ``s_axis_tready`` allows, except in
+``workload`` and ``backpressure``. The bench does not wait for
+``BURST_INTERVAL`` between packets in real time, because the engine counts
+the burst gap on its own clock and holds the next packet off with
+``s_axis_tready``.
+
+Checks
+~~~~~~
+
+Every run makes these checks wherever they apply:
+
+* Every result beat equals its line of ``expected.hex``, and
+  ``m_axis_tlast`` is set on beat 1 only, while a beat that no search
+  should send fails.
+* ``RESULT0`` to ``RESULT3`` and ``STATUS`` bits 5:3 hold each packet after
+  it has moved, and ``STATUS`` reads ``DONE`` with ``BUSY`` clear at the end.
+* ``irq`` rises within 200 core cycles of the last beat of a search and never
+  before, and drops after ``DONE`` is cleared or a new start is written.
+* Every APB access phase takes exactly three ``pclk`` cycles and ends with
+  the ``pslverr`` that the interface guide gives.
+* ``s_axis_tready`` is low when no search runs, and ``s_axis_tready``,
+  ``m_axis_tvalid`` and ``irq`` are low while ``rst_n`` is low.
+* ``pready`` is low while ``presetn`` is low.
+* Assertions hold both streams to the AXI4-Stream rule (``tvalid`` stays
+  high and the payload stays stable until the beat moves) and find no unknown
+  value on ``s_axis_tready``, ``m_axis_tvalid``, ``irq`` and ``pready`` after
+  reset, nor on the payloads while they are valid.
+
+Each wait has a limit in core cycles, and each run has a watchdog. A run
+prints its progress, ends with ``BENCH PASS``, or prints the first error and
+``BENCH FAIL``. A wrong beat 0 is printed field by field, with the expected
+beat beside it.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - The four-burst case at the real sample rate (one sample every 30 and
+       31 cycles in turn). Reads ``SWEEP_CYCLES``, checks that the count
+       fits between the end of burst 0 and its result packet, and prints
+       ``FIGURE candidate_cycles`` (cycles divided by sweeps).
+     - cycle budget and goal ``bench_candidate_cycles`` (R1), RE packing
+       (R2), L_max 8 flag (R4), timing drift (R5), drift bins (R6), NCO on
+       elapsed time (S6), activity for power
+   * - ``freq_offset``
+     - Its case, samples at full rate.
+     - coarse frequency limit (R3)
+   * - ``lmax4``
+     - Its case, samples at full rate.
+     - L_max 4 seeds and flag (R4, S4)
+   * - ``leader_change``
+     - Its case, two bursts, with ``STATUS`` and ``RESULT`` checked between
+       the bursts.
+     - DMRS words rewritten on a new leader (R7)
+   * - ``fullscale``
+     - Its case, samples at full rate.
+     - saturation in the NCO and FFT (R15)
+   * - ``late_pss``
+     - Its case, samples at full rate.
+     - searched timing range and delay-line clear (R16)
+   * - ``reset_core``
+     - With ``basic``, ``rst_n`` is asserted alone after 1,000 samples of
+       the window and again in the sweep. While the core is held, ``STATUS`` shows
+       ``CORE_RESET`` without ``BUSY`` or ``DONE``, ``START`` ends with
+       ``pslverr`` and the configuration is kept. An access is made in the
+       first ``pclk`` cycle after each release (a read, then a ``START``).
+       A full search with the kept configuration must give the result of
+       ``basic``.
+     - core reset alone, capture restart (R8, R9, S2, S5)
+   * - ``reset_apb``
+     - With ``basic``, ``presetn`` is asserted alone in the sweep. The
+       search must stop without a result, a write in the first ``pclk``
+       cycle after the release must be served, every other register must
+       read its reset value, and a new search must give the result of
+       ``basic``.
+     - APB reset alone
+   * - ``backpressure``
+     - With ``basic``, ``s_axis_tvalid`` has random gaps, and every result
+       beat is held off by ``m_axis_tready`` for one to eight cycles.
+     - AXI4-Stream rules on both streams
+   * - ``commands``
+     - With ``basic``. Unlisted addresses, ``ABORT`` while idle and
+       ``START`` with ``ABORT`` are tried first. During a search, ``START``
+       and every configuration write must end with ``pslverr`` and change
+       nothing. A new start after the finished search must drop ``irq``,
+       and ``ABORT`` in its sweep must stop it without a result. The next
+       search must give the result of ``basic``, and clearing ``DONE`` must
+       drop ``irq``.
+     - requests that meet (interface guide), abort and restart (S2)
+   * - ``partial``
+     - With ``basic``, a packet whose ``s_axis_tlast`` comes on sample 700
+       is sent, then the window with 100 more samples behind it, then the
+       whole packet. The first search must give the result of ``basic``. The
+       second must drop the 100 samples left over and then give the same
+       result.
+     - dropped partial window, packet longer than the window (R9, S2)
+
+A ``START`` written in the first ``pclk`` cycle after a core reset meets
+the end of the core-reset flag, so either outcome is correct. The bench
+takes the ``pslverr`` of that write as it comes and checks that the effect
+agrees with it: a refused start leaves the engine idle, and an accepted one
+runs the search to its expected result.
+
+When ``rst_n`` falls in the middle of a packet, the bench acts as a source
+on the same reset. It drops ``s_axis_tvalid``, abandons the packet and sends
+the next search a whole packet from its first sample. After ``presetn``
+alone the stream is not reset, which is why ``reset_apb`` resets the APB side
+only after the last sample of the packet has been taken.
+
+``STATUS.DONE`` is not checked right after a new start, because the
+interface guide only says that a start drops ``irq``. An abort while a
+result packet is being sent is not tested, because its outcome depends on
+the cycle in which the abort arrives.
