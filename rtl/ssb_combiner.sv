@@ -63,15 +63,9 @@ module ssb_combiner (
     logic [11:0] index;
   } update_t;
 
-  function automatic logic [15:0] drift_phase(input logic [3:0] product);
-    case (product)
-      4'd0, 4'd6, 4'd12:  return 16'd0;
-      4'd1, 4'd7, 4'd13:  return 16'd10923;
-      4'd2, 4'd8, 4'd14:  return 16'd21845;
-      4'd3, 4'd9, 4'd15:  return 16'd32768;
-      4'd4, 4'd10:        return 16'd43691;
-      default:            return 16'd54613;
-    endcase
+  // Drift phase k * d mod 6, in steps of 60 degrees
+  function automatic logic [2:0] drift_phase(input logic [1:0] k, input logic [2:0] d);
+    return 3'((5'(k) * 5'(d)) % 5'd6);
   endfunction
 
   result_t     held [2];
@@ -194,7 +188,7 @@ module ssb_combiner (
     .load  (issue_a),
     .in_i  (frame[entry_a].i),
     .in_q  (frame[entry_a].q),
-    .phase (drift_phase(4'(burst * drift_a))),
+    .phase (drift_phase(burst, drift_a)),
     .out_i (rotated_a_i),
     .out_q (rotated_a_q)
   );
@@ -205,7 +199,7 @@ module ssb_combiner (
     .load  (issue_b),
     .in_i  (frame[entry_b].i),
     .in_q  (frame[entry_b].q),
-    .phase (drift_phase(4'(burst * drift_b))),
+    .phase (drift_phase(burst, drift_b)),
     .out_i (rotated_b_i),
     .out_q (rotated_b_q)
   );

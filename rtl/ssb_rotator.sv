@@ -6,42 +6,136 @@ module ssb_rotator (
   input  logic               load,
   input  logic signed [24:0] in_i,
   input  logic signed [24:0] in_q,
-  input  logic [15:0]        phase,
+  input  logic [2:0]         phase,
   output logic signed [26:0] out_i,
   output logic signed [26:0] out_q
 );
+
+  // |c| + |s| is at most 2,800, so every sum of a 25-bit input fits in 37 bits
+  localparam int WIDTH = 37;
+
+  // Stage 1 adds the sum below this bit and stage 2 the rest. Synthesis
+  // builds ripple adders, and a single 37-bit one would not fit a stage.
+  localparam int SPLIT = 16;
+
+  // One signed digit of a constant
+  typedef struct packed {
+    logic       used;
+    logic       minus;
+    logic [3:0] shift;
+  } digit_t;
+
+  localparam digit_t NONE = '{used: 1'b0, minus: 1'b0, shift: 4'd0};
+
+  function automatic digit_t plus(input logic [3:0] shift);
+    return '{used: 1'b1, minus: 1'b0, shift: shift};
+  endfunction
+
+  function automatic digit_t minus(input logic [3:0] shift);
+    return '{used: 1'b1, minus: 1'b1, shift: shift};
+  endfunction
+
+  function automatic digit_t flip(input digit_t digit);
+    return '{used: digit.used, minus: !digit.minus, shift: digit.shift};
+  endfunction
+
+  // The ssb_sincos values at phases 0, 10923 and 21845 (bases 0 to 2).
+  // Phase 3 + b rotates by the negative of base b.
+  //   base 0   cosine  2047 = 2^11 - 1          sine 0
+  //   base 1   cosine  1031 = 2^10 - 1 + 2^3    sine 1769 = 2^11 - 2^8 - 2^4 - 2^3 + 1
+  //   base 2   cosine -1020 = -2^10 + 2^2       sine 1775 = 2^11 - 2^8 - 2^4 - 1
+  localparam digit_t COSINE [3][3] = '{
+    '{plus(11),  minus(0), NONE},
+    '{plus(10),  minus(0), plus(3)},
+    '{minus(10), plus(2),  NONE}
+  };
+
+  localparam digit_t SINE [3][5] = '{
+    '{NONE,     NONE,     NONE,     NONE,     NONE},
+    '{plus(11), minus(8), minus(4), minus(3), plus(0)},
+    '{plus(11), minus(8), minus(4), minus(0), NONE}
+  };
+
+  // A digit's term enters the sum as offset binary, {~sign, rest} << shift,
+  // so that no term needs sign extension. An inverted term also owes a one.
+  // The offsets and ones go into a constant for each base.
+  function automatic logic [WIDTH-1:0] place(input digit_t digit, input logic [24:0] value);
+    logic [24:0] pattern;
+    if (!digit.used) begin
+      return '0;
+    end
+    pattern = digit.minus ? ~value : value;
+    return WIDTH'({!pattern[24], pattern[23:0]}) << digit.shift;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] offset(input digit_t digit);
+    logic [WIDTH-1:0] total;
+    if (!digit.used) begin
+      return '0;
+    end
+    total = -(WIDTH'(1) << (digit.shift + 24));
+    if (digit.minus) begin
+      total += WIDTH'(1) << digit.shift;
+    end
+    return total;
+  endfunction
+
+  // The constant also adds 1023 for the rounding, see stage 3
+  function automatic logic [WIDTH-1:0] constant(input logic [1:0] base, input logic quadrature);
+    logic [WIDTH-1:0] total;
+    total = WIDTH'(1023);
+    for (int n = 0; n < 3; n++) begin
+      total += offset(COSINE[base][n]);
+    end
+    for (int n = 0; n < 5; n++) begin
+      total += offset(quadrature ? flip(SINE[base][n]) : SINE[base][n]);
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] CONSTANT_I [3] = '{constant(0, 0), constant(1, 0), constant(2, 0)};
+  localparam logic [WIDTH-1:0] CONSTANT_Q [3] = '{constant(0, 1), constant(1, 1), constant(2, 1)};
+
+  // Carry-save adders
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                  input logic [WIDTH-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [2*WIDTH-1:0] reduce(input logic [WIDTH-1:0] term [9]);
+    logic [WIDTH-1:0] level_1 [6];
+    logic [WIDTH-1:0] level_2 [4];
+    logic [WIDTH-1:0] level_3 [3];
+    {level_1[1], level_1[0]} = compress(term[0], term[1], term[2]);
+    {level_1[3], level_1[2]} = compress(term[3], term[4], term[5]);
+    {level_1[5], level_1[4]} = compress(term[6], term[7], term[8]);
+    {level_2[1], level_2[0]} = compress(level_1[0], level_1[1], level_1[2]);
+    {level_2[3], level_2[2]} = compress(level_1[3], level_1[4], level_1[5]);
+    {level_3[1], level_3[0]} = compress(level_2[0], level_2[1], level_2[2]);
+    level_3[2] = level_2[3];
+    return compress(level_3[0], level_3[1], level_3[2]);
+  endfunction
 
   logic               load_1;
   logic               load_2;
   logic               load_3;
   logic signed [24:0] operand_i;
   logic signed [24:0] operand_q;
-  logic [15:0]        operand_phase;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic signed [11:0] cosine_q;
-  logic signed [11:0] sine_q;
-  logic signed [24:0] delayed_i;
-  logic signed [24:0] delayed_q;
-  logic signed [36:0] product_ic;
-  logic signed [36:0] product_qs;
-  logic signed [36:0] product_qc;
-  logic signed [36:0] product_is;
-  logic signed [37:0] sum_i;
-  logic signed [37:0] sum_q;
-  logic signed [37:0] round_i;
-  logic signed [37:0] round_q;
+  logic [2:0]         operand_base;
+  logic               operand_negate;
 
   // Hold the operands between loads so that an idle rotator does not toggle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_i     <= '0;
-      operand_q     <= '0;
-      operand_phase <= '0;
+      operand_i      <= '0;
+      operand_q      <= '0;
+      operand_base   <= 3'b001;
+      operand_negate <= 1'b0;
     end else if (load) begin
-      operand_i     <= in_i;
-      operand_q     <= in_q;
-      operand_phase <= phase;
+      operand_i      <= in_i;
+      operand_q      <= in_q;
+      operand_base   <= 3'b001 << (phase >= 3'd3 ? phase - 3'd3 : phase);
+      operand_negate <= phase >= 3'd3;
     end
   end
 
@@ -57,55 +151,122 @@ module ssb_rotator (
     end
   end
 
-  // Look up the drift phase
-  ssb_sincos u_sincos (
-    .phase  (operand_phase),
-    .cosine (cosine),
-    .sine   (sine)
-  );
+  // Select the terms of the base
+  logic [WIDTH-1:0] term_i [9];
+  logic [WIDTH-1:0] term_q [9];
+
+  always_comb begin
+    for (int n = 0; n < 9; n++) begin
+      term_i[n] = '0;
+      term_q[n] = '0;
+    end
+    for (int base = 0; base < 3; base++) begin
+      if (operand_base[base]) begin
+        for (int n = 0; n < 3; n++) begin
+          term_i[n] |= place(COSINE[base][n], operand_i);
+          term_q[n] |= place(COSINE[base][n], operand_q);
+        end
+        for (int n = 0; n < 5; n++) begin
+          term_i[3 + n] |= place(SINE[base][n], operand_q);
+          term_q[3 + n] |= place(flip(SINE[base][n]), operand_i);
+        end
+        term_i[8] |= CONSTANT_I[base];
+        term_q[8] |= CONSTANT_Q[base];
+      end
+    end
+  end
+
+  // Reduce to two rows and add the low bits
+  logic [WIDTH-1:0] sum_i;
+  logic [WIDTH-1:0] sum_q;
+  logic [WIDTH-1:0] carry_i;
+  logic [WIDTH-1:0] carry_q;
+  logic [SPLIT:0]   low_i;
+  logic [SPLIT:0]   low_q;
+
+  assign {carry_i, sum_i} = reduce(term_i);
+  assign {carry_q, sum_q} = reduce(term_q);
+  assign low_i = (SPLIT+1)'(sum_i[SPLIT-1:0]) + (SPLIT+1)'(carry_i[SPLIT-1:0]);
+  assign low_q = (SPLIT+1)'(sum_q[SPLIT-1:0]) + (SPLIT+1)'(carry_q[SPLIT-1:0]);
+
+  logic [WIDTH-1:SPLIT] upper_sum_i;
+  logic [WIDTH-1:SPLIT] upper_sum_q;
+  logic [WIDTH-1:SPLIT] upper_carry_i;
+  logic [WIDTH-1:SPLIT] upper_carry_q;
+  logic [SPLIT:11]      lower_i;
+  logic [SPLIT:11]      lower_q;
+  logic                 ones_1_i;
+  logic                 ones_1_q;
+  logic                 negate_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_q  <= '0;
-      sine_q    <= '0;
-      delayed_i <= '0;
-      delayed_q <= '0;
+      upper_sum_i   <= '0;
+      upper_sum_q   <= '0;
+      upper_carry_i <= '0;
+      upper_carry_q <= '0;
+      lower_i       <= '0;
+      lower_q       <= '0;
+      ones_1_i      <= 1'b0;
+      ones_1_q      <= 1'b0;
+      negate_1      <= 1'b0;
     end else if (load_1) begin
-      cosine_q  <= cosine;
-      sine_q    <= sine;
-      delayed_i <= operand_i;
-      delayed_q <= operand_q;
+      upper_sum_i   <= sum_i[WIDTH-1:SPLIT];
+      upper_sum_q   <= sum_q[WIDTH-1:SPLIT];
+      upper_carry_i <= carry_i[WIDTH-1:SPLIT];
+      upper_carry_q <= carry_q[WIDTH-1:SPLIT];
+      lower_i       <= low_i[SPLIT:11];
+      lower_q       <= low_q[SPLIT:11];
+      ones_1_i      <= &low_i[10:0];
+      ones_1_q      <= &low_q[10:0];
+      negate_1      <= operand_negate;
     end
   end
 
-  // Multiply
+  // Add the high bits and invert them for phases 3 to 5
+  logic [25:0] high_i;
+  logic [25:0] high_q;
+  logic [25:0] flipped_i;
+  logic [25:0] flipped_q;
+  logic        ones_2_i;
+  logic        ones_2_q;
+  logic        negate_2;
+
+  assign high_i = {upper_sum_i + upper_carry_i + (WIDTH-SPLIT)'(lower_i[SPLIT]), lower_i[SPLIT-1:11]};
+  assign high_q = {upper_sum_q + upper_carry_q + (WIDTH-SPLIT)'(lower_q[SPLIT]), lower_q[SPLIT-1:11]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ic <= '0;
-      product_qs <= '0;
-      product_qc <= '0;
-      product_is <= '0;
+      flipped_i <= '0;
+      flipped_q <= '0;
+      ones_2_i  <= 1'b0;
+      ones_2_q  <= 1'b0;
+      negate_2  <= 1'b0;
     end else if (load_2) begin
-      product_ic <= delayed_i * cosine_q;
-      product_qs <= delayed_q * sine_q;
-      product_qc <= delayed_q * cosine_q;
-      product_is <= delayed_i * sine_q;
+      flipped_i <= high_i ^ {26{negate_1}};
+      flipped_q <= high_q ^ {26{negate_1}};
+      ones_2_i  <= ones_1_i;
+      ones_2_q  <= ones_1_q;
+      negate_2  <= negate_1;
     end
   end
 
-  // Add and round by 11
-  assign sum_i   = 38'(product_ic) + 38'(product_qs);
-  assign sum_q   = 38'(product_qc) - 38'(product_is);
-  assign round_i = sum_i + 38'sd1024 - 38'(sum_i < 0);
-  assign round_q = sum_q + 38'sd1024 - 38'(sum_q < 0);
+  // Round and negate with one increment. The sum carries a bias of 1023, so
+  // it rounds up only when its low 11 bits are all ones and it is not
+  // negative. Negation inverts the high bits, adds one and takes that step back.
+  logic round_i;
+  logic round_q;
+
+  assign round_i = negate_2 ^ (ones_2_i && flipped_i[25] == negate_2);
+  assign round_q = negate_2 ^ (ones_2_q && flipped_q[25] == negate_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
     end else if (load_3) begin
-      out_i <= 27'(round_i >>> 11);
-      out_q <= 27'(round_q >>> 11);
+      out_i <= 27'(signed'(flipped_i + 26'(round_i)));
+      out_q <= 27'(signed'(flipped_q + 26'(round_q)));
     end
   end
 
