@@ -70,8 +70,13 @@ module ssb_pss
   logic signed [16:0] sum_q;
   logic signed [26:0] product;
   logic signed [34:0] round_in;
-  logic signed [35:0] biased;
-  logic signed [35:0] shifted;
+  logic [34:0]        round_sum;
+  logic [35:0]        biased;
+  logic [35:0]        biased_sum;
+  logic [35:0]        round_bias;
+  logic [35:0]        above_window;
+  logic [3:0]         window;
+  logic               window_fits;
   logic [4:0]         shift;
   logic signed [3:0]  quant_i;
   logic signed [3:0]  quant_q;
@@ -110,8 +115,21 @@ module ssb_pss
   logic signed [7:0]  group_q;
   logic signed [7:0]  lanes_i;
   logic signed [7:0]  lanes_q;
-  logic signed [4:0]  tap_sum [0:7];
-  logic signed [4:0]  tap_diff [0:7];
+  logic [31:0]        tap_i;
+  logic [31:0]        tap_q;
+  logic [7:0]         ref_i;
+  logic [7:0]         ref_q;
+  logic [7:0]         lane_on;
+  logic [3:0]         term_i [0:15];
+  logic [3:0]         term_q [0:15];
+  logic [15:0]        one_i;
+  logic [15:0]        one_q;
+  logic [4:0]         level1_i [0:7];
+  logic [4:0]         level1_q [0:7];
+  logic [5:0]         level2_i [0:3];
+  logic [5:0]         level2_q [0:3];
+  logic [6:0]         level3_i [0:1];
+  logic [6:0]         level3_q [0:1];
   logic signed [11:0] acc_i [0:2];
   logic signed [11:0] acc_q [0:2];
   logic signed [11:0] hold_i [1:2];
@@ -132,10 +150,8 @@ module ssb_pss
   logic [9:0]         energy_n;
   logic signed [11:0] square_in;
   logic [11:0]        square_magnitude;
-  logic [23:0]        square_full;
-  logic [21:0]        square;
-  logic [21:0]        square_i;
-  logic [21:0]        square_q;
+  logic [23:0]        square_rows [0:11];
+  logic [22:0]        energy_sum;
   logic               energy_valid;
   logic [22:0]        energy;
 
@@ -288,6 +304,9 @@ module ssb_pss
   assign product_minus = calc[8] | calc[9];
   assign product_term  = product_high ? {product[25:0], 9'd0} : {{9{product[25]}}, product[25:0]};
 
+  // Subtract as the inverted term plus a carry-in, which rides in below the low bit
+  assign round_sum = 35'(({product_first ? 35'd0 : round_in, 1'b1} + {product_term ^ {35{product_minus}}, product_minus}) >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product  <= '0;
@@ -303,7 +322,7 @@ module ssb_pss
       end
 
       if (|calc[9:2]) begin
-        round_in <= (product_first ? 35'sd0 : round_in) + (product_minus ? -product_term : product_term);
+        round_in <= round_sum;
       end
 
       if (calc[8]) begin
@@ -314,16 +333,23 @@ module ssb_pss
   end
 
   // Round by PSS_SHIFT and clamp to +-7
-  assign shift   = (pss_shift == 5'd0) ? 5'd1 : pss_shift;
-  assign shifted = biased >>> shift;
+  // The bias 2^(shift-1) - 1 goes in as a mask of low ones, and 1 for p >= 0 as a carry-in.
+  assign shift      = (pss_shift == 5'd0) ? 5'd1 : pss_shift;
+  assign round_bias = ~({36{1'b1}} << (shift - 5'd1));
+  assign biased_sum = 36'(({round_in[34], round_in, 1'b1} + {round_bias, ~round_in[34]}) >> 1);
+
+  // Take the four bits at the shift, and saturate unless every bit above them is a sign bit
+  assign window       = 4'(biased >> shift);
+  assign above_window = {36{1'b1}} << (6'(shift) + 6'd3);
+  assign window_fits  = ~|((biased ^ {36{biased[35]}}) & above_window);
 
   always_comb begin
-    if (shifted > 36'sd7) begin
-      clamped = 4'sd7;
-    end else if (shifted < -36'sd7) begin
+    if (!window_fits) begin
+      clamped = biased[35] ? -4'sd7 : 4'sd7;
+    end else if (window == 4'b1000) begin
       clamped = -4'sd7;
     end else begin
-      clamped = shifted[3:0];
+      clamped = window;
     end
   end
 
@@ -334,7 +360,7 @@ module ssb_pss
       quant_q <= '0;
     end else begin
       if (calc[6] || calc[10]) begin
-        biased <= {round_in[34], round_in} + (36'sd1 <<< (shift - 5'd1)) - {35'd0, round_in[34]};
+        biased <= biased_sum;
       end
 
       if (calc[7]) begin
@@ -375,10 +401,16 @@ module ssb_pss
 
   // The ring turns by eight entries a step. With 127 entries, sixteen steps move every entry down by
   // one, so the sixteenth step is the shift and writes the new q over the oldest entry.
-  // The ring is neither reset nor cleared at start. Only n >= 126 is correlated, and by then every
-  // entry holds a q of the current window, so the old contents never show.
-  always_ff @(posedge clk) begin
-    if (ring_step || shift_now) begin
+  // The ring is not cleared at start. Only n >= 126 is correlated, and by then every entry holds a q
+  // of the current window, so the old contents never show. It is reset all the same, because a flop
+  // without reset needs a tie cell of its own on the reset pin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 127; k++) begin
+        ring_i[k] <= '0;
+        ring_q[k] <= '0;
+      end
+    end else if (ring_step || shift_now) begin
       for (int k = 0; k < 127; k++) begin
         ring_i[k] <= ring_i[(k + 8) % 127];
         ring_q[k] <= ring_q[(k + 8) % 127];
@@ -424,44 +456,54 @@ module ssb_pss
     end
   end
 
-  // Form the sum and difference of each tap
+  // Read the eight taps at fixed entries
+  for (genvar lane = 0; lane < 8; lane++) begin : g_tap
+    assign tap_i[4 * lane +: 4] = ring_i[lane];
+    assign tap_q[4 * lane +: 4] = ring_q[lane];
+  end
+
+  // Look up the reference signs of the eight taps
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      tap_sum[lane]  = {ring_i[lane][3], ring_i[lane]} + {ring_q[lane][3], ring_q[lane]};
-      tap_diff[lane] = {ring_q[lane][3], ring_q[lane]} - {ring_i[lane][3], ring_i[lane]};
+      ref_i[lane] = REF_I[{seq_root, seq_group, 3'(lane)}];
+      ref_q[lane] = REF_Q[{seq_root, seq_group, 3'(lane)}];
     end
   end
+
+  // Skip the read past entry 126, which wraps onto the oldest entry
+  assign lane_on = {seq_group != 4'd15, 7'h7f};
 
   // Multiply the taps by the conjugate reference signs and add them
-  always_comb begin
-    logic [6:0]        entry;
-    logic [8:0]        index;
-    logic              ref_i;
-    logic              ref_q;
-    logic signed [4:0] real_term;
-    logic signed [4:0] imag_term;
-    logic signed [7:0] real_wide;
-    logic signed [7:0] imag_wide;
-
-    lanes_i = '0;
-    lanes_q = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      entry     = {seq_group, 3'(lane)};
-      index     = {seq_root, entry};
-      ref_i     = REF_I[index];
-      ref_q     = REF_Q[index];
-      real_term = (ref_i ^ ref_q) ? tap_diff[lane] : tap_sum[lane];
-      imag_term = (ref_i ^ ref_q) ? tap_sum[lane] : tap_diff[lane];
-      real_wide = {{3{real_term[4]}}, real_term};
-      imag_wide = {{3{imag_term[4]}}, imag_term};
-
-      // Skip the read past entry 126, which wraps onto the oldest entry
-      if (entry != 7'd127) begin
-        lanes_i = lanes_i + (ref_q ? -real_wide : real_wide);
-        lanes_q = lanes_q + (ref_i ? -imag_wide : imag_wide);
-      end
-    end
+  // Re = sum(di*qi + dq*qq) and Im = sum(di*qq - dq*qi) with d = +-1. A negated tap is its inverse
+  // plus one, and a 4-bit signed tap is (tap ^ 8) - 8, so every term enters the sum as four unsigned
+  // bits and a single bit, and the -8 of each tap as a constant (-128, or -112 with lane 7 off).
+  for (genvar lane = 0; lane < 8; lane++) begin : g_term
+    assign term_i[2 * lane]     = lane_on[lane] ? tap_i[4 * lane +: 4] ^ {~ref_i[lane], {3{ref_i[lane]}}} : 4'd0;
+    assign term_i[2 * lane + 1] = lane_on[lane] ? tap_q[4 * lane +: 4] ^ {~ref_q[lane], {3{ref_q[lane]}}} : 4'd0;
+    assign term_q[2 * lane]     = lane_on[lane] ? tap_q[4 * lane +: 4] ^ {~ref_i[lane], {3{ref_i[lane]}}} : 4'd0;
+    assign term_q[2 * lane + 1] = lane_on[lane] ? tap_i[4 * lane +: 4] ^ {ref_q[lane], {3{~ref_q[lane]}}} : 4'd0;
+    assign one_i[2 * lane +: 2] = lane_on[lane] ? {ref_q[lane], ref_i[lane]} : 2'b00;
+    assign one_q[2 * lane +: 2] = lane_on[lane] ? {~ref_q[lane], ref_i[lane]} : 2'b00;
   end
+
+  // Add pairs level by level, each adder only as wide as its sum
+  for (genvar k = 0; k < 8; k++) begin : g_level1
+    assign level1_i[k] = 5'(term_i[2 * k]) + 5'(term_i[2 * k + 1]) + 5'(one_i[k]);
+    assign level1_q[k] = 5'(term_q[2 * k]) + 5'(term_q[2 * k + 1]) + 5'(one_q[k]);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_level2
+    assign level2_i[k] = 6'(level1_i[2 * k]) + 6'(level1_i[2 * k + 1]) + 6'(one_i[8 + k]);
+    assign level2_q[k] = 6'(level1_q[2 * k]) + 6'(level1_q[2 * k + 1]) + 6'(one_q[8 + k]);
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_level3
+    assign level3_i[k] = 7'(level2_i[2 * k]) + 7'(level2_i[2 * k + 1]) + 7'(one_i[12 + k]);
+    assign level3_q[k] = 7'(level2_q[2 * k]) + 7'(level2_q[2 * k + 1]) + 7'(one_q[12 + k]);
+  end
+
+  assign lanes_i = 8'(level3_i[0]) + 8'(level3_i[1]) + 8'(one_i[14]) + 8'(one_i[15]) + {1'b1, 2'b00, ~lane_on[7], 4'b0000};
+  assign lanes_q = 8'(level3_q[0]) + 8'(level3_q[1]) + 8'(one_q[14]) + 8'(one_q[15]) + {1'b1, 2'b00, ~lane_on[7], 4'b0000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,16 +593,18 @@ module ssb_pss
 
   // Add each cross product once, doubled, which needs about half the partial products of a multiplier
   always_comb begin
-    square_full = '0;
     for (int bit_index = 0; bit_index < 12; bit_index++) begin
-      if (square_magnitude[bit_index]) begin
-        square_full = square_full + ((24'(square_magnitude) >> (bit_index + 1)) << (2 * bit_index + 2))
-                    + (24'd1 << (2 * bit_index));
-      end
+      square_rows[bit_index] = square_magnitude[bit_index]
+                             ? ((24'(square_magnitude) >> (bit_index + 1)) << (2 * bit_index + 2)) | (24'd1 << (2 * bit_index))
+                             : 24'd0;
     end
   end
 
-  assign square = square_full[21:0];
+  // Add the rows and the square of I as one sum, so that synthesis builds a single adder tree
+  // C is at most 127 x 14 = 1,778 in magnitude, so a square never reaches bit 22.
+  assign energy_sum = 23'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
+                        + square_rows[5] + square_rows[6] + square_rows[7] + square_rows[8] + square_rows[9]
+                        + square_rows[10] + square_rows[11] + (energy_step[1] ? 24'(energy) : 24'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,8 +613,6 @@ module ssb_pss
       energy_c_q   <= '0;
       energy_root  <= '0;
       energy_n     <= '0;
-      square_i     <= '0;
-      square_q     <= '0;
       energy_valid <= 1'b0;
       energy       <= '0;
     end else if (abort || clear) begin
@@ -590,16 +632,9 @@ module ssb_pss
         energy_root <= later_root;
       end
 
-      if (energy_step[0]) begin
-        square_i <= square;
-      end
-
-      if (energy_step[1]) begin
-        square_q <= square;
-      end
-
-      if (energy_step[2]) begin
-        energy <= {1'b0, square_i} + {1'b0, square_q};
+      // Add the square of Q to that of I, ready a cycle before energy_valid
+      if (energy_step[0] || energy_step[1]) begin
+        energy <= energy_sum;
       end
     end
   end
@@ -665,15 +700,25 @@ module ssb_pss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offer_take) begin
-      slot_timing[offer_slot] <= energy_n - 10'd128;
-      slot_root[offer_slot]   <= energy_root;
-      slot_energy[offer_slot] <= offer_energy;
-    end
+  // Reset the slots only to tie their reset pins to rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_timing[slot] <= '0;
+        slot_root[slot]   <= '0;
+        slot_energy[slot] <= '0;
+        slot_freq[slot]   <= '0;
+      end
+    end else begin
+      if (offer_take) begin
+        slot_timing[offer_slot] <= energy_n - 10'd128;
+        slot_root[offer_slot]   <= energy_root;
+        slot_energy[offer_slot] <= offer_energy;
+      end
 
-    if (cordic_done) begin
-      slot_freq[cordic_slot] <= cordic_phase;
+      if (cordic_done) begin
+        slot_freq[cordic_slot] <= cordic_phase;
+      end
     end
   end
 
