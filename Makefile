@@ -1,0 +1,83 @@
+# Iddingsite-SSB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+NUM_CORES ?= 8
+
+DESIGN = iddingsite_ssb
+BUILD = build/$(DESIGN)
+WORK = $(CURDIR)/$(BUILD)
+RESULTS = $(WORK)/results/ihp-sg13g2/$(DESIGN)/base
+PLAN = $(WORK)/floorplan
+DESIGN_JSON ?= $(CURDIR)/design.json
+export STAMP_DIR = $(WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(DESIGN_JSON) \
+	WORK_HOME=$(WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	YOSYS_EXE=$(shell command -v yosys)
+STAGE = scripts/stage.sh
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
+
+.PHONY: cases synth floorplan place check-constraints cts grt route finish count picture ci clean
+PICTURE_ODB ?= $(WORK)/placed.odb
+PICTURE_PNG ?= $(WORK)/placed.png
+PICTURE_UM_PER_PIXEL ?= 3.0
+
+cases:
+	python3 model/cases.py
+
+# Stages
+# Each stage runs the flow's own steps without its date checks, and only when
+# the content of its inputs has changed.
+synth:
+	$(STAGE) synth - design.json $(RTL) $(SDC) flow/config.mk flow/synth.tcl flow/abc.script -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	ln -sfn $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
+
+floorplan: synth
+	$(STAGE) floorplan synth flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
+		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
+
+place: floorplan
+	$(STAGE) place floorplan flow/stitch.tcl flow/constraints_check.tcl -- \
+		bash -c '$(ORFS) do-place && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
+
+check-constraints:
+	for mode in func shift; do \
+		CHECK_ODB=$(WORK)/placed.odb CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+			$(OPENROAD) -exit -no_splash flow/constraints_check.tcl | tee $(WORK)/place_$$mode.log; \
+	done
+
+cts: place
+	$(STAGE) cts place flow/post_cts.tcl -- $(ORFS) do-cts
+
+count:
+	COUNT_OUT=$(WORK)/synth_units.txt yosys -q -c scripts/count_cells.tcl
+	$(OPENROAD) -python -exit -no_splash scripts/count_placed.py --odb $(WORK)/placed.odb | tee $(WORK)/placed_units.txt
+
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_UM_PER_PIXEL=$(PICTURE_UM_PER_PIXEL) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl
+
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb
+	$(CHECK_FLOORPLAN)
+	$(CHECK_FLOORPLAN) --self-test
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,349 @@
+Iddingsite-SSB physical design
+==============================
+
+Iddingsite-SSB is built as one flat block in the IHP SG13G2 PDK with
+OpenROAD-flow-scripts. The floorplan follows the data flow of the engine.
+The symbol buffer, the FFT work banks and the metric banks are stacked in
+pairs whose pins face a shared channel of logic, and the lane array fills
+the column between them. This guide explains how the floorplan, the pins,
+the clocks, the power grid and the constraints are derived, and how you run
+the flow and its checks.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle. Its core area is the synthesized standard-cell
+area plus the macro area, divided by the starting utilization of 0.53. The
+cell area is taken without the buffers that ABC inserts, because the
+floorplan step removes them again. ``flow/floorplan.py`` reads both areas
+from the synthesized database, so the outline follows the RTL.
+
+With a core margin ``m`` of 10 um on every side and a core area ``C``, a die
+of height ``H`` and width ``1.5 H`` gives ``(1.5 H - 2m)(H - 2m) = C``, so
+
+.. code-block:: text
+
+   H = (5m + sqrt(m^2 + 6C)) / 3
+
+The core is then rounded up to whole sites (0.48 um) and rows (3.78 um).
+The first synthesis of the full RTL gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells, without synthesis buffers
+     - 1,299,310 um2
+   * - Macros (six 512x64, two 256x64)
+     - 1,086,975 um2
+   * - Core target, sum / 0.53
+     - 4,502,425 um2
+   * - Die
+     - 2624.16 x 1753.92 um
+   * - Core
+     - 2604.00 x 1731.24 um, from (10.08, 11.34)
+   * - Starting utilization
+     - 52.9%
+
+Scan replacement, timing repair and the clock tree add area after this
+point, so the placed utilization is higher than the starting figure.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+A 512x64 macro is 784.48 x 191.34 um and a 256x64 macro is 784.48 x
+118.78 um. All signal pins lie on one long edge, at the bottom in R0 and at
+the top in MX. Only R0 and MX are used, so every pin edge faces a channel.
+The left column stands on the core's left edge and the right column on its
+right edge, and both start at the core's bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - From the bottom up
+   * - Left
+     - SB0 (MX), capture channel, SB1 (R0), 20 um gap, WB0 (MX), FFT
+       channel, WB1 (R0), PSS correlator and APB registers
+   * - Middle
+     - lane array, broadcast repeaters and control
+   * - Right
+     - MB0 (MX), rotator A channel, MB1 (R0), ranking, MB2 (MX), rotator B
+       channel, MB3 (R0) against the core's top edge
+
+Each channel is 150 um plus the rounding of the next macro onto a row. SB1
+and WB0 stand back to back, where no logic is needed, so they are 20 um
+apart (two halos). The column heights then follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros and channels
+     - Left for logic
+   * - Left
+     - 2 x 191.34 + 2 x 118.78 + 2 x 150 + 20 = 940.2 um
+     - 784.6 um above WB1
+   * - Right
+     - 4 x 191.34 + 2 x 150 = 1065.4 um
+     - 655.4 um between MB1 and MB2
+   * - Middle
+     - 2604.0 - 2 x 784.48 - 1.0 = 1033.8 um wide
+     - the whole height
+
+The 1 um in the middle width is left for ``place_macro``, which moves a
+macro by up to a track so that its pins land on the routing grid. The
+script stops with an error if a channel, the ranking gap or the middle
+column would fall below 150 um.
+
+Keep-outs
+~~~~~~~~~
+
+Every macro has a hard placement blockage 10 um wide on all sides. On the
+pin edge this leaves 130 um of rows (34 rows) in each channel, where the
+capture flop of each read data pin is placed. The 10 um strip gives the
+router room to reach the pins from Metal2 and Metal3.
+
+Pins
+----
+
+Each port group is held to a stretch of one edge, next to the logic that
+uses it. The stretches are computed from the macro positions, and the stock
+pin placer spreads the pins within them after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - ``clk``, ``rst_n``
+     - left
+     - the lowest 20 um of the capture channel
+   * - ``s_axis_*``
+     - left
+     - the rest of the capture channel
+   * - ``pclk``, ``presetn`` and the APB ports
+     - top
+     - above the left column
+   * - ``m_axis_*``, ``irq``
+     - top
+     - right half of the middle column
+   * - ``scan_*``
+     - bottom
+     - left half of the middle column
+
+Horizontal pins are on Metal3 and vertical pins on Metal2. A port that
+matches no group stops the floorplan script.
+
+Clocking
+--------
+
+The clock enters at the lower-left corner, beside the capture channel. The
+plan is a trunk of strong buffers on the upper layers that carries ``clk``
+to taps near the middle of each region, where the unit gates sit, with
+clock tree synthesis building the subtrees below them. The SRAM clocks must
+lead their capture registers by about 0.4 ns, because the macros'
+write-side hold at the slow corner reaches 1 ns. Insertion delay must be at
+most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock pins.
+
+The trunk and the SRAM clock lead are not built yet. ``make cts`` runs a
+trial tree with the stock builder, with at most 8 sinks a cluster and
+buffers every 100 um, because the PDK's fanout limit of 8 binds the clock
+nets too.
+
+Clock gates come from three places, and every one is an
+``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``:
+
+* the unit gates and SRAM gates that the RTL instantiates through
+  ``ssb_clock_gate``;
+* the gates that synthesis infers for every group of at least four flops
+  with a common enable (Yosys ``clockgate``, run just ahead of flop
+  mapping);
+* none from OpenROAD, whose gating pass does not run with two corners.
+
+Power grid
+----------
+
+The grid has three layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails along the rows
+     - 0.44 um
+     - 3.78 um (alternating VDD and VSS)
+   * - Metal5
+     - straps across the SRAM supply bars
+     - 2.0 um
+     - 20 um for each pair, over the macros only
+   * - TopMetal1
+     - vertical straps that carry the block's supply pins
+     - 4.0 um
+     - 75.6 um for each pair, VDD and VSS 37.8 um apart
+
+The macros bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as vertical Metal4
+bars over their whole height. Both ``VDD!`` and ``VDDARRAY!`` are on
+``VDD``. The Metal5 straps cross the bars and join the TopMetal1 straps
+above them. TopMetal2 is left to the chip grid, which feeds the block where
+its straps cross the TopMetal1 straps.
+
+Static IR drop must be at most 3% (36 mV) on each rail. For a power density
+``p`` and a supply of 1.2 V, a TopMetal1 strap collects the current of a
+75.6 um wide column, ``i = p x 75.6 um / 1.2 V`` for each micrometre of its
+length. Fed at both ends over ``L = 1731`` um, with 0.021 ohm per square
+(0.00525 ohm/um at 4 um), its worst drop is
+
+.. code-block:: text
+
+   r i L^2 / 8 = 0.00525 x i x 1731^2 / 8
+
+which gives 12 mV at 0.1 W/mm2. A Metal1 rail between two via stacks of
+its net, 75.6 um apart, adds 0.07 mV at the same density. The straps meet
+the 3% limit up to about 0.29 W/mm2, so the chip grid does not need to feed
+the block between its edges unless the measured power is higher.
+
+Constraints
+-----------
+
+The constraints are written by clock and interface, one file for each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/iddingsite_ssb_func.sdc``
+     - ``clk`` 8.51 ns, ``pclk`` 25 ns
+     - none
+   * - ``shift``
+     - ``constraints/iddingsite_ssb_shift.sdc``
+     - ``clk`` and ``pclk`` 40 ns, in phase
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Both modes set a setup uncertainty of 0.25 ns, a hold uncertainty of
+0.05 ns and derates of 0.95 (early) and 1.05 (late) on cells and nets.
+Every input is driven by an ``sg13g2_buf_4`` and every output drives
+10 fF. Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so the same file serves before and after the clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (``func``)
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``m_axis_tready``
+     - ``clk``
+     - 3.8 ns
+     -
+   * - ``s_axis_tready``, ``m_axis_*`` outputs, ``irq``
+     - ``clk``
+     -
+     - 4.3 ns
+   * - APB inputs and outputs
+     - ``pclk``
+     - 12.5 ns
+     - 12.5 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` and ``pclk``
+     - 3.8 ns and 12.5 ns
+     - 4.3 ns and 12.5 ns
+   * - ``rst_n``, ``presetn``, ``scan_mode``
+     - none
+     - bounded to 8.51 ns
+     -
+
+The minimum delays are 0 ns. In ``shift`` every port has 10 ns each way,
+and the resets are bounded to 20 ns.
+
+Scan stays free in ``func`` instead of being held at 0. The flow then sees
+the shift paths and repairs their hold time, which it would not do in a
+mode that it does not run. The crossings between ``clk`` and ``pclk`` and
+the asynchronous inputs are bounded with ``set_max_delay
+-ignore_clock_latency`` and have their hold check removed. Every exception
+has its reason in a comment above it. There is no clock group and no false
+path that covers a whole clock.
+
+Scan
+----
+
+``scan_replace`` turns every flop into its scan twin right after the
+floorplan, because on this platform it fails once the power grid exists.
+After global placement ``flow/stitch.tcl`` connects every SCE pin to
+``scan_en`` and stitches eight chains by location, from ``scan_in[i]`` to
+``scan_out[i]``. The chains run through the core flops first and end with
+the ``pclk`` flops, so the one step between the clocks goes from the deeper
+``clk`` tree to the shallower ``pclk`` tree and holds in shift. A flop whose
+output feeds only the data input of another flop is kept directly ahead of
+it, so that a synchronizer's first stage feeds its second stage and nothing
+else, and no chain ends on a first stage.
+
+Running the flow
+----------------
+
+The ``Makefile`` drives the flow with ``flow/config.mk`` and writes
+everything under ``build/iddingsite_ssb``. You need the tools that the
+machine image provides (OpenROAD, Yosys, the flow scripts in
+``$FLOW_HOME`` and the PDK in ``$PDK_ROOT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make cases``
+     - the test cases from the reference model
+   * - ``make synth``
+     - ``build/iddingsite_ssb/synth.v``
+   * - ``make floorplan``
+     - the floorplan plan in ``build/iddingsite_ssb/floorplan`` and the
+       database with macros, pin constraints and power grid
+   * - ``make place``
+     - ``build/iddingsite_ssb/placed.odb``, then the constraint check of
+       both modes on it
+   * - ``make cts``
+     - the trial clock tree, with timing repair against the rebuilt port
+       delays
+   * - ``make ci``
+     - the checks below
+
+The flow stops on any of these faults:
+
+* a macro outside the core, off the manufacturing grid, in an orientation
+  other than R0 or MX, or closer to another macro than two halos
+  (``flow/keepout.tcl``);
+* a supply pin that is not connected, or a supply net that the grid does
+  not reach (``flow/supply.tcl``, after the grid and again after detailed
+  placement);
+* a name in the constraints that matches nothing, or an endpoint that no
+  constraint times (``flow/constraints_check.tcl``, on the placed design in
+  both modes).
+
+``make ci`` runs the sign-off checks of the lock, the design files and the
+testbench, the flow through placement, the early sign-off run on the placed
+database, and ``scripts/check_floorplan.py``. That script holds the placed
+design and the flow settings to the plan that ``flow/floorplan.py`` wrote:
+the starting utilization within one point, the die aspect within 1%, each
+macro within 1 um of its planned place and in its planned orientation, no
+cell inside a macro halo, each port on its planned edge, signal routing
+from Metal2 to TopMetal1 with no supply wire above TopMetal1, and every scan
+flop on ``scan_en`` with a flop driving every ``scan_out``. With
+``--self-test`` it plants a wrong orientation, a cell in a halo and a pin on
+the wrong edge in a copy of the database and passes only if all three are
+reported.

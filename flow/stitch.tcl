@@ -1,0 +1,170 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_q"]
+    $q connect $net
+  }
+  return [$q getNet]
+}
+
+proc clock_port {inst} {
+  upvar #0 ::scan_clock_ports clock_ports
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $clock_ports $net]} {
+    return [dict get $clock_ports $net]
+  }
+  set start $net
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      dict set clock_ports $start [$bterm getName]
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "stitch: no clock port found for [$inst getName]"
+}
+
+# Collect the scan flops by clock domain
+set ::scan_clock_ports {}
+set domains {}
+set flops {}
+set is_flop {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+    lappend flops $inst
+    dict set is_flop $inst 1
+    dict lappend domains [clock_port $inst] $inst
+  }
+}
+puts "stitch: [llength $flops] scan flops in [dict size $domains] clock domains ([dict keys $domains])"
+
+# Keep a flop next to the only flop that it feeds
+# A synchronizer stage then feeds its next stage and nothing else, and a chain
+# never ends on a first stage.
+set follower {}
+set led {}
+foreach inst $flops {
+  set sinks {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 1} {
+    set sink [lindex $sinks 0]
+    set next [$sink getInst]
+    if {[[$sink getMTerm] getName] ne "D" || ![dict exists $is_flop $next] || [dict exists $led $next]
+        || [clock_port $next] ne [clock_port $inst]} {
+      continue
+    }
+    set last $next
+    while {[dict exists $follower $last] && $last ne $inst} {
+      set last [dict get $follower $last]
+    }
+    if {$last ne $inst} {
+      dict set follower $inst $next
+      dict set led $next $inst
+    }
+  }
+}
+
+# Order the flops in bands across the die, core clock first
+# The APB flops close the last chains, so the one step between the two clocks
+# goes from clk to the shallower pclk tree and holds without repair.
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {60 * $dbu}]
+set units {}
+foreach domain [concat clk [lsearch -all -inline -not -exact [dict keys $domains] clk]] {
+  set keyed {}
+  foreach inst [dict get $domains $domain] {
+    if {[dict exists $led $inst]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    set unit [list [lindex $entry 2]]
+    while {[dict exists $follower [lindex $unit end]]} {
+      lappend unit [dict get $follower [lindex $unit end]]
+    }
+    lappend units $unit
+  }
+}
+
+# Split the order into chains of nearly equal length
+set length [expr {([llength $flops] + $chains - 1) / $chains}]
+set chain_flops [lrepeat $chains {}]
+set chain 0
+foreach unit $units {
+  if {[llength [lindex $chain_flops $chain]] >= $length && $chain < $chains - 1} {
+    incr chain
+  }
+  lset chain_flops $chain [concat [lindex $chain_flops $chain] $unit]
+}
+
+# Connect the scan enable
+set enable [[$block findBTerm scan_en] getNet]
+foreach inst $flops {
+  set pin [$inst findITerm SCE]
+  $pin disconnect
+  $pin connect $enable
+}
+
+# Connect each chain from its scan input to its scan output
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $chain_flops $chain]
+  if {![llength $members]} {
+    error "stitch: chain $chain is empty"
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
+  }
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in_$chain"]
+  }
+  set previous [$scan_in getNet]
+  foreach inst $members {
+    set pin [$inst findITerm SCD]
+    $pin disconnect
+    $pin connect $previous
+    set previous [output_net $inst]
+  }
+
+  # Drop the tie that held the scan output low
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match *tie* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $previous
+  puts "stitch: chain $chain has [llength $members] flops"
+}
