@@ -1,0 +1,28 @@
+Runs
+====
+
+Each run that decided something has a record here, with its layout picture
+and the lines of the reports that mattered. Timing is at the slow corner
+(1.08 V, 125 C) in ``func`` unless a record says otherwise, and the area is
+that of the placed cells and macros. A dash means
+that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `r01 <r01_trial_placement.rst>`_
+     - detailed placement, no timing repair
+     - -12.87
+     - -7,523
+     - -0.68
+     - \-
+     - \-
+     - 2,508,075
