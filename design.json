@@ -4,6 +4,7 @@
     "rtl/ssb_pss_ref.sv",
     "rtl/ssb_sync.sv",
     "rtl/ssb_reset_sync.sv",
+    "rtl/ssb_reset_stage.sv",
     "rtl/ssb_clock_gate.sv",
     "rtl/ssb_sram_512x64.sv",
     "rtl/ssb_sram_256x64.sv",

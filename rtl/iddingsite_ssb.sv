@@ -56,6 +56,72 @@ module iddingsite_ssb #(
     .rst_out_n (apb_rst_n)
   );
 
+  // Unit resets
+  // Each unit gets its own release flop, so that no reset net spans the block.
+  logic ctrl_rst_n;
+  logic capture_rst_n;
+  logic pss_rst_n;
+  logic fft_rst_n;
+  logic lanes_rst_n;
+  logic comb_rst_n;
+  logic rank_rst_n;
+
+  ssb_reset_stage u_ctrl_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ctrl_rst_n)
+  );
+
+  ssb_reset_stage u_capture_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (capture_rst_n)
+  );
+
+  ssb_reset_stage u_pss_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (pss_rst_n)
+  );
+
+  ssb_reset_stage u_fft_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fft_rst_n)
+  );
+
+  ssb_reset_stage u_lanes_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (lanes_rst_n)
+  );
+
+  ssb_reset_stage u_comb_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (comb_rst_n)
+  );
+
+  ssb_reset_stage u_rank_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .synced_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rank_rst_n)
+  );
+
   // Registers and crossings
   logic         cmd_start;
   logic         cmd_abort;
@@ -171,7 +237,7 @@ module iddingsite_ssb #(
 
   ssb_ctrl u_ctrl (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ctrl_rst_n),
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
     .cmd_done_clear (cmd_done_clear),
@@ -299,7 +365,7 @@ module iddingsite_ssb #(
 
   ssb_capture u_capture (
     .clk                (clk_capture),
-    .rst_n              (core_rst_n),
+    .rst_n              (capture_rst_n),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tlast       (s_axis_tlast),
@@ -329,7 +395,7 @@ module iddingsite_ssb #(
   // PSS correlator
   ssb_pss u_pss (
     .clk          (clk_pss),
-    .rst_n        (core_rst_n),
+    .rst_n        (pss_rst_n),
     .pss_start    (pss_start),
     .track        (track),
     .locked_root  (locked_root),
@@ -368,7 +434,7 @@ module iddingsite_ssb #(
 
   ssb_sram_512x64 u_sb0 (
     .clk     (clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (capture_rst_n),
     .scan_en (scan_en),
     .en      (sb0_write | fft_sb0_en),
     .we      (sb0_write),
@@ -380,7 +446,7 @@ module iddingsite_ssb #(
 
   ssb_sram_512x64 u_sb1 (
     .clk     (clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (capture_rst_n),
     .scan_en (scan_en),
     .en      (sb1_write | fft_sb1_en),
     .we      (sb1_write),
@@ -409,7 +475,7 @@ module iddingsite_ssb #(
 
   ssb_fft u_fft (
     .clk        (clk_fft),
-    .rst_n      (core_rst_n),
+    .rst_n      (fft_rst_n),
     .fft_start  (fft_start),
     .fft_timing (fft_timing),
     .fft_freq   (fft_freq),
@@ -442,7 +508,7 @@ module iddingsite_ssb #(
 
   ssb_sram_256x64 u_wb0 (
     .clk     (clk_fft),
-    .rst_n   (core_rst_n),
+    .rst_n   (fft_rst_n),
     .scan_en (scan_en),
     .en      (wb0_en),
     .we      (wb0_we),
@@ -455,7 +521,7 @@ module iddingsite_ssb #(
   // WB1 belongs to the lanes while they hold it
   ssb_sram_256x64 u_wb1 (
     .clk     (clk_fft),
-    .rst_n   (core_rst_n),
+    .rst_n   (fft_rst_n),
     .scan_en (scan_en),
     .en      (wb1_hold ? lanes_wb1_en : fft_wb1_en),
     .we      (~wb1_hold & fft_wb1_we),
@@ -476,7 +542,7 @@ module iddingsite_ssb #(
     .LANES (LANES)
   ) u_lanes (
     .clk         (clk_lanes),
-    .rst_n       (core_rst_n),
+    .rst_n       (lanes_rst_n),
     .abort       (abort),
     .lanes_start (lanes_start),
     .lanes_kind  (lanes_kind),
@@ -534,7 +600,7 @@ module iddingsite_ssb #(
 
   ssb_combiner u_comb (
     .clk        (clk_comb),
-    .rst_n      (core_rst_n),
+    .rst_n      (comb_rst_n),
     .abort      (abort),
     .comb_add   (comb_add),
     .burst      (burst),
@@ -581,22 +647,22 @@ module iddingsite_ssb #(
   );
 
   ssb_sram_512x64 u_mb0 (
-    .clk (clk_comb), .rst_n (core_rst_n), .scan_en (scan_en), .en (mb0_en), .we (mb0_we),
+    .clk (clk_comb), .rst_n (comb_rst_n), .scan_en (scan_en), .en (mb0_en), .we (mb0_we),
     .addr (mb0_addr), .wdata (mb0_wdata), .wmask (mb0_wmask), .rdata (mb0_rdata)
   );
 
   ssb_sram_512x64 u_mb1 (
-    .clk (clk_comb), .rst_n (core_rst_n), .scan_en (scan_en), .en (mb1_en), .we (mb1_we),
+    .clk (clk_comb), .rst_n (comb_rst_n), .scan_en (scan_en), .en (mb1_en), .we (mb1_we),
     .addr (mb1_addr), .wdata (mb1_wdata), .wmask (mb1_wmask), .rdata (mb1_rdata)
   );
 
   ssb_sram_512x64 u_mb2 (
-    .clk (clk_comb), .rst_n (core_rst_n), .scan_en (scan_en), .en (mb2_en), .we (mb2_we),
+    .clk (clk_comb), .rst_n (comb_rst_n), .scan_en (scan_en), .en (mb2_en), .we (mb2_we),
     .addr (mb2_addr), .wdata (mb2_wdata), .wmask (mb2_wmask), .rdata (mb2_rdata)
   );
 
   ssb_sram_512x64 u_mb3 (
-    .clk (clk_comb), .rst_n (core_rst_n), .scan_en (scan_en), .en (mb3_en), .we (mb3_we),
+    .clk (clk_comb), .rst_n (comb_rst_n), .scan_en (scan_en), .en (mb3_en), .we (mb3_we),
     .addr (mb3_addr), .wdata (mb3_wdata), .wmask (mb3_wmask), .rdata (mb3_rdata)
   );
 
@@ -607,7 +673,7 @@ module iddingsite_ssb #(
 
   ssb_rank u_rank (
     .clk           (clk_rank),
-    .rst_n         (core_rst_n),
+    .rst_n         (rank_rst_n),
     .abort         (abort),
     .rank_clear    (rank_clear),
     .dmrs_clear    (dmrs_clear),
