@@ -161,19 +161,20 @@ module ssb_fft (
   logic        wait_valid;
   logic        data_valid;
   logic        second_valid;
-  logic        pair_ready;
   logic        twiddle_valid;
   logic        input_valid;
+  logic        middle_valid;
   logic        output_valid;
   logic        result_valid;
   slot_t       input_slot;
+  slot_t       middle_slot;
   slot_t       output_slot;
   slot_t       result_slot;
   tag_t        request_tag;
   tag_t        wait_tag;
   tag_t        data_tag;
-  tag_t        rotated_tag;
   tag_t        input_tag;
+  tag_t        middle_tag;
   tag_t        output_tag;
   tag_t        result_tag;
 
@@ -182,12 +183,17 @@ module ssb_fft (
   logic [31:0] sample_a;
   logic [31:0] sample_b;
   logic [31:0] rotated_a;
-  logic [31:0] rotated_b;
 
   logic        load_multiplier;
   slot_t       load_slot;
   tag_t        load_tag;
   logic [63:0] load_word;
+  logic        load_sample_a;
+  logic        load_wb0;
+  logic        load_wb1;
+  logic        next_sample_a;
+  logic        next_sample_b;
+  logic        next_twiddle;
   logic [15:0] table_phase;
   logic signed [11:0] table_cos;
   logic signed [11:0] table_sin;
@@ -256,8 +262,8 @@ module ssb_fft (
 
   // A stage may start while the last pending word is still to be written, because its
   // first read reaches the bank one cycle after that write
-  assign drained = !(request_valid || wait_valid || data_valid || second_valid || pair_ready ||
-                     input_valid || output_valid || result_valid);
+  assign drained = !(request_valid || wait_valid || data_valid || second_valid ||
+                     input_valid || middle_valid || output_valid || result_valid);
   assign empty   = drained && !pending_valid;
 
   // Stage 0 issues every third cycle, because its butterfly takes the shared multiplier
@@ -370,6 +376,7 @@ module ssb_fft (
       data_valid    <= 1'b0;
       second_valid  <= 1'b0;
       input_valid   <= 1'b0;
+      middle_valid  <= 1'b0;
       output_valid  <= 1'b0;
       result_valid  <= 1'b0;
     end else if (abort) begin
@@ -378,6 +385,7 @@ module ssb_fft (
       data_valid    <= 1'b0;
       second_valid  <= 1'b0;
       input_valid   <= 1'b0;
+      middle_valid  <= 1'b0;
       output_valid  <= 1'b0;
       result_valid  <= 1'b0;
     end else begin
@@ -386,7 +394,8 @@ module ssb_fft (
       data_valid    <= wait_valid;
       second_valid  <= data_valid && (data_tag.stage == 3'd0);
       input_valid   <= load_multiplier;
-      output_valid  <= input_valid;
+      middle_valid  <= input_valid;
+      output_valid  <= middle_valid;
       result_valid  <= output_valid;
     end
   end
@@ -397,9 +406,11 @@ module ssb_fft (
       wait_tag    <= '0;
       data_tag    <= '0;
       input_tag   <= '0;
+      middle_tag  <= '0;
       output_tag  <= '0;
       result_tag  <= '0;
       input_slot  <= SLOT_TWIDDLE;
+      middle_slot <= SLOT_TWIDDLE;
       output_slot <= SLOT_TWIDDLE;
       result_slot <= SLOT_TWIDDLE;
     end else begin
@@ -417,8 +428,12 @@ module ssb_fft (
         input_slot <= load_slot;
       end
       if (input_valid) begin
-        output_tag  <= input_tag;
-        output_slot <= input_slot;
+        middle_tag  <= input_tag;
+        middle_slot <= input_slot;
+      end
+      if (middle_valid) begin
+        output_tag  <= middle_tag;
+        output_slot <= middle_slot;
       end
       if (output_valid) begin
         result_tag  <= output_tag;
@@ -433,30 +448,54 @@ module ssb_fft (
   assign sample_a = data_tag.odd_sample ? word_a[63:32] : word_a[31:0];
   assign sample_b = data_tag.odd_sample ? word_b[63:32] : word_b[31:0];
 
+  // Next multiplier slot, in the priority order of the slots below
+  assign next_sample_a = wait_valid && (wait_tag.stage == 3'd0);
+  assign next_sample_b = data_valid && (data_tag.stage == 3'd0);
+  assign next_twiddle  = output_valid && (output_slot == SLOT_SAMPLE_B);
+
+  // Register the slot selects and the table phase a cycle ahead, because the table
+  // lookup and the word select do not fit in the load cycle behind the tag decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_sample_a <= 1'b0;
+      load_wb0      <= 1'b0;
+      load_wb1      <= 1'b0;
+    end else begin
+      load_sample_a <= next_sample_a && !abort;
+      load_wb0      <= wait_valid && (wait_tag.stage != 3'd0) && wait_tag.stage[0] && !abort;
+      load_wb1      <= wait_valid && (wait_tag.stage != 3'd0) && !wait_tag.stage[0] && !abort;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_phase <= '0;
+    end else if (next_sample_a) begin
+      table_phase <= phase_a;
+    end else if (next_sample_b) begin
+      table_phase <= phase_b;
+    end else if (next_twiddle) begin
+      table_phase <= {1'b0, output_tag.twiddle, 8'h00};
+    end else if (wait_valid) begin
+      table_phase <= {1'b0, wait_tag.twiddle, 8'h00};
+    end
+  end
+
   // Multiplier slots
   always_comb begin
-    load_multiplier = 1'b0;
+    load_multiplier = data_valid || second_valid || twiddle_valid;
     load_slot       = SLOT_TWIDDLE;
     load_tag        = data_tag;
-    load_word       = data_tag.stage[0] ? wb0_rdata : wb1_rdata;
-    table_phase     = {1'b0, data_tag.twiddle, 8'h00};
-    if (data_valid && data_tag.stage == 3'd0) begin
-      load_multiplier = 1'b1;
-      load_slot       = SLOT_SAMPLE_A;
-      load_word       = {32'h0, sample_a};
-      table_phase     = phase_a;
+    load_word       = ({64{load_wb0}} & wb0_rdata) | ({64{load_wb1}} & wb1_rdata);
+    if (load_sample_a) begin
+      load_slot = SLOT_SAMPLE_A;
+      load_word = {32'h0, sample_a};
     end else if (second_valid) begin
-      load_multiplier = 1'b1;
-      load_slot       = SLOT_SAMPLE_B;
-      load_word       = {32'h0, sample_b};
-      table_phase     = phase_b;
+      load_slot = SLOT_SAMPLE_B;
+      load_word = {32'h0, sample_b};
     end else if (twiddle_valid) begin
-      load_multiplier = 1'b1;
-      load_tag        = rotated_tag;
-      load_word       = {rotated_b, rotated_a};
-      table_phase     = {1'b0, rotated_tag.twiddle, 8'h00};
-    end else if (data_valid) begin
-      load_multiplier = 1'b1;
+      load_tag  = result_tag;
+      load_word = {out_b, rotated_a};
     end
   end
 
@@ -487,25 +526,15 @@ module ssb_fft (
   assign out_b = {out_b_q, out_b_i};
   assign butterfly_out = result_valid && (result_slot == SLOT_TWIDDLE);
 
-  // Give a stage 0 twiddle the free third slot once both rotated samples are held
-  assign twiddle_valid = pair_ready;
+  // Give a stage 0 twiddle the free third slot as the rotated second sample leaves
+  assign twiddle_valid = result_valid && (result_slot == SLOT_SAMPLE_B);
 
-  // Rotated stage 0 pair
+  // Rotated first sample of a stage 0 pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotated_a   <= '0;
-      rotated_b   <= '0;
-      rotated_tag <= '0;
-      pair_ready  <= 1'b0;
-    end else begin
-      pair_ready <= result_valid && (result_slot == SLOT_SAMPLE_B) && !abort;
-      if (result_valid && result_slot == SLOT_SAMPLE_A) begin
-        rotated_a <= out_b;
-      end
-      if (result_valid && result_slot == SLOT_SAMPLE_B) begin
-        rotated_b   <= out_b;
-        rotated_tag <= result_tag;
-      end
+      rotated_a <= '0;
+    end else if (result_valid && result_slot == SLOT_SAMPLE_A) begin
+      rotated_a <= out_b;
     end
   end
 
@@ -630,8 +659,7 @@ module ssb_fft (
     end
   end
 
-  assign unused_bits = ^{fft_freq[0], result_tag.twiddle, result_tag.bank_swap, result_tag.odd_sample,
-                         rotated_tag.write_addr, rotated_tag.bank_swap, rotated_tag.odd_sample};
+  assign unused_bits = ^{fft_freq[0], result_tag.bank_swap, result_tag.odd_sample};
 
   // Free the symbol buffer once the last stage-0 word is captured
   always_ff @(posedge clk or negedge rst_n) begin

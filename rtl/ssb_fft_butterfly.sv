@@ -18,6 +18,7 @@ module ssb_fft_butterfly (
 );
 
   logic               product_valid;
+  logic               sum_valid;
   logic               round_valid;
   logic signed [15:0] product_i;
   logic signed [15:0] product_q;
@@ -32,6 +33,9 @@ module ssb_fft_butterfly (
   logic signed [11:0] operand_sin;
   logic signed [16:0] sum_late_i;
   logic signed [16:0] sum_late_q;
+  logic               butterfly_late;
+  logic signed [15:0] half_late_i;
+  logic signed [15:0] half_late_q;
 
   // Input registers; a rotation passes a alone through the multiplier
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,10 +67,12 @@ module ssb_fft_butterfly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
       round_valid   <= 1'b0;
     end else begin
       product_valid <= in_valid;
-      round_valid   <= product_valid;
+      sum_valid     <= product_valid;
+      round_valid   <= sum_valid;
     end
   end
 
@@ -89,17 +95,31 @@ module ssb_fft_butterfly (
   // Sum alongside the products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_late_i <= '0;
-      sum_late_q <= '0;
-    end else if (product_valid && shift12) begin
-      sum_late_i <= sum_i;
-      sum_late_q <= sum_q;
+      butterfly_late <= 1'b0;
+      sum_late_i     <= '0;
+      sum_late_q     <= '0;
+    end else if (product_valid) begin
+      butterfly_late <= shift12;
+      if (shift12) begin
+        sum_late_i <= sum_i;
+        sum_late_q <= sum_q;
+      end
     end
   end
 
   // Halve the sum, ties away from zero; a + b + 1 cannot overflow 17 bits
   assign half_i = 16'((sum_late_i + (sum_late_i[16] ? 17'sd0 : 17'sd1)) >>> 1);
   assign half_q = 16'((sum_late_q + (sum_late_q[16] ? 17'sd0 : 17'sd1)) >>> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_late_i <= '0;
+      half_late_q <= '0;
+    end else if (sum_valid && butterfly_late) begin
+      half_late_i <= half_i;
+      half_late_q <= half_q;
+    end
+  end
 
   // Output registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,8 +129,8 @@ module ssb_fft_butterfly (
       out_b_i <= '0;
       out_b_q <= '0;
     end else if (round_valid) begin
-      out_a_i <= half_i;
-      out_a_q <= half_q;
+      out_a_i <= half_late_i;
+      out_a_q <= half_late_q;
       out_b_i <= product_i;
       out_b_q <= product_q;
     end

@@ -15,79 +15,126 @@ module ssb_fft_rotator #(
   output logic signed [15:0]       out_q
 );
 
-  localparam int PRODUCT = WIDTH + 12;
+  localparam int PARTIAL = WIDTH + 6;
   localparam int TOTAL   = WIDTH + 13;
+  localparam int SPLIT   = 15;
 
+  logic                      partial_valid;
+  logic                      partial_shift12;
+  logic signed [PARTIAL-1:0] ic_high;
+  logic signed [PARTIAL-1:0] ic_low;
+  logic signed [PARTIAL-1:0] qs_high;
+  logic signed [PARTIAL-1:0] qs_low;
+  logic signed [PARTIAL-1:0] qc_high;
+  logic signed [PARTIAL-1:0] qc_low;
+  logic signed [PARTIAL-1:0] is_high;
+  logic signed [PARTIAL-1:0] is_low;
   logic                      shift12;
-  logic signed [PRODUCT-1:0] product_ic;
-  logic signed [PRODUCT-1:0] product_qs;
-  logic signed [PRODUCT-1:0] product_qc;
-  logic signed [PRODUCT-1:0] product_is;
   logic signed [TOTAL-1:0]   sum_i;
   logic signed [TOTAL-1:0]   sum_q;
-  logic signed [TOTAL-1:0]   half;
-  logic signed [TOTAL-1:0]   up_i;
-  logic signed [TOTAL-1:0]   up_q;
-  logic signed [TOTAL-1:0]   down_i;
-  logic signed [TOTAL-1:0]   down_q;
-  logic signed [TOTAL-1:0]   biased_i;
-  logic signed [TOTAL-1:0]   biased_q;
-  logic signed [TOTAL-1:0]   rounded_i;
-  logic signed [TOTAL-1:0]   rounded_q;
 
-  // Products
+  // Add two carry-save rows, low and high halves side by side
+  function automatic logic [TOTAL-1:0] carry_select(input logic [TOTAL-1:0] a, input logic [TOTAL-1:0] b);
+    logic [SPLIT:0]             low;
+    logic [TOTAL-SPLIT-1:0]     high;
+    logic [TOTAL-SPLIT-1:0]     high_carry;
+    low        = {1'b0, a[SPLIT-1:0]} + {1'b0, b[SPLIT-1:0]};
+    high       = a[TOTAL-1:SPLIT] + b[TOTAL-1:SPLIT];
+    high_carry = a[TOTAL-1:SPLIT] + b[TOTAL-1:SPLIT] + (TOTAL-SPLIT)'(1);
+    // Select with gates rather than a mux, so that synthesis does not fold the two
+    // high adders into one with a late carry in
+    carry_select = {(high & {(TOTAL-SPLIT){~low[SPLIT]}}) | (high_carry & {(TOTAL-SPLIT){low[SPLIT]}}),
+                    low[SPLIT-1:0]};
+  endfunction
+
+  // Sum four rows with two levels of 3:2 compressors; extra sets the two free carry bits
+  function automatic logic [TOTAL-1:0] sum_rows(input logic [TOTAL-1:0] a, input logic [TOTAL-1:0] b,
+                                                input logic [TOTAL-1:0] c, input logic [TOTAL-1:0] d,
+                                                input logic extra);
+    logic [TOTAL-1:0] sum1;
+    logic [TOTAL-1:0] majority1;
+    logic [TOTAL-1:0] carry1;
+    logic [TOTAL-1:0] sum2;
+    logic [TOTAL-1:0] majority2;
+    logic [TOTAL-1:0] carry2;
+    sum1      = a ^ b ^ c;
+    majority1 = (a & b) | (a & c) | (b & c);
+    carry1    = {majority1[TOTAL-2:0], extra};
+    sum2      = sum1 ^ carry1 ^ d;
+    majority2 = (sum1 & carry1) | (sum1 & d) | (carry1 & d);
+    carry2    = {majority2[TOTAL-2:0], extra};
+    sum_rows = carry_select(sum2, carry2);
+  endfunction
+
+  // Round half away from zero by k = 11 or 12 bits, then saturate
+  function automatic logic signed [15:0] round_saturate(input logic [TOTAL-1:0] sum, input logic shift);
+    logic signed [TOTAL-1:0] whole;
+    logic                    up;
+    logic                    negative;
+    negative = sum[TOTAL-1];
+    if (shift) begin
+      whole = $signed(sum) >>> 12;
+      up    = sum[11] && (!negative || |sum[10:0]);
+    end else begin
+      whole = $signed(sum) >>> 11;
+      up    = sum[10] && (!negative || |sum[9:0]);
+    end
+    if (whole > TOTAL'(32767) || (whole == TOTAL'(32767) && up)) begin
+      round_saturate = 16'sh7fff;
+    end else if (whole < -TOTAL'(32768)) begin
+      round_saturate = 16'sh8000;
+    end else begin
+      round_saturate = whole[15:0] + 16'(up);
+    end
+  endfunction
+
+  // Partial products, coefficients split into a signed high and an unsigned low six bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift12    <= 1'b0;
-      product_ic <= '0;
-      product_qs <= '0;
-      product_qc <= '0;
-      product_is <= '0;
+      partial_shift12 <= 1'b0;
+      ic_high         <= '0;
+      ic_low          <= '0;
+      qs_high         <= '0;
+      qs_low          <= '0;
+      qc_high         <= '0;
+      qc_low          <= '0;
+      is_high         <= '0;
+      is_low          <= '0;
     end else if (in_valid) begin
-      shift12    <= in_shift12;
-      product_ic <= in_i * cosine;
-      product_qs <= in_q * sine;
-      product_qc <= in_q * cosine;
-      product_is <= in_i * sine;
+      partial_shift12 <= in_shift12;
+      ic_high         <= in_i * $signed(cosine[11:6]);
+      ic_low          <= in_i * $signed({1'b0, cosine[5:0]});
+      qs_high         <= in_q * $signed(sine[11:6]);
+      qs_low          <= in_q * $signed({1'b0, sine[5:0]});
+      qc_high         <= in_q * $signed(cosine[11:6]);
+      qc_low          <= in_q * $signed({1'b0, cosine[5:0]});
+      is_high         <= in_i * $signed(sine[11:6]);
+      is_low          <= in_i * $signed({1'b0, sine[5:0]});
     end
   end
 
-  // Sum, round, saturate
-  assign sum_i = TOTAL'(product_ic) + TOTAL'(product_qs);
-  assign sum_q = TOTAL'(product_qc) - TOTAL'(product_is);
-
-  // Round half away from zero; the biased sums are formed beside the plain sum, so the
-  // sign only selects between them
-  assign half = shift12 ? TOTAL'(2048) : TOTAL'(1024);
-
-  assign up_i   = TOTAL'(product_ic) + TOTAL'(product_qs) + half;
-  assign up_q   = TOTAL'(product_qc) - TOTAL'(product_is) + half;
-  assign down_i = TOTAL'(product_ic) + TOTAL'(product_qs) + half - TOTAL'(1);
-  assign down_q = TOTAL'(product_qc) - TOTAL'(product_is) + half - TOTAL'(1);
-
-  assign biased_i  = sum_i[TOTAL-1] ? down_i : up_i;
-  assign biased_q  = sum_q[TOTAL-1] ? down_q : up_q;
-  assign rounded_i = shift12 ? biased_i >>> 12 : biased_i >>> 11;
-  assign rounded_q = shift12 ? biased_q >>> 12 : biased_q >>> 11;
-
-  always_comb begin
-    if (rounded_i > TOTAL'(32767)) begin
-      out_i = 16'sh7fff;
-    end else if (rounded_i < -TOTAL'(32768)) begin
-      out_i = 16'sh8000;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
     end else begin
-      out_i = rounded_i[15:0];
+      partial_valid <= in_valid;
     end
   end
 
-  always_comb begin
-    if (rounded_q > TOTAL'(32767)) begin
-      out_q = 16'sh7fff;
-    end else if (rounded_q < -TOTAL'(32768)) begin
-      out_q = 16'sh8000;
-    end else begin
-      out_q = rounded_q[15:0];
+  // Full sums; the Q sum subtracts with inverted rows, and the two ones go in the free carry bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift12 <= 1'b0;
+      sum_i   <= '0;
+      sum_q   <= '0;
+    end else if (partial_valid) begin
+      shift12 <= partial_shift12;
+      sum_i   <= sum_rows(TOTAL'(ic_high) << 6, TOTAL'(ic_low), TOTAL'(qs_high) << 6, TOTAL'(qs_low), 1'b0);
+      sum_q   <= sum_rows(TOTAL'(qc_high) << 6, TOTAL'(qc_low), ~(TOTAL'(is_high) << 6), ~TOTAL'(is_low), 1'b1);
     end
   end
+
+  assign out_i = round_saturate(sum_i, shift12);
+  assign out_q = round_saturate(sum_q, shift12);
 
 endmodule
