@@ -318,7 +318,7 @@ Hypothesis lanes
 ----------------
 
 Each lane holds one hypothesis and adds two REs into its accumulator every
-cycle. The accumulators are 25-bit I and Q, which no input can overflow.
+cycle. The results are 25-bit I and Q, which no input can overflow.
 Unused lanes of a pass hold their operands.
 
 SSS hypotheses
@@ -341,8 +341,8 @@ DMRS hypotheses
 ~~~~~~~~~~~~~~~
 
 The sixteen DMRS hypotheses ``j = 8 * hf + b`` (half-frame ``hf``, SSB index
-``b`` 0 to 7) run in lanes 0 to 15. The Gold sequence of TS 38.211 clause
-5.2.1 is seeded as in clause 7.4.1.4.1:
+``b`` 0 to 7) run in lanes 0 to 7, one lane for each ``ibar``. The Gold
+sequence of TS 38.211 clause 5.2.1 is seeded as in clause 7.4.1.4.1:
 
 .. code-block:: text
 
@@ -354,9 +354,11 @@ The sixteen DMRS hypotheses ``j = 8 * hf + b`` (half-frame ``hf``, SSB index
    accQ_j = sum over e of w0 * Y[e].Q - w1 * Y[e].I
 
 This is the correlation with the conjugate of the QPSK reference, without its
-scale of 1/sqrt(2). The lanes clear their accumulators before DMRS symbol 1
-and keep them through symbols 2 and 3. Before symbol 1, every lane advances
-its sequence by 1,600 chips (400 cycles of four chips).
+scale of 1/sqrt(2). Two hypotheses with the same ``ibar`` have the same
+chips, so lane ``ibar`` gives the result of both, and the result is handed
+over once for each. The lanes clear their accumulators before DMRS symbol 1
+and keep them through symbols 2 and 3. Before symbol 1, each of these lanes
+advances its sequence by 1,600 chips (400 cycles of four chips).
 
 Metric combiner
 ---------------

@@ -2,62 +2,52 @@
 
 module ssb_lane #(
   parameter int INDEX = 0,
-  parameter bit DMRS  = 1'b1
+  parameter bit DMRS  = 1'b1,
+  // An SSS sum is at most 127 x 32768 in magnitude, a DMRS sum without its
+  // factor 1 - j at most 72 x 65536
+  parameter int WIDTH = DMRS ? 24 : 23
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               dmrs_mode,
-  input  logic [9:0]         cell_id,
-  input  logic               lmax8,
-  input  logic [63:0]        re_data,
-  input  logic               re_upper_zero,
-  input  logic               active,
-  input  logic               step,
-  input  logic               first,
-  input  logic               take,
-  input  logic               seed,
-  input  logic               advance,
-  input  logic [1:0]         sss_chip,
-  input  logic [3:0]         gold_x1,
-  output logic signed [24:0] result_i,
-  output logic signed [24:0] result_q
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    dmrs_mode,
+  input  logic [1:0]              cell_id_low,
+  input  logic [8:1][12:0]        seed_multiple,
+  input  logic [3:0][16:0]        sum_i,
+  input  logic [3:0][16:0]        sum_q,
+  input  logic                    accumulate,
+  input  logic                    first,
+  input  logic                    take,
+  input  logic                    shift,
+  input  logic                    seed,
+  input  logic                    advance,
+  input  logic [1:0]              sss_chip,
+  input  logic [3:0]              gold_x1,
+  input  logic signed [WIDTH-1:0] shift_in_i,
+  input  logic signed [WIDTH-1:0] shift_in_q,
+  output logic signed [WIDTH-1:0] result_i,
+  output logic signed [WIDTH-1:0] result_q
 );
 
-  logic signed [24:0] acc_i;
-  logic signed [24:0] acc_q;
-  logic signed [19:0] lower_i;
-  logic signed [19:0] lower_q;
-  logic signed [19:0] upper_i;
-  logic signed [19:0] upper_q;
-  logic [3:0]         chip;
-  logic signed [19:0] term_i;
-  logic signed [19:0] term_q;
-  logic               accumulate;
-
-  // Split the word into its two REs
-  assign lower_i = 20'(signed'(re_data[15:0]));
-  assign lower_q = 20'(signed'(re_data[31:16]));
-  assign upper_i = re_upper_zero ? 20'sd0 : 20'(signed'(re_data[47:32]));
-  assign upper_q = re_upper_zero ? 20'sd0 : 20'(signed'(re_data[63:48]));
-
-  assign accumulate = step & active;
+  logic [1:0]              offset;
+  logic signed [16:0]      pick_i;
+  logic signed [16:0]      pick_q;
+  logic                    negate_i;
+  logic                    negate_q;
+  logic signed [WIDTH-1:0] acc_i;
+  logic signed [WIDTH-1:0] acc_q;
 
   if (DMRS) begin : g_dmrs
-    localparam int SSB_INDEX  = INDEX % 8;
-    localparam int HALF_FRAME = INDEX / 8;
-    localparam logic [3:0] IBAR8_PLUS1 = 4'(SSB_INDEX + 1);
-    localparam logic [3:0] IBAR4_PLUS1 = 4'((SSB_INDEX % 4) + 4 * HALF_FRAME + 1);
-
     logic [30:0] x2;
-    logic [3:0]  ibar_plus1;
-    logic [12:0] seed_product;
     logic [30:0] c_init;
-    logic        sequence_step;
+    logic [3:0]  chip;
+    logic [1:0]  rotation;
+    logic [1:0]  rotation_upper;
+    logic [3:0]  choose;
+    logic [16:0] part_i;
+    logic [16:0] part_q;
 
-    // Seed from the cell ID and this lane's SSB index
-    assign ibar_plus1   = lmax8 ? IBAR8_PLUS1 : IBAR4_PLUS1;
-    assign seed_product = 13'(ibar_plus1) * (13'(cell_id[9:2]) + 13'd1);
-    assign c_init       = {7'd0, seed_product, 1'b0, ibar_plus1, 4'd0, cell_id[1:0]};
+    // Seed from the cell ID with ibar = INDEX
+    assign c_init = {7'd0, seed_multiple[INDEX+1], 1'b0, 4'(INDEX + 1), 4'd0, cell_id_low};
 
     // Advance x2 by four chips
     function automatic logic [30:0] x2_advance(input logic [30:0] state);
@@ -69,48 +59,63 @@ module ssb_lane #(
       return extended[34:4];
     endfunction
 
-    assign sequence_step = advance | (accumulate & dmrs_mode);
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x2 <= '0;
       end else if (seed) begin
         x2 <= c_init;
-      end else if (sequence_step) begin
+      end else if (advance || (accumulate && dmrs_mode)) begin
         x2 <= x2_advance(x2);
       end
     end
 
-    // Pick SSS or DMRS chips
-    assign chip = dmrs_mode ? (gold_x1 ^ x2[3:0]) : {1'b0, sss_chip[1], 1'b0, sss_chip[0]};
+    // Turn each chip pair into a power of j. The conjugate QPSK chip (a, b)
+    // is (1 - j) * j^k with k = 0, 1, 2, 3 for (0,0), (0,1), (1,1), (1,0).
+    // The factor 1 - j is applied at the hand-over. An SSS chip c is (c, c).
+    assign chip           = dmrs_mode ? (gold_x1 ^ x2[3:0]) : {sss_chip[1], sss_chip[1], sss_chip[0], sss_chip[0]};
+    assign rotation       = {chip[0], chip[0] ^ chip[1]};
+    assign rotation_upper = {chip[2], chip[2] ^ chip[3]};
+    assign offset         = rotation_upper - rotation;
 
-    // Correlate with the conjugate QPSK reference
+    // Pick the sum for the offset. An AND-OR of one-hot selects maps smaller
+    // than an indexed mux here.
+    assign choose = 4'd1 << offset;
+
     always_comb begin
-      term_i = (chip[0] ? -lower_i : lower_i) + (chip[2] ? -upper_i : upper_i);
-      term_q = (chip[0] ? -lower_q : lower_q) + (chip[2] ? -upper_q : upper_q);
-      if (dmrs_mode) begin
-        term_i = term_i + (chip[1] ? -lower_q : lower_q) + (chip[3] ? -upper_q : upper_q);
-        term_q = term_q + (chip[1] ? lower_i : -lower_i) + (chip[3] ? upper_i : -upper_i);
+      part_i = '0;
+      part_q = '0;
+      for (int m = 0; m < 4; m++) begin
+        part_i = part_i | (sum_i[m] & {17{choose[m]}});
+        part_q = part_q | (sum_q[m] & {17{choose[m]}});
       end
     end
+
+    // Turn it by the lower RE's power of j
+    assign pick_i   = rotation[0] ? part_q : part_i;
+    assign pick_q   = rotation[0] ? part_i : part_q;
+    assign negate_i = chip[1];
+    assign negate_q = chip[0];
   end else begin : g_sss
-    assign chip   = {1'b0, sss_chip[1], 1'b0, sss_chip[0]};
-    assign term_i = (chip[0] ? -lower_i : lower_i) + (chip[2] ? -upper_i : upper_i);
-    assign term_q = (chip[0] ? -lower_q : lower_q) + (chip[2] ? -upper_q : upper_q);
+    assign offset   = {sss_chip[1] ^ sss_chip[0], 1'b0};
+    assign pick_i   = sum_i[offset];
+    assign pick_q   = sum_q[offset];
+    assign negate_i = sss_chip[0];
+    assign negate_q = sss_chip[0];
   end
 
-  // Accumulate two REs a cycle
+  // Accumulate two REs a cycle. A negative term is the inverted sum plus a
+  // carry in, so the adder stays a single carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
     end else if (accumulate) begin
-      acc_i <= (first ? 25'sd0 : acc_i) + 25'(term_i);
-      acc_q <= (first ? 25'sd0 : acc_q) + 25'(term_q);
+      acc_i <= (first ? WIDTH'(0) : acc_i) + WIDTH'(signed'(pick_i ^ {17{negate_i}})) + WIDTH'(negate_i);
+      acc_q <= (first ? WIDTH'(0) : acc_q) + WIDTH'(signed'(pick_q ^ {17{negate_q}})) + WIDTH'(negate_q);
     end
   end
 
-  // Hand the finished pass to the result register
+  // Take the finished pass, then pass results down the chain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_i <= '0;
@@ -118,6 +123,9 @@ module ssb_lane #(
     end else if (take) begin
       result_i <= acc_i;
       result_q <= acc_q;
+    end else if (shift) begin
+      result_i <= shift_in_i;
+      result_q <= shift_in_q;
     end
   end
 

@@ -26,10 +26,10 @@ module ssb_lane_array #(
 
   localparam int GROUP_SIZE  = 4;
   localparam int GROUPS      = (LANES + GROUP_SIZE - 1) / GROUP_SIZE;
-  localparam int DMRS_LANES  = 16;
+  localparam int DMRS_LANES  = 8;
+  localparam int DMRS_COUNT  = 16;
   localparam int SSS_COUNT   = 336;
   localparam int ADVANCE     = 400;
-  localparam int POINTER_WIDTH = $clog2(LANES);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -86,11 +86,19 @@ module ssb_lane_array #(
     if (!rst_n) begin
       kind      <= '0;
       cell_id_q <= '0;
-      lmax8_q   <= 1'b0;
     end else if (lanes_start && state == IDLE) begin
       kind      <= lanes_kind;
       cell_id_q <= cell_id;
-      lmax8_q   <= lmax8;
+    end
+  end
+
+  // Keep L_max from the command that seeds the DMRS sequences, because it
+  // sets the order of the DMRS results after symbol 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lmax8_q <= 1'b0;
+    end else if (lanes_start && state == IDLE && lanes_kind == 2'd1) begin
+      lmax8_q <= lmax8;
     end
   end
 
@@ -189,7 +197,7 @@ module ssb_lane_array #(
           if (slot.step) begin
             if (word == 6'd0) begin
               acc_base  <= (kind == 2'd0) ? pass_start : 9'd0;
-              acc_count <= (kind == 2'd0) ? sss_remaining : 6'(DMRS_LANES);
+              acc_count <= (kind == 2'd0) ? sss_remaining : 6'(DMRS_COUNT);
             end
             if (word == last_word) begin
               word       <= '0;
@@ -261,7 +269,7 @@ module ssb_lane_array #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_active[lane] = dmrs_mode ? (lane < DMRS_LANES) : (sss_base + 9'(lane) < 9'(SSS_COUNT));
+      lane_active[lane] = dmrs_mode ? (lane < DMRS_LANES) : (sss_base < 9'(SSS_COUNT - lane));
     end
   end
 
@@ -287,40 +295,110 @@ module ssb_lane_array #(
     end
   end
 
-  // Repeat the broadcast once per lane group
-  logic signed [24:0] result_i [LANES];
-  logic signed [24:0] result_q [LANES];
+  // Multiples of N_ID div 4 + 1 for the DMRS seeds
+  logic [8:1][12:0] seed_multiple;
 
+  assign seed_multiple[1] = 13'(cell_id_q[9:2]) + 13'd1;
+  assign seed_multiple[2] = seed_multiple[1] << 1;
+  assign seed_multiple[4] = seed_multiple[1] << 2;
+  assign seed_multiple[8] = seed_multiple[1] << 3;
+  assign seed_multiple[3] = seed_multiple[2] + seed_multiple[1];
+  assign seed_multiple[5] = seed_multiple[4] + seed_multiple[1];
+  assign seed_multiple[6] = seed_multiple[3] << 1;
+  assign seed_multiple[7] = seed_multiple[8] - seed_multiple[1];
+
+  // Split the word into its two REs
+  logic signed [15:0] lower_i;
+  logic signed [15:0] lower_q;
+  logic signed [15:0] upper_i;
+  logic signed [15:0] upper_q;
+
+  assign lower_i = wb1_rdata[15:0];
+  assign lower_q = wb1_rdata[31:16];
+  assign upper_i = tag_b.upper_zero ? 16'sd0 : wb1_rdata[47:32];
+  assign upper_q = tag_b.upper_zero ? 16'sd0 : wb1_rdata[63:48];
+
+  // Form lower + j^m upper for m = 0 to 3. Every lane picks one of these and
+  // turns it, so its own adder takes a single term.
+  logic [3:0][16:0] sum_i;
+  logic [3:0][16:0] sum_q;
+
+  assign sum_i[0] = 17'(lower_i) + 17'(upper_i);
+  assign sum_q[0] = 17'(lower_q) + 17'(upper_q);
+  assign sum_i[1] = 17'(lower_i) - 17'(upper_q);
+  assign sum_q[1] = 17'(lower_q) + 17'(upper_i);
+  assign sum_i[2] = 17'(lower_i) - 17'(upper_i);
+  assign sum_q[2] = 17'(lower_q) - 17'(upper_q);
+  assign sum_i[3] = 17'(lower_i) + 17'(upper_q);
+  assign sum_q[3] = 17'(lower_q) - 17'(upper_i);
+
+  // Hand-over state
+  logic               pop;
+  logic               bank_dmrs;
+  logic               ring4;
+  logic               ring8;
+  logic signed [23:0] chain_i [LANES+1];
+  logic signed [23:0] chain_q [LANES+1];
+
+  assign pop = !take_lanes && bank_count != 6'd0 && (!res_valid || res_ready);
+  assign chain_i[LANES] = '0;
+  assign chain_q[LANES] = '0;
+
+  // Hypotheses with the same ibar have the same chips, so lane d holds the
+  // DMRS result for ibar = d and each result is handed over twice. With
+  // L_max = 8 the ibar order is 0 to 7 twice, which lanes 0 to 7 give as a
+  // ring. With L_max = 4 it is 0 to 3 twice, then 4 to 7 twice, so lanes 0
+  // to 3 form a ring for results 0 to 3 and 8 to 11.
+  assign ring8 = bank_dmrs && lmax8_q;
+  assign ring4 = bank_dmrs && !lmax8_q && (bank_count > 6'd12 || (bank_count > 6'd4 && bank_count <= 6'd8));
+
+  // Repeat the broadcast once per lane group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_SIZE;
     localparam int COUNT = (LANES - FIRST < GROUP_SIZE) ? LANES - FIRST : GROUP_SIZE;
     localparam bit HAS_DMRS = FIRST < DMRS_LANES;
 
-    logic [63:0]        re_data;
-    logic               upper_zero;
+    logic [1:0][16:0]   even_i;
+    logic [1:0][16:0]   even_q;
+    logic [1:0][16:0]   odd_i;
+    logic [1:0][16:0]   odd_q;
     logic [2*COUNT-1:0] chips;
     logic [3:0]         gold;
-    logic [COUNT-1:0]   active;
-    logic               step;
+    logic [COUNT-1:0]   accumulate;
+    logic               load;
     logic               first;
     logic               take;
+    logic               shift;
     logic               seed;
     logic               advance;
+
+    assign load = tag_b.step && lane_active[FIRST];
 
     // Load data only for a group with work in this pass
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        re_data    <= '0;
-        upper_zero <= 1'b0;
-        chips      <= '0;
-      end else if (tag_b.step && lane_active[FIRST]) begin
-        re_data    <= wb1_rdata;
-        upper_zero <= tag_b.upper_zero;
-        chips      <= sss_chips[2*FIRST +: 2*COUNT];
+        even_i <= '0;
+        even_q <= '0;
+        chips  <= '0;
+      end else if (load) begin
+        even_i <= {sum_i[2], sum_i[0]};
+        even_q <= {sum_q[2], sum_q[0]};
+        chips  <= sss_chips[2*FIRST +: 2*COUNT];
       end
     end
 
-    if (HAS_DMRS) begin : g_gold
+    if (HAS_DMRS) begin : g_dmrs
+      // Only DMRS chips need the quarter turns
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          odd_i <= '0;
+          odd_q <= '0;
+        end else if (load && dmrs_mode) begin
+          odd_i <= {sum_i[3], sum_i[1]};
+          odd_q <= {sum_q[3], sum_q[1]};
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           gold <= '0;
@@ -328,53 +406,92 @@ module ssb_lane_array #(
           gold <= gold_x1[3:0];
         end
       end
-    end else begin : g_no_gold
-      assign gold = '0;
+    end else begin : g_sss
+      assign odd_i = '0;
+      assign odd_q = '0;
+      assign gold  = '0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        active  <= '0;
-        step    <= 1'b0;
-        first   <= 1'b0;
-        take    <= 1'b0;
-        seed    <= 1'b0;
-        advance <= 1'b0;
+        accumulate <= '0;
+        first      <= 1'b0;
+        take       <= 1'b0;
+        seed       <= 1'b0;
+        advance    <= 1'b0;
       end else begin
-        active  <= lane_active[FIRST +: COUNT];
-        step    <= tag_b.step;
-        first   <= tag_b.first;
-        take    <= tag_b.take;
-        seed    <= tag_b.seed & HAS_DMRS;
-        advance <= tag_b.advance & HAS_DMRS;
+        accumulate <= tag_b.step ? lane_active[FIRST +: COUNT] : '0;
+        first      <= tag_b.first;
+        take       <= tag_b.take;
+        seed       <= tag_b.seed & HAS_DMRS;
+        advance    <= tag_b.advance & HAS_DMRS;
       end
     end
 
+    // Move results down only where a later one is still due
+    if (HAS_DMRS) begin : g_dmrs_shift
+      assign shift = pop && (bank_dmrs ? !(ring4 && FIRST >= DMRS_LANES / 2) : bank_count > 6'(FIRST + 1));
+    end else begin : g_sss_shift
+      assign shift = pop && !bank_dmrs && bank_count > 6'(FIRST + 1);
+    end
+
     for (genvar k = 0; k < COUNT; k++) begin : g_lane
+      localparam int LANE  = FIRST + k;
+      localparam int WIDTH = (LANE < DMRS_LANES) ? 24 : 23;
+
+      logic signed [WIDTH-1:0] shift_in_i;
+      logic signed [WIDTH-1:0] shift_in_q;
+      logic signed [WIDTH-1:0] result_i;
+      logic signed [WIDTH-1:0] result_q;
+
+      if (LANE == DMRS_LANES / 2 - 1) begin : g_ring4
+        assign shift_in_i = ring4 ? chain_i[0] : chain_i[LANE+1];
+        assign shift_in_q = ring4 ? chain_q[0] : chain_q[LANE+1];
+      end else if (LANE == DMRS_LANES - 1) begin : g_ring8
+        assign shift_in_i = ring8 ? chain_i[0] : chain_i[LANE+1];
+        assign shift_in_q = ring8 ? chain_q[0] : chain_q[LANE+1];
+      end else begin : g_next
+        assign shift_in_i = WIDTH'(chain_i[LANE+1]);
+        assign shift_in_q = WIDTH'(chain_q[LANE+1]);
+      end
+
       ssb_lane #(
-        .INDEX (FIRST + k),
-        .DMRS  (FIRST + k < DMRS_LANES)
+        .INDEX (LANE),
+        .DMRS  (LANE < DMRS_LANES),
+        .WIDTH (WIDTH)
       ) u_lane (
         .clk           (clk),
         .rst_n         (rst_n),
         .dmrs_mode     (dmrs_mode),
-        .cell_id       (cell_id_q),
-        .lmax8         (lmax8_q),
-        .re_data       (re_data),
-        .re_upper_zero (upper_zero),
-        .active        (active[k]),
-        .step          (step),
+        .cell_id_low   (cell_id_q[1:0]),
+        .seed_multiple (seed_multiple),
+        .sum_i         ({odd_i[1], even_i[1], odd_i[0], even_i[0]}),
+        .sum_q         ({odd_q[1], even_q[1], odd_q[0], even_q[0]}),
+        .accumulate    (accumulate[k]),
         .first         (first),
         .take          (take),
+        .shift         (shift),
         .seed          (seed),
         .advance       (advance),
         .sss_chip      (chips[2*k +: 2]),
         .gold_x1       (gold),
-        .result_i      (result_i[FIRST+k]),
-        .result_q      (result_q[FIRST+k])
+        .shift_in_i    (shift_in_i),
+        .shift_in_q    (shift_in_q),
+        .result_i      (result_i),
+        .result_q      (result_q)
       );
+
+      assign chain_i[LANE] = 24'(result_i);
+      assign chain_q[LANE] = 24'(result_q);
     end
   end
+
+  // Restore the DMRS factor 1 - j that the lanes leave out
+  logic signed [24:0] head_i;
+  logic signed [24:0] head_q;
+
+  assign head_i = 25'(chain_i[0]) + (bank_dmrs ? 25'(chain_q[0]) : 25'sd0);
+  assign head_q = 25'(chain_q[0]) - (bank_dmrs ? 25'(chain_i[0]) : 25'sd0);
 
   // Hand results to the combiner in index order
   always_ff @(posedge clk or negedge rst_n) begin
@@ -383,6 +500,7 @@ module ssb_lane_array #(
       bank_count   <= '0;
       bank_pointer <= '0;
       bank_final   <= 1'b0;
+      bank_dmrs    <= 1'b0;
       res_valid    <= 1'b0;
       res_index    <= '0;
       res_i        <= '0;
@@ -402,16 +520,17 @@ module ssb_lane_array #(
         bank_count   <= pending_count;
         bank_pointer <= '0;
         bank_final   <= pending_final;
-      end else if (bank_count != 6'd0 && (!res_valid || res_ready)) begin
+        bank_dmrs    <= dmrs_mode;
+      end else if (pop) begin
         bank_pointer <= bank_pointer + 6'd1;
         bank_count   <= bank_count - 6'd1;
       end
 
-      if (!take_lanes && bank_count != 6'd0 && (!res_valid || res_ready)) begin
+      if (pop) begin
         res_valid <= 1'b1;
         res_index <= bank_base + 9'(bank_pointer);
-        res_i     <= result_i[POINTER_WIDTH'(bank_pointer)];
-        res_q     <= result_q[POINTER_WIDTH'(bank_pointer)];
+        res_i     <= head_i;
+        res_q     <= head_q;
         res_final <= bank_final && (bank_count == 6'd1);
       end else if (res_ready) begin
         res_valid <= 1'b0;
