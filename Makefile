@@ -49,7 +49,7 @@ floorplan: synth
 		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
 
 place: floorplan
-	$(STAGE) place floorplan flow/stitch.tcl flow/constraints_check.tcl -- \
+	$(STAGE) place floorplan flow/stitch.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
 		bash -c '$(ORFS) do-place && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
 
 check-constraints:
