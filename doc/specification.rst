@@ -483,8 +483,9 @@ updates (72 cycles), so the metric banks pace the sweep, and 14 passes take
 1,008 cycles.
 
 The next candidate's first stage (symbol buffer into WB0) runs while the
-lanes still read WB1, so a candidate takes about 7 x 131 + 1,008 = 1,925
-cycles. The FFT's later stages wait until the lanes have finished with
+lanes still read WB1, so a candidate takes about 7 x 136 + 1,008 = 1,960
+cycles. Each later stage takes 136 cycles, because the twiddle multiplier
+has three pipeline stages. The FFT's later stages wait until the lanes have finished with
 WB1. The testbench prints ``FIGURE candidate_cycles N``: the cycles from
 the first symbol-buffer read of the detect sweep to the last metric
 write-back of the seed sweep, divided by the number of sweeps (17 with a
@@ -517,7 +518,9 @@ In scan shift mode (``shift``) both clocks run at 40 ns, ``scan_en`` and
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each asserts
 asynchronously and is released through a two-flop reset synchronizer, which
-``scan_mode`` bypasses. A third synchronizer brings ``rst_n`` into the
+``scan_mode`` bypasses. Every core unit takes its reset from a release flop
+of its own behind the core synchronizer, so the units leave reset together,
+one cycle after the synchronizer, and no reset net spans the block. A third synchronizer brings ``rst_n`` into the
 ``pclk`` domain, asserted at once. The effect of each reset alone is given
 in the interface guide.
 
