@@ -178,10 +178,6 @@ module ssb_fft (
   tag_t        output_tag;
   tag_t        result_tag;
 
-  logic [63:0] word_a;
-  logic [63:0] word_b;
-  logic [31:0] sample_a;
-  logic [31:0] sample_b;
   logic [31:0] rotated_a;
 
   logic        load_multiplier;
@@ -189,12 +185,26 @@ module ssb_fft (
   tag_t        load_tag;
   logic [63:0] load_word;
   logic        load_sample_a;
+  logic        load_twiddle;
   logic        load_wb0;
   logic        load_wb1;
+  logic [3:0]  pick_sample;
+  logic [3:0]  next_pick;
+  logic [31:0] picked_sample;
   logic        next_sample_a;
   logic        next_sample_b;
   logic        next_twiddle;
+  logic [15:0] phase_ahead;
   logic [15:0] table_phase;
+  logic [7:0]  table_offset;
+  logic [8:0]  table_mirror;
+  logic [10:0] table_near;
+  logic [10:0] table_far;
+  logic [1:0]  quadrant;
+  logic [10:0] near_value;
+  logic [10:0] far_value;
+  logic signed [11:0] near_signed;
+  logic signed [11:0] far_signed;
   logic signed [11:0] table_cos;
   logic signed [11:0] table_sin;
   logic signed [15:0] out_a_i;
@@ -442,68 +452,131 @@ module ssb_fft (
     end
   end
 
-  // Stage 0 samples; the symbol buffer data holds until the next read returns
-  assign word_a   = data_tag.bank_swap ? sb1_rdata : sb0_rdata;
-  assign word_b   = data_tag.bank_swap ? sb0_rdata : sb1_rdata;
-  assign sample_a = data_tag.odd_sample ? word_a[63:32] : word_a[31:0];
-  assign sample_b = data_tag.odd_sample ? word_b[63:32] : word_b[31:0];
-
   // Next multiplier slot, in the priority order of the slots below
   assign next_sample_a = wait_valid && (wait_tag.stage == 3'd0);
   assign next_sample_b = data_valid && (data_tag.stage == 3'd0);
   assign next_twiddle  = output_valid && (output_slot == SLOT_SAMPLE_B);
 
-  // Register the slot selects and the table phase a cycle ahead, because the table
-  // lookup and the word select do not fit in the load cycle behind the tag decode
+  // Register the slot and word selects a cycle ahead, because the word select does not
+  // fit in the load cycle behind the tag decode. The selects keep the priority of the
+  // slots below, so exactly one word reaches the butterfly.
+  always_comb begin
+    next_pick = '0;
+    if (next_sample_a) begin
+      next_pick[{wait_tag.bank_swap, wait_tag.odd_sample}] = 1'b1;
+    end else if (next_sample_b) begin
+      next_pick[{!data_tag.bank_swap, data_tag.odd_sample}] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_sample_a <= 1'b0;
+      load_twiddle  <= 1'b0;
       load_wb0      <= 1'b0;
       load_wb1      <= 1'b0;
+      pick_sample   <= '0;
     end else begin
       load_sample_a <= next_sample_a && !abort;
-      load_wb0      <= wait_valid && (wait_tag.stage != 3'd0) && wait_tag.stage[0] && !abort;
-      load_wb1      <= wait_valid && (wait_tag.stage != 3'd0) && !wait_tag.stage[0] && !abort;
+      load_twiddle  <= next_twiddle && !next_sample_a && !next_sample_b && !abort;
+      load_wb0      <= wait_valid && (wait_tag.stage != 3'd0) && wait_tag.stage[0] &&
+                       !next_sample_b && !next_twiddle && !abort;
+      load_wb1      <= wait_valid && (wait_tag.stage != 3'd0) && !wait_tag.stage[0] &&
+                       !next_sample_b && !next_twiddle && !abort;
+      pick_sample   <= abort ? 4'd0 : next_pick;
     end
   end
+
+  // Select the table phase two cycles ahead of the load and register the raw table
+  // values a cycle ahead, because the lookup and the quadrant fold do not fit in one
+  // cycle. The first sample phase is taken before phase_a steps, so the step of a
+  // second sample leaving in the same cycle is added here.
+  assign phase_ahead = second_valid ? phase_a + phase_delta : phase_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_phase <= '0;
-    end else if (next_sample_a) begin
-      table_phase <= phase_a;
-    end else if (next_sample_b) begin
+    end else if (request_valid && request_tag.stage == 3'd0) begin
+      table_phase <= phase_ahead;
+    end else if (wait_valid && wait_tag.stage == 3'd0) begin
       table_phase <= phase_b;
-    end else if (next_twiddle) begin
-      table_phase <= {1'b0, output_tag.twiddle, 8'h00};
-    end else if (wait_valid) begin
-      table_phase <= {1'b0, wait_tag.twiddle, 8'h00};
+    end else if (middle_valid && middle_slot == SLOT_SAMPLE_B) begin
+      table_phase <= {1'b0, middle_tag.twiddle, 8'h00};
+    end else if (request_valid) begin
+      table_phase <= {1'b0, request_tag.twiddle, 8'h00};
     end
   end
 
+  // Quarter-wave lookup
+  assign table_offset = table_phase[13:6];
+  assign table_mirror = 9'd256 - {1'b0, table_offset};
+
+  ssb_sine_table u_near (
+    .index ({1'b0, table_offset}),
+    .value (near_value)
+  );
+
+  ssb_sine_table u_far (
+    .index (table_mirror),
+    .value (far_value)
+  );
+
+  // Hold the raw values for the load cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_near <= '0;
+      table_far  <= '0;
+      quadrant   <= '0;
+    end else if (wait_valid || next_sample_b || next_twiddle) begin
+      table_near <= near_value;
+      table_far  <= far_value;
+      quadrant   <= table_phase[15:14];
+    end
+  end
+
+  // Fold the quarter wave into the four quadrants
+  assign near_signed = {1'b0, table_near};
+  assign far_signed  = {1'b0, table_far};
+
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        table_sin = near_signed;
+        table_cos = far_signed;
+      end
+      2'd1: begin
+        table_sin = far_signed;
+        table_cos = -near_signed;
+      end
+      2'd2: begin
+        table_sin = -near_signed;
+        table_cos = -far_signed;
+      end
+      default: begin
+        table_sin = -far_signed;
+        table_cos = near_signed;
+      end
+    endcase
+  end
+
   // Multiplier slots
+  assign picked_sample = ({32{pick_sample[0]}} & sb0_rdata[31:0]) | ({32{pick_sample[1]}} & sb0_rdata[63:32]) |
+                         ({32{pick_sample[2]}} & sb1_rdata[31:0]) | ({32{pick_sample[3]}} & sb1_rdata[63:32]);
+
   always_comb begin
     load_multiplier = data_valid || second_valid || twiddle_valid;
     load_slot       = SLOT_TWIDDLE;
     load_tag        = data_tag;
-    load_word       = ({64{load_wb0}} & wb0_rdata) | ({64{load_wb1}} & wb1_rdata);
+    load_word       = ({64{load_wb0}} & wb0_rdata) | ({64{load_wb1}} & wb1_rdata) |
+                      ({64{load_twiddle}} & {out_b, rotated_a}) | {32'h0, picked_sample};
     if (load_sample_a) begin
       load_slot = SLOT_SAMPLE_A;
-      load_word = {32'h0, sample_a};
     end else if (second_valid) begin
       load_slot = SLOT_SAMPLE_B;
-      load_word = {32'h0, sample_b};
     end else if (twiddle_valid) begin
-      load_tag  = result_tag;
-      load_word = {out_b, rotated_a};
+      load_tag = result_tag;
     end
   end
-
-  ssb_sincos u_table (
-    .phase  (table_phase),
-    .cosine (table_cos),
-    .sine   (table_sin)
-  );
 
   ssb_fft_butterfly u_butterfly (
     .clk       (clk),
@@ -659,7 +732,7 @@ module ssb_fft (
     end
   end
 
-  assign unused_bits = ^{fft_freq[0], result_tag.bank_swap, result_tag.odd_sample};
+  assign unused_bits = ^{fft_freq[0], table_phase[5:0], result_tag.bank_swap, result_tag.odd_sample};
 
   // Free the symbol buffer once the last stage-0 word is captured
   always_ff @(posedge clk or negedge rst_n) begin

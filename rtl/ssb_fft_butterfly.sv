@@ -31,6 +31,10 @@ module ssb_fft_butterfly (
   logic signed [16:0] operand_q;
   logic signed [11:0] operand_cos;
   logic signed [11:0] operand_sin;
+  logic        [16:0] operand_i_inverse;
+  logic        [16:0] operand_q_inverse;
+  logic        [11:0] operand_cos_inverse;
+  logic        [11:0] operand_sin_inverse;
   logic signed [16:0] sum_late_i;
   logic signed [16:0] sum_late_q;
   logic               butterfly_late;
@@ -51,6 +55,23 @@ module ssb_fft_butterfly (
       operand_q   <= in_rotate ? 17'(a_q) : 17'(a_q) - 17'(b_q);
       operand_cos <= cosine;
       operand_sin <= sine;
+    end
+  end
+
+  // Keep a second copy of the operands for the Q products, so that each copy drives half
+  // of the partial product gates. The copy is stored inverted because synthesis merges
+  // identical registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_i_inverse   <= '1;
+      operand_q_inverse   <= '1;
+      operand_cos_inverse <= '1;
+      operand_sin_inverse <= '1;
+    end else if (in_valid) begin
+      operand_i_inverse   <= ~(in_rotate ? 17'(a_i) : 17'(a_i) - 17'(b_i));
+      operand_q_inverse   <= ~(in_rotate ? 17'(a_q) : 17'(a_q) - 17'(b_q));
+      operand_cos_inverse <= ~cosine;
+      operand_sin_inverse <= ~sine;
     end
   end
 
@@ -80,16 +101,20 @@ module ssb_fft_butterfly (
   ssb_fft_rotator #(
     .WIDTH (17)
   ) u_multiplier (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (product_valid),
-    .in_shift12 (shift12),
-    .in_i       (operand_i),
-    .in_q       (operand_q),
-    .cosine     (operand_cos),
-    .sine       (operand_sin),
-    .out_i      (product_i),
-    .out_q      (product_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (product_valid),
+    .in_shift12  (shift12),
+    .in_i        (operand_i),
+    .in_q        (operand_q),
+    .cosine      (operand_cos),
+    .sine        (operand_sin),
+    .copy_i      (~operand_i_inverse),
+    .copy_q      (~operand_q_inverse),
+    .copy_cosine (~operand_cos_inverse),
+    .copy_sine   (~operand_sin_inverse),
+    .out_i       (product_i),
+    .out_q       (product_q)
   );
 
   // Sum alongside the products

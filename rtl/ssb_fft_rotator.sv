@@ -11,13 +11,18 @@ module ssb_fft_rotator #(
   input  logic signed [WIDTH-1:0]  in_q,
   input  logic signed [11:0]       cosine,
   input  logic signed [11:0]       sine,
+  input  logic signed [WIDTH-1:0]  copy_i,
+  input  logic signed [WIDTH-1:0]  copy_q,
+  input  logic signed [11:0]       copy_cosine,
+  input  logic signed [11:0]       copy_sine,
   output logic signed [15:0]       out_i,
   output logic signed [15:0]       out_q
 );
 
-  localparam int PARTIAL = WIDTH + 6;
-  localparam int TOTAL   = WIDTH + 13;
-  localparam int SPLIT   = 15;
+  localparam int PARTIAL       = WIDTH + 6;
+  localparam int PARTIAL_SPLIT = 11;
+  localparam int TOTAL         = WIDTH + 13;
+  localparam int SPLIT         = 15;
 
   logic                      partial_valid;
   logic                      partial_shift12;
@@ -52,18 +57,68 @@ module ssb_fft_rotator #(
                                                 input logic [TOTAL-1:0] c, input logic [TOTAL-1:0] d,
                                                 input logic extra);
     logic [TOTAL-1:0] sum1;
-    logic [TOTAL-1:0] majority1;
+    logic [TOTAL-2:0] majority1;
     logic [TOTAL-1:0] carry1;
     logic [TOTAL-1:0] sum2;
-    logic [TOTAL-1:0] majority2;
+    logic [TOTAL-2:0] majority2;
     logic [TOTAL-1:0] carry2;
     sum1      = a ^ b ^ c;
-    majority1 = (a & b) | (a & c) | (b & c);
-    carry1    = {majority1[TOTAL-2:0], extra};
+    majority1 = (a[TOTAL-2:0] & b[TOTAL-2:0]) | (a[TOTAL-2:0] & c[TOTAL-2:0]) | (b[TOTAL-2:0] & c[TOTAL-2:0]);
+    carry1    = {majority1, extra};
     sum2      = sum1 ^ carry1 ^ d;
-    majority2 = (sum1 & carry1) | (sum1 & d) | (carry1 & d);
-    carry2    = {majority2[TOTAL-2:0], extra};
+    majority2 = (sum1[TOTAL-2:0] & carry1[TOTAL-2:0]) | (sum1[TOTAL-2:0] & d[TOTAL-2:0]) |
+                (carry1[TOTAL-2:0] & d[TOTAL-2:0]);
+    carry2    = {majority2, extra};
     sum_rows = carry_select(sum2, carry2);
+  endfunction
+
+  // Multiply by six coefficient bits, signed when high is set, as six rows in a 3:2
+  // compressor tree and a split final adder. Written out because synthesis maps the
+  // final adder of a plain product as one ripple chain.
+  function automatic logic [PARTIAL-1:0] product(input logic [WIDTH-1:0] x, input logic [5:0] coefficient,
+                                                 input logic high);
+    logic [PARTIAL-1:0]         extended;
+    logic [PARTIAL-1:0]         row [6];
+    logic [PARTIAL-1:0]         sum [4];
+    logic [PARTIAL-1:0]         carry [4];
+    logic [PARTIAL_SPLIT:0]     low;
+    logic [PARTIAL-PARTIAL_SPLIT-1:0] upper;
+    logic [PARTIAL-PARTIAL_SPLIT-1:0] upper_carry;
+    extended = PARTIAL'($signed(x));
+
+    // Gate the shifted operand by each coefficient bit
+    for (int k = 0; k < 6; k++) begin
+      row[k] = (extended << k) & {PARTIAL{coefficient[k]}};
+    end
+
+    // Subtract the sign row as its inverse plus one in a free bit
+    if (high) begin
+      row[5]    = ~row[5];
+      row[1][0] = 1'b1;
+    end
+
+    // Reduce six rows to two
+    sum[0]   = row[0] ^ row[1] ^ row[2];
+    carry[0] = {(row[0][PARTIAL-2:0] & row[1][PARTIAL-2:0]) | (row[0][PARTIAL-2:0] & row[2][PARTIAL-2:0]) |
+                (row[1][PARTIAL-2:0] & row[2][PARTIAL-2:0]), 1'b0};
+    sum[1]   = row[3] ^ row[4] ^ row[5];
+    carry[1] = {(row[3][PARTIAL-2:0] & row[4][PARTIAL-2:0]) | (row[3][PARTIAL-2:0] & row[5][PARTIAL-2:0]) |
+                (row[4][PARTIAL-2:0] & row[5][PARTIAL-2:0]), 1'b0};
+    sum[2]   = sum[0] ^ carry[0] ^ sum[1];
+    carry[2] = {(sum[0][PARTIAL-2:0] & carry[0][PARTIAL-2:0]) | (sum[0][PARTIAL-2:0] & sum[1][PARTIAL-2:0]) |
+                (carry[0][PARTIAL-2:0] & sum[1][PARTIAL-2:0]), 1'b0};
+    sum[3]   = sum[2] ^ carry[2] ^ carry[1];
+    carry[3] = {(sum[2][PARTIAL-2:0] & carry[2][PARTIAL-2:0]) | (sum[2][PARTIAL-2:0] & carry[1][PARTIAL-2:0]) |
+                (carry[2][PARTIAL-2:0] & carry[1][PARTIAL-2:0]), 1'b0};
+
+    // Add the last two rows with a carry select
+    low         = {1'b0, sum[3][PARTIAL_SPLIT-1:0]} + {1'b0, carry[3][PARTIAL_SPLIT-1:0]};
+    upper       = sum[3][PARTIAL-1:PARTIAL_SPLIT] + carry[3][PARTIAL-1:PARTIAL_SPLIT];
+    upper_carry = sum[3][PARTIAL-1:PARTIAL_SPLIT] + carry[3][PARTIAL-1:PARTIAL_SPLIT] +
+                  (PARTIAL-PARTIAL_SPLIT)'(1);
+    product = {(upper & {(PARTIAL-PARTIAL_SPLIT){~low[PARTIAL_SPLIT]}}) |
+               (upper_carry & {(PARTIAL-PARTIAL_SPLIT){low[PARTIAL_SPLIT]}}),
+               low[PARTIAL_SPLIT-1:0]};
   endfunction
 
   // Round half away from zero by k = 11 or 12 bits, then saturate
@@ -88,7 +143,8 @@ module ssb_fft_rotator #(
     end
   endfunction
 
-  // Partial products, coefficients split into a signed high and an unsigned low six bits
+  // Partial products, coefficients split into a signed high and an unsigned low six bits;
+  // the Q sum products take the second copy of the operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_shift12 <= 1'b0;
@@ -102,14 +158,14 @@ module ssb_fft_rotator #(
       is_low          <= '0;
     end else if (in_valid) begin
       partial_shift12 <= in_shift12;
-      ic_high         <= in_i * $signed(cosine[11:6]);
-      ic_low          <= in_i * $signed({1'b0, cosine[5:0]});
-      qs_high         <= in_q * $signed(sine[11:6]);
-      qs_low          <= in_q * $signed({1'b0, sine[5:0]});
-      qc_high         <= in_q * $signed(cosine[11:6]);
-      qc_low          <= in_q * $signed({1'b0, cosine[5:0]});
-      is_high         <= in_i * $signed(sine[11:6]);
-      is_low          <= in_i * $signed({1'b0, sine[5:0]});
+      ic_high         <= product(in_i, cosine[11:6], 1'b1);
+      ic_low          <= product(in_i, cosine[5:0], 1'b0);
+      qs_high         <= product(in_q, sine[11:6], 1'b1);
+      qs_low          <= product(in_q, sine[5:0], 1'b0);
+      qc_high         <= product(copy_q, copy_cosine[11:6], 1'b1);
+      qc_low          <= product(copy_q, copy_cosine[5:0], 1'b0);
+      is_high         <= product(copy_i, copy_sine[11:6], 1'b1);
+      is_low          <= product(copy_i, copy_sine[5:0], 1'b0);
     end
   end
 
