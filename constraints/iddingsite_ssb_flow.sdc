@@ -1,6 +1,6 @@
 # Iddingsite-SSB flow constraints
 
-source [file join [file dirname [info script]] iddingsite_ssb_func.sdc]
+source [file join $::env(CONSTRAINTS_DIR) iddingsite_ssb_func.sdc]
 
 # Scan enables
 # Free scan_en and scan_mode, so that the flow times the scan data paths and

@@ -15,7 +15,8 @@ export SKIP_REPORT_METRICS = 1
 # Sources
 DESIGN_JSON ?= $(REPO_DIR)/design.json
 export VERILOG_FILES = $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) $(REPO_DIR))
-export SDC_FILE = $(REPO_DIR)/constraints/iddingsite_ssb_flow.sdc
+export CONSTRAINTS_DIR = $(REPO_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/iddingsite_ssb_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Macros
