@@ -28,7 +28,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan place check-constraints cts grt route finish count picture ci clean
+.PHONY: cases synth floorplan place check-constraints cts route finish count picture ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 PICTURE_UM_PER_PIXEL ?= 3.0
@@ -40,16 +40,16 @@ cases:
 # Each stage runs the flow's own steps without its date checks, and only when
 # the content of its inputs has changed.
 synth:
-	$(STAGE) synth - design.json $(RTL) $(SDC) flow/config.mk flow/synth.tcl flow/abc.script -- \
+	$(STAGE) synth - design.json $(RTL) $(SDC) flow/config.mk flow/stage_synth.mk flow/synth.tcl flow/abc.script -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	ln -sfn $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
 
 floorplan: synth
-	$(STAGE) floorplan synth flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
+	$(STAGE) floorplan synth flow/stage_floorplan.mk flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
 		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
 
 place: floorplan
-	$(STAGE) place floorplan flow/stitch.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
+	$(STAGE) place floorplan flow/stage_place.mk flow/stitch.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
 		bash -c '$(ORFS) do-place && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
 
 check-constraints:
@@ -59,7 +59,17 @@ check-constraints:
 	done
 
 cts: place
-	$(STAGE) cts place flow/post_cts.tcl -- $(ORFS) do-cts
+	$(STAGE) cts place flow/stage_cts.mk flow/post_cts.tcl -- $(ORFS) do-cts
+	ln -sfn $(RESULTS)/4_cts.odb $(WORK)/cts.odb
+
+route: cts
+	$(STAGE) route cts flow/stage_route.mk flow/fastroute.tcl -- $(ORFS) do-route
+	ln -sfn $(RESULTS)/5_route.odb $(WORK)/routed.odb
+
+finish: route
+	$(STAGE) finish route -- $(ORFS) do-finish do-gds
+	ln -sfn $(RESULTS)/6_final.odb $(WORK)/final.odb
+	ln -sfn $(RESULTS)/6_final.gds $(WORK)/final.gds
 
 count:
 	COUNT_OUT=$(WORK)/synth_units.txt yosys -q -c scripts/count_cells.tcl

@@ -35,51 +35,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Synthesis
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export CLOCK_GATE_CELL = sg13g2_slgcp_1
-export CLOCK_GATE_MIN_FLOPS = 4
-# The area script of ABC maps for delay as well and gives faster logic here
-# than the speed script. The buffers that ABC adds are removed again at the
-# floorplan, where the resizer buffers by placement.
-export ABC_AREA = 1
-export ABC_SCRIPT = $(FLOW_DIR)/abc.script
-export REMOVE_ABC_BUFFERS = 1
-# The sine and twiddle tables are 512-entry ROMs that map to logic, and the
-# stock limit would stop synthesis on them.
-export SYNTH_MEMORY_MAX_BITS = 8192
-
-# Floorplan
-FLOORPLAN_DIR = $(WORK_HOME)/floorplan
--include $(FLOORPLAN_DIR)/floorplan.mk
-export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepout.tcl
-export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
-export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/supply.tcl
-export SCAN_CHAINS = 8
-
-# Placement
-# Timing-driven global placement stays off, as the platform requires once
-# scan flops are inserted.
-export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
-
-# Clock tree
-# Port budgets count from the built tree, so the constraints are read again
-# after the tree and timing is repaired there.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
-export TNS_END_PERCENT = 100
+# Stages
+include $(FLOW_DIR)/stage_synth.mk
+include $(FLOW_DIR)/stage_floorplan.mk
+include $(FLOW_DIR)/stage_place.mk
+include $(FLOW_DIR)/stage_cts.mk
+include $(FLOW_DIR)/stage_route.mk
