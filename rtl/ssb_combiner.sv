@@ -162,16 +162,27 @@ module ssb_combiner (
     end
   end
 
-  // Locate the metric of each update
+  // Locate the metric of each update. The metric is formed for both entries
+  // and the entry picks last, because the entry select also steers the
+  // rotator operands and arrives late through its buffers.
+  function automatic logic [11:0] locate(input logic [8:0] index, input logic dmrs, input logic [2:0] drift);
+    return dmrs ? 12'd2016 + 12'(index[3:0]) : 12'(index) * 12'd6 + 12'(drift);
+  endfunction
+
   logic [11:0] metric_a;
   logic [11:0] metric_b;
   update_t     update_a;
   update_t     update_b;
+  (* keep *) logic [11:0] located_a [2];
+  (* keep *) logic [11:0] located_b [2];
 
-  assign metric_a = frame_dmrs ? 12'd2016 + 12'(frame[entry_a].index[3:0])
-                               : 12'(frame[entry_a].index) * 12'd6 + 12'(drift_a);
-  assign metric_b = frame_dmrs ? 12'd2016 + 12'(frame[entry_b].index[3:0])
-                               : 12'(frame[entry_b].index) * 12'd6 + 12'(drift_b);
+  for (genvar entry = 0; entry < 2; entry++) begin : g_locate
+    assign located_a[entry] = locate(frame[entry].index, frame_dmrs, drift_a);
+    assign located_b[entry] = locate(frame[entry].index, frame_dmrs, drift_b);
+  end
+
+  assign metric_a = located_a[entry_a];
+  assign metric_b = located_b[entry_b];
 
   assign update_a = '{valid: issue_a, add: comb_add, odd_bank: frame_step[0], word: metric_a[10:2], index: metric_a};
   assign update_b = '{valid: issue_b, add: comb_add, odd_bank: frame_step[0], word: metric_b[10:2], index: metric_b};
@@ -229,23 +240,101 @@ module ssb_combiner (
     end
   end
 
-  // Add to the stored metric, or replace it
-  function automatic logic [31:0] saturate_add(input logic [31:0] stored, input logic signed [26:0] rotated, input logic add);
-    logic signed [32:0] total;
-    total = (add ? 33'(signed'(stored)) : 33'sd0) + 33'(rotated);
-    if (total > 33'sd2147483647) begin
-      return 32'h7fff_ffff;
-    end else if (total < -33'sd2147483648) begin
-      return 32'h8000_0000;
+  // Decode the bank read of stage 3 a cycle early, with a replaced metric
+  // reading as zero, and keep a copy for each word so that every select drives
+  // 32 bits and needs no inverter. Synthesis merges flops with equal inputs,
+  // so the q copies load on a valid that also excludes abort. The selects only
+  // matter while stage 3 is valid.
+  logic [1:0] odd_i;
+  logic [1:0] even_i;
+  logic [1:0] odd_q;
+  logic [1:0] even_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_i  <= '0;
+      even_i <= '0;
+      odd_q  <= '0;
+      even_q <= '0;
+    end else begin
+      if (pipe_a[2].valid) begin
+        odd_i[0]  <= pipe_a[2].add && pipe_a[2].odd_bank;
+        even_i[0] <= pipe_a[2].add && !pipe_a[2].odd_bank;
+      end
+      if (pipe_b[2].valid) begin
+        odd_i[1]  <= pipe_b[2].add && pipe_b[2].odd_bank;
+        even_i[1] <= pipe_b[2].add && !pipe_b[2].odd_bank;
+      end
+      if (pipe_a[2].valid && !abort) begin
+        odd_q[0]  <= pipe_a[2].add && pipe_a[2].odd_bank;
+        even_q[0] <= pipe_a[2].add && !pipe_a[2].odd_bank;
+      end
+      if (pipe_b[2].valid && !abort) begin
+        odd_q[1]  <= pipe_b[2].add && pipe_b[2].odd_bank;
+        even_q[1] <= pipe_b[2].add && !pipe_b[2].odd_bank;
+      end
     end
-    return total[31:0];
-  endfunction
+  end
 
-  logic [63:0] stored_a;
-  logic [63:0] stored_b;
+  // Add to the stored metric. Words are a_i, a_q, b_i, b_q.
+  logic [31:0]        stored   [4];
+  logic signed [26:0] rotated  [4];
+  logic [31:0]        combined [4];
 
-  assign stored_a = pipe_a[3].odd_bank ? mb1_rdata : mb0_rdata;
-  assign stored_b = pipe_b[3].odd_bank ? mb3_rdata : mb2_rdata;
+  assign stored[0]  = ({32{even_i[0]}} & mb0_rdata[31:0])  | ({32{odd_i[0]}} & mb1_rdata[31:0]);
+  assign stored[1]  = ({32{even_q[0]}} & mb0_rdata[63:32]) | ({32{odd_q[0]}} & mb1_rdata[63:32]);
+  assign stored[2]  = ({32{even_i[1]}} & mb2_rdata[31:0])  | ({32{odd_i[1]}} & mb3_rdata[31:0]);
+  assign stored[3]  = ({32{even_q[1]}} & mb2_rdata[63:32]) | ({32{odd_q[1]}} & mb3_rdata[63:32]);
+  assign rotated[0] = rotated_a_i;
+  assign rotated[1] = rotated_a_q;
+  assign rotated[2] = rotated_b_i;
+  assign rotated[3] = rotated_b_q;
+
+  // Add in carry-select blocks of 7, 7, 7, 5 and 6 bits, so that each carry
+  // drives few loads. The block sums are kept, because ABC otherwise folds
+  // each pair back into one ripple adder that does not fit the cycle after
+  // the bank read. Above bit 25 the rotated value is only its sign, so the
+  // sum can only overflow from a stored top of 011111 with a carry into bit
+  // 26, or of 100000 without one. Both clamped results are formed early and
+  // the carry into bit 26 picks last.
+  for (genvar word = 0; word < 4; word++) begin : g_sum
+    logic [25:0] addend;
+    logic        sign;
+    logic [5:0]  top_stored;
+    logic [3:0]  carry;
+    logic [25:0] bottom;
+    logic [31:0] result [2];
+    (* keep *) logic [7:0] block_0;
+    (* keep *) logic [7:0] block_1 [2];
+    (* keep *) logic [7:0] block_2 [2];
+    (* keep *) logic [5:0] block_3 [2];
+    (* keep *) logic [5:0] top     [2];
+
+    assign addend     = 26'(rotated[word]);
+    assign sign       = rotated[word][26];
+    assign top_stored = stored[word][31:26];
+
+    assign block_0    = 8'(stored[word][6:0]) + 8'(addend[6:0]);
+    assign block_1[0] = 8'(stored[word][13:7]) + 8'(addend[13:7]);
+    assign block_1[1] = 8'(stored[word][13:7]) + 8'(addend[13:7]) + 8'd1;
+    assign block_2[0] = 8'(stored[word][20:14]) + 8'(addend[20:14]);
+    assign block_2[1] = 8'(stored[word][20:14]) + 8'(addend[20:14]) + 8'd1;
+    assign block_3[0] = 6'(stored[word][25:21]) + 6'(addend[25:21]);
+    assign block_3[1] = 6'(stored[word][25:21]) + 6'(addend[25:21]) + 6'd1;
+    assign top[0]     = top_stored - 6'(sign);
+    assign top[1]     = top_stored - 6'(sign) + 6'd1;
+
+    assign carry[0] = block_0[7];
+    assign carry[1] = block_1[0][7] || (block_1[1][7] && carry[0]);
+    assign carry[2] = block_2[0][7] || (block_2[1][7] && carry[1]);
+    assign carry[3] = block_3[0][5] || (block_3[1][5] && carry[2]);
+    assign bottom   = {block_3[carry[2]][4:0], block_2[carry[1]][6:0], block_1[carry[0]][6:0], block_0[6:0]};
+
+    assign result[0] = sign && top_stored == 6'b100000 ? 32'h8000_0000 : {top[0], bottom};
+    assign result[1] = !sign && top_stored == 6'b011111 ? 32'h7fff_ffff : {top[1], bottom};
+
+    assign combined[word] = result[carry[3]];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,12 +344,12 @@ module ssb_combiner (
       mw_b_q <= '0;
     end else begin
       if (pipe_a[3].valid) begin
-        mw_a_i <= saturate_add(stored_a[31:0], rotated_a_i, pipe_a[3].add);
-        mw_a_q <= saturate_add(stored_a[63:32], rotated_a_q, pipe_a[3].add);
+        mw_a_i <= combined[0];
+        mw_a_q <= combined[1];
       end
       if (pipe_b[3].valid) begin
-        mw_b_i <= saturate_add(stored_b[31:0], rotated_b_i, pipe_b[3].add);
-        mw_b_q <= saturate_add(stored_b[63:32], rotated_b_q, pipe_b[3].add);
+        mw_b_i <= combined[2];
+        mw_b_q <= combined[3];
       end
     end
   end

@@ -12,8 +12,9 @@ module ssb_magnitude (
   logic        load_1;
   logic [31:0] absolute_i;
   logic [31:0] absolute_q;
-  logic [31:0] larger;
-  logic [31:0] smaller;
+  logic        i_larger;
+  logic [31:0] sum_i_larger;
+  logic [31:0] sum_q_larger;
 
   // Take absolute values
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,15 +31,17 @@ module ssb_magnitude (
     end
   end
 
-  // Add half the smaller to the larger
-  assign larger  = (absolute_i >= absolute_q) ? absolute_i : absolute_q;
-  assign smaller = (absolute_i >= absolute_q) ? absolute_q : absolute_i;
+  // Add half the smaller to the larger. Both sums are formed while the
+  // compare runs, so the compare only picks one of them.
+  assign i_larger     = absolute_i >= absolute_q;
+  assign sum_i_larger = absolute_i + (absolute_q >> 1);
+  assign sum_q_larger = absolute_q + (absolute_i >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
     end else if (load_1) begin
-      magnitude <= larger + (smaller >> 1);
+      magnitude <= i_larger ? sum_i_larger : sum_q_larger;
     end
   end
 

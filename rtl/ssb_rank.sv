@@ -155,19 +155,30 @@ module ssb_rank (
     end
   end
 
-  // Split m into h and d. The product by 2731 / 2^14 gives m div 6 exactly
-  // for every m below 2,016.
-  logic [10:0] lead_metric;
-  logic [24:0] lead_scaled;
+  // Split m into h and d by long division. Halving m first leaves a division
+  // by 3, whose remainder fits two bits, and m div 6 is the quotient of that.
+  // This is shallower and smaller than a product by a reciprocal.
+  function automatic logic [11:0] split(input logic [10:0] metric);
+    logic [1:0] remainder;
+    logic [2:0] partial;
+    logic [8:0] quotient;
+    remainder = 2'(metric[10]);
+    for (int n = 9; n >= 1; n--) begin
+      partial       = {remainder, metric[n]};
+      quotient[n-1] = partial >= 3'd3;
+      remainder     = partial >= 3'd3 ? 2'(partial - 3'd3) : partial[1:0];
+    end
+    return {quotient, remainder, metric[0]};
+  endfunction
 
-  assign lead_metric = sss_lead.key[10:0];
-  assign lead_scaled = 25'(lead_metric) * 25'd2731;
-  assign lead_slot   = sss_lead.key[14:11];
-  assign lead_h      = lead_scaled[22:14];
-  assign lead_d      = 3'(lead_metric - 11'(lead_h) * 11'd6);
-  assign lead_mag    = sss_lead.magnitude;
-  assign dmrs_j      = dmrs_lead.key[3:0];
-  assign dmrs_mag    = dmrs_lead.magnitude;
+  logic [10:0] lead_metric;
+
+  assign lead_metric      = sss_lead.key[10:0];
+  assign lead_slot        = sss_lead.key[14:11];
+  assign {lead_h, lead_d} = split(lead_metric);
+  assign lead_mag         = sss_lead.magnitude;
+  assign dmrs_j           = dmrs_lead.key[3:0];
+  assign dmrs_mag         = dmrs_lead.magnitude;
 
   // Build the packet
   logic        found;

@@ -56,6 +56,11 @@ module ssb_rotator (
     '{plus(11), minus(8), minus(4), minus(0), NONE}
   };
 
+  // One offset-binary field, {~sign, rest} << shift
+  function automatic logic [WIDTH-1:0] field(input logic [24:0] value, input int shift);
+    return WIDTH'({!value[24], value[23:0]}) << shift;
+  endfunction
+
   // A digit's term enters the sum as offset binary, {~sign, rest} << shift,
   // so that no term needs sign extension. An inverted term also owes a one.
   // The offsets and ones go into a constant for each base.
@@ -80,7 +85,13 @@ module ssb_rotator (
     return total;
   endfunction
 
-  // The constant also adds 1023 for the rounding, see stage 3
+  // Bases 1 and 2 share their first three sine digits, and the fourth has
+  // the same sign. Those four terms are always formed, from an operand that is
+  // zero at base 0.
+  localparam int SHARED = 4;
+
+  // The constant also adds 1023 for the rounding, see stage 3. At base 0 it
+  // takes back what the shared sine terms give for a zero operand.
   function automatic logic [WIDTH-1:0] constant(input logic [1:0] base, input logic quadrature);
     logic [WIDTH-1:0] total;
     total = WIDTH'(1023);
@@ -89,6 +100,11 @@ module ssb_rotator (
     end
     for (int n = 0; n < 5; n++) begin
       total += offset(quadrature ? flip(SINE[base][n]) : SINE[base][n]);
+    end
+    if (base == 0) begin
+      for (int n = 0; n < SHARED; n++) begin
+        total -= place(quadrature ? flip(SINE[2][n]) : SINE[2][n], 25'd0);
+      end
     end
     return total;
   endfunction
@@ -122,20 +138,37 @@ module ssb_rotator (
   logic signed [24:0] operand_i;
   logic signed [24:0] operand_q;
   logic [2:0]         operand_base;
+  logic [2:0]         operand_base_n;
+  logic               operand_sine;
   logic               operand_negate;
 
-  // Hold the operands between loads so that an idle rotator does not toggle
+  // Hold the operands between loads so that an idle rotator does not toggle.
+  // The base is held twice, the second copy inverted so that synthesis keeps
+  // both, and each copy drives the terms of one output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_i      <= '0;
       operand_q      <= '0;
       operand_base   <= 3'b001;
+      operand_base_n <= 3'b110;
       operand_negate <= 1'b0;
     end else if (load) begin
       operand_i      <= in_i;
       operand_q      <= in_q;
       operand_base   <= 3'b001 << (phase >= 3'd3 ? phase - 3'd3 : phase);
+      operand_base_n <= ~(3'b001 << (phase >= 3'd3 ? phase - 3'd3 : phase));
       operand_negate <= phase >= 3'd3;
+    end
+  end
+
+  // Hold a separate sine enable for the i terms. It also loads in the cycle
+  // after a load, which stage 1 never sees, only so that synthesis does not
+  // merge it with operand_base_n[0].
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sine <= 1'b0;
+    end else if (load || load_1) begin
+      operand_sine <= phase != 3'd0 && phase != 3'd3;
     end
   end
 
@@ -151,43 +184,65 @@ module ssb_rotator (
     end
   end
 
-  // Select the terms of the base
+  // Select the terms of the base, digit by digit as in the tables above.
+  // Each term is a mux on one or two base bits, which the one-hot base allows,
+  // and the q terms use the inverted copy of the base. This keeps the fanout
+  // of each base bit low enough for stage 1, which also holds the carry-save
+  // tree.
   logic [WIDTH-1:0] term_i [9];
   logic [WIDTH-1:0] term_q [9];
+  logic [2:0]       base_i;
+  logic [2:0]       base_q;
+  logic [24:0]      sine_i;
+  logic [24:0]      sine_q;
 
-  always_comb begin
-    for (int n = 0; n < 9; n++) begin
-      term_i[n] = '0;
-      term_q[n] = '0;
-    end
-    for (int base = 0; base < 3; base++) begin
-      if (operand_base[base]) begin
-        for (int n = 0; n < 3; n++) begin
-          term_i[n] |= place(COSINE[base][n], operand_i);
-          term_q[n] |= place(COSINE[base][n], operand_q);
-        end
-        for (int n = 0; n < 5; n++) begin
-          term_i[3 + n] |= place(SINE[base][n], operand_q);
-          term_q[3 + n] |= place(flip(SINE[base][n]), operand_i);
-        end
-        term_i[8] |= CONSTANT_I[base];
-        term_q[8] |= CONSTANT_Q[base];
-      end
-    end
+  assign base_i = operand_base;
+  assign base_q = ~operand_base_n;
+  assign sine_q = operand_sine ? operand_q : '0;
+  assign sine_i = base_q[0] ? '0 : operand_i;
+
+  // Cosine digits
+  assign term_i[0] = base_i[0] ? field(operand_i, 11) : field(operand_i ^ {25{base_i[2]}}, 10);
+  assign term_q[0] = base_q[0] ? field(operand_q, 11) : field(operand_q ^ {25{base_q[2]}}, 10);
+  assign term_i[1] = base_i[2] ? field(operand_i, 2) : field(~operand_i, 0);
+  assign term_q[1] = base_q[2] ? field(operand_q, 2) : field(~operand_q, 0);
+  assign term_i[2] = base_i[1] ? field(operand_i, 3) : '0;
+  assign term_q[2] = base_q[1] ? field(operand_q, 3) : '0;
+
+  // Sine digits, negated for the q terms
+  for (genvar n = 0; n < SHARED - 1; n++) begin : g_shared
+    assign term_i[3 + n] = place(SINE[2][n], sine_q);
+    assign term_q[3 + n] = place(flip(SINE[2][n]), sine_i);
   end
 
-  // Reduce to two rows and add the low bits
+  assign term_i[6] = base_i[1] ? place(SINE[1][3], sine_q) : place(SINE[2][3], sine_q);
+  assign term_q[6] = base_q[1] ? place(flip(SINE[1][3]), sine_i) : place(flip(SINE[2][3]), sine_i);
+  assign term_i[7] = base_i[1] ? field(operand_q, 0) : '0;
+  assign term_q[7] = base_q[1] ? field(~operand_i, 0) : '0;
+
+  assign term_i[8] = base_i[0] ? CONSTANT_I[0] : base_i[1] ? CONSTANT_I[1] : CONSTANT_I[2];
+  assign term_q[8] = base_q[0] ? CONSTANT_Q[0] : base_q[1] ? CONSTANT_Q[1] : CONSTANT_Q[2];
+
+  // Reduce to two rows
   logic [WIDTH-1:0] sum_i;
   logic [WIDTH-1:0] sum_q;
   logic [WIDTH-1:0] carry_i;
   logic [WIDTH-1:0] carry_q;
-  logic [SPLIT:0]   low_i;
-  logic [SPLIT:0]   low_q;
 
   assign {carry_i, sum_i} = reduce(term_i);
   assign {carry_q, sum_q} = reduce(term_q);
-  assign low_i = (SPLIT+1)'(sum_i[SPLIT-1:0]) + (SPLIT+1)'(carry_i[SPLIT-1:0]);
-  assign low_q = (SPLIT+1)'(sum_q[SPLIT-1:0]) + (SPLIT+1)'(carry_q[SPLIT-1:0]);
+
+  // Add the low bits. Bits 0 to 10 of the sum are all ones exactly when the
+  // two rows are complements there, so that test needs no carries.
+  logic [SPLIT:11] low_i;
+  logic [SPLIT:11] low_q;
+  logic            ones_i;
+  logic            ones_q;
+
+  assign low_i  = (SPLIT-10)'(((SPLIT+1)'(sum_i[SPLIT-1:0]) + (SPLIT+1)'(carry_i[SPLIT-1:0])) >> 11);
+  assign low_q  = (SPLIT-10)'(((SPLIT+1)'(sum_q[SPLIT-1:0]) + (SPLIT+1)'(carry_q[SPLIT-1:0])) >> 11);
+  assign ones_i = &(sum_i[10:0] ^ carry_i[10:0]);
+  assign ones_q = &(sum_q[10:0] ^ carry_q[10:0]);
 
   logic [WIDTH-1:SPLIT] upper_sum_i;
   logic [WIDTH-1:SPLIT] upper_sum_q;
@@ -215,10 +270,10 @@ module ssb_rotator (
       upper_sum_q   <= sum_q[WIDTH-1:SPLIT];
       upper_carry_i <= carry_i[WIDTH-1:SPLIT];
       upper_carry_q <= carry_q[WIDTH-1:SPLIT];
-      lower_i       <= low_i[SPLIT:11];
-      lower_q       <= low_q[SPLIT:11];
-      ones_1_i      <= &low_i[10:0];
-      ones_1_q      <= &low_q[10:0];
+      lower_i       <= low_i;
+      lower_q       <= low_q;
+      ones_1_i      <= ones_i;
+      ones_1_q      <= ones_q;
       negate_1      <= operand_negate;
     end
   end
