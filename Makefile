@@ -31,7 +31,6 @@ SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 .PHONY: cases synth floorplan place check-constraints cts route finish count picture ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
-PICTURE_UM_PER_PIXEL ?= 3.0
 
 cases:
 	python3 model/cases.py
@@ -75,9 +74,11 @@ count:
 	COUNT_OUT=$(WORK)/synth_units.txt yosys -q -c scripts/count_cells.tcl
 	$(OPENROAD) -python -exit -no_splash scripts/count_placed.py --odb $(WORK)/placed.odb | tee $(WORK)/placed_units.txt
 
+# Draw at 3 um a pixel, where every cell shows, and shrink to 640 pixels wide
 picture:
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_UM_PER_PIXEL=$(PICTURE_UM_PER_PIXEL) QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(WORK)/picture_full.png PICTURE_UM_PER_PIXEL=3.0 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl
+	convert $(WORK)/picture_full.png -resize 640x -colors 64 $(PICTURE_PNG)
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json

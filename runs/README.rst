@@ -26,3 +26,11 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 2,508,075
+   * - `r02 <r02_reworked_placement.rst>`_
+     - placement with timing repair
+     - -1.35
+     - -320.25
+     - -0.69
+     - \-
+     - \-
+     - 2,270,280
