@@ -53,14 +53,22 @@ module ssb_capture (
 
   logic [31:0] nco_phase;
   logic [47:0] nco_freq;
+  logic [1:0]  phase_carry;
+  logic        freq_carry;
+  logic        nco_step;
   logic [31:0] start_phase;
   logic [47:0] start_freq;
   logic [47:0] drift_step;
-  logic [31:0] next_phase;
-  logic [47:0] next_freq;
+  logic [17:0] phase_low_sum;
+  logic [24:0] freq_low_sum;
   logic [23:0] gap_count;
 
-  logic [15:0]        x_phase;
+  logic [7:0]         table_offset;
+  logic [10:0]        near_value;
+  logic [10:0]        far_value;
+  logic [1:0]         x_quadrant;
+  logic [10:0]        x_near;
+  logic [10:0]        x_far;
   logic [10:0]        x_index;
   logic [4:0]         stage;
   logic               result_pending;
@@ -98,8 +106,6 @@ module ssb_capture (
   endfunction
 
   assign drift_step = {{16{cfg_nco_drift[31]}}, cfg_nco_drift};
-  assign next_phase = nco_phase + nco_freq[47:16];
-  assign next_freq  = nco_freq + drift_step;
 
   assign accept      = s_axis_tvalid & s_axis_tready;
   assign early_last  = s_axis_tlast & (window_count != 11'd2047);
@@ -193,28 +199,50 @@ module ssb_capture (
   end
 
   // NCO phase and frequency
+  // Both accumulators add their low half in a step and pass its carry to the high half in the next
+  // cycle, and any cycle without a step settles the last carry. A gap steps every cycle, so a step
+  // takes the pending frequency carry into the phase. The phase is read only after a cycle without
+  // a step (samples are at least two cycles apart), when both carries are zero.
+  assign nco_step      = take_sample | (state == GAP && gap_count != 24'd0);
+  assign freq_low_sum  = {1'b0, nco_freq[23:0]} + {1'b0, drift_step[23:0]};
+  assign phase_low_sum = {2'b00, nco_phase[15:0]} + {2'b00, nco_freq[31:16]} + {9'd0, freq_carry, 8'd0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_phase   <= '0;
       nco_freq    <= '0;
+      phase_carry <= '0;
+      freq_carry  <= 1'b0;
+    end else if (nco_init) begin
+      nco_phase   <= '0;
+      nco_freq    <= {cfg_nco_freq, 16'd0};
+      phase_carry <= '0;
+      freq_carry  <= 1'b0;
+    end else if (!abort && nco_step) begin
+      nco_phase   <= {nco_phase[31:16] + nco_freq[47:32] + 16'(phase_carry), phase_low_sum[15:0]};
+      nco_freq    <= {nco_freq[47:24] + drift_step[47:24] + 24'(freq_carry), freq_low_sum[23:0]};
+      phase_carry <= phase_low_sum[17:16];
+      freq_carry  <= freq_low_sum[24];
+    end else if (!abort && state == RESTART) begin
+      nco_phase   <= start_phase;
+      nco_freq    <= start_freq;
+      phase_carry <= '0;
+      freq_carry  <= 1'b0;
+    end else if (phase_carry != 2'd0 || freq_carry) begin
+      nco_phase[31:16] <= nco_phase[31:16] + 16'(phase_carry);
+      nco_freq[47:24]  <= nco_freq[47:24] + 24'(freq_carry);
+      phase_carry      <= '0;
+      freq_carry       <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_phase <= '0;
       start_freq  <= '0;
-    end else if (nco_init) begin
-      nco_phase <= '0;
-      nco_freq  <= {cfg_nco_freq, 16'd0};
-    end else if (!abort) begin
-      if (state == IDLE && capture_start) begin
-        start_phase <= nco_phase;
-        start_freq  <= nco_freq;
-      end
-
-      if (take_sample || (state == GAP && gap_count != 24'd0)) begin
-        nco_phase <= next_phase;
-        nco_freq  <= next_freq;
-      end else if (state == RESTART) begin
-        nco_phase <= start_phase;
-        nco_freq  <= start_freq;
-      end
+    end else if (!nco_init && !abort && state == IDLE && capture_start) begin
+      start_phase <= nco_phase;
+      start_freq  <= nco_freq;
     end
   end
 
@@ -248,18 +276,35 @@ module ssb_capture (
     end
   end
 
-  // Load the sample and its phase, then swap I and Q for the second product pair
+  // Look up the quarter-wave table for the phase of the next sample, which is settled by then
+  assign table_offset = nco_phase[29:22];
+
+  ssb_sine_table u_near (
+    .index ({1'b0, table_offset}),
+    .value (near_value)
+  );
+
+  ssb_sine_table u_far (
+    .index (9'd256 - {1'b0, table_offset}),
+    .value (far_value)
+  );
+
+  // Load the sample and its table values, then swap I and Q for the second product pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a <= '0;
-      operand_b <= '0;
-      x_phase   <= '0;
-      x_index   <= '0;
+      operand_a  <= '0;
+      operand_b  <= '0;
+      x_quadrant <= '0;
+      x_near     <= '0;
+      x_far      <= '0;
+      x_index    <= '0;
     end else if (take_sample) begin
-      operand_a <= s_axis_tdata[15:0];
-      operand_b <= s_axis_tdata[31:16];
-      x_phase   <= nco_phase[31:16];
-      x_index   <= window_count;
+      operand_a  <= s_axis_tdata[15:0];
+      operand_b  <= s_axis_tdata[31:16];
+      x_quadrant <= nco_phase[31:30];
+      x_near     <= near_value;
+      x_far      <= far_value;
+      x_index    <= window_count;
     end else if (stage[1]) begin
       operand_a <= operand_b;
       operand_b <= operand_a;
@@ -279,11 +324,27 @@ module ssb_capture (
     end
   end
 
-  ssb_sincos u_sincos (
-    .phase  (x_phase),
-    .cosine (cosine),
-    .sine   (sine)
-  );
+  // Fold the quarter wave into the four quadrants
+  always_comb begin
+    case (x_quadrant)
+      2'd0: begin
+        sine   = {1'b0, x_near};
+        cosine = {1'b0, x_far};
+      end
+      2'd1: begin
+        sine   = {1'b0, x_far};
+        cosine = -{1'b0, x_near};
+      end
+      2'd2: begin
+        sine   = -{1'b0, x_near};
+        cosine = -{1'b0, x_far};
+      end
+      default: begin
+        sine   = -{1'b0, x_far};
+        cosine = {1'b0, x_near};
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,10 +353,12 @@ module ssb_capture (
     end else if (stage[0]) begin
       c_reg <= cosine;
       s_reg <= sine;
+    end else if (stage[1]) begin
+      s_reg <= -s_reg;
     end
   end
 
-  // Take xI*c and xQ*s first, then xQ*c and xI*s
+  // Take xI*c and xQ*s first, then xQ*c and xI*(-s), so that both sums are additions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_a <= '0;
@@ -309,10 +372,8 @@ module ssb_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotated_sum <= '0;
-    end else if (stage[2]) begin
+    end else if (stage[2] || stage[3]) begin
       rotated_sum <= product_a + product_b;
-    end else if (stage[3]) begin
-      rotated_sum <= product_a - product_b;
     end
   end
 

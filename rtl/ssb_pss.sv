@@ -71,12 +71,14 @@ module ssb_pss
   logic signed [26:0] product;
   logic signed [34:0] round_in;
   logic [34:0]        round_sum;
+  logic [34:0]        round_bias;
   logic [35:0]        biased;
-  logic [35:0]        biased_sum;
-  logic [35:0]        round_bias;
   logic [35:0]        above_window;
+  logic [35:0]        below_shift;
   logic [3:0]         window;
   logic               window_fits;
+  logic               tie_up;
+  logic signed [4:0]  window_rounded;
   logic [4:0]         shift;
   logic signed [3:0]  quant_i;
   logic signed [3:0]  quant_q;
@@ -148,7 +150,6 @@ module ssb_pss
   logic signed [11:0] energy_c_q;
   logic [1:0]         energy_root;
   logic [9:0]         energy_n;
-  logic signed [11:0] square_in;
   logic [11:0]        square_magnitude;
   logic [23:0]        square_rows [0:11];
   logic [22:0]        energy_sum;
@@ -158,6 +159,7 @@ module ssb_pss
   // Peaks and track window
   logic [2:0]         rising;
   logic               not_above;
+  logic               above_scan;
   logic [22:0]        energy_cur [0:2];
   logic [11:0]        peak_c_i [0:2];
   logic [11:0]        peak_c_q [0:2];
@@ -181,7 +183,7 @@ module ssb_pss
   logic               cordic_done;
   logic [15:0]        cordic_phase;
   logic               scan_active;
-  logic [3:0]         scan_pair;
+  logic [7:0]         scan_pair;
   logic               scan_pair_valid;
   logic               scan_first;
   logic [22:0]        pair_energy;
@@ -263,11 +265,18 @@ module ssb_pss
   end
 
   // Step through the eight half products, the two roundings and the hand-over
+  // Decode the adder controls a step ahead, since they fan out over the whole accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      calc <= '0;
+      calc          <= '0;
+      product_high  <= 1'b0;
+      product_first <= 1'b0;
+      product_minus <= 1'b0;
     end else if (abort || clear) begin
-      calc <= '0;
+      calc          <= '0;
+      product_high  <= 1'b0;
+      product_first <= 1'b0;
+      product_minus <= 1'b0;
     end else if (take_odd) begin
       calc <= 13'd1;
     end else if (calc[12]) begin
@@ -275,7 +284,10 @@ module ssb_pss
         calc <= '0;
       end
     end else begin
-      calc <= {calc[11:0], 1'b0};
+      calc          <= {calc[11:0], 1'b0};
+      product_high  <= calc[2] | calc[4] | calc[6] | calc[8];
+      product_first <= calc[1] | calc[5];
+      product_minus <= calc[7] | calc[8];
     end
   end
 
@@ -298,14 +310,13 @@ module ssb_pss
     end
   end
 
-  // Add the half products of each lag-one component
-  assign product_high  = calc[3] | calc[5] | calc[7] | calc[9];
-  assign product_first = calc[2] | calc[6];
-  assign product_minus = calc[8] | calc[9];
-  assign product_term  = product_high ? {product[25:0], 9'd0} : {{9{product[25]}}, product[25:0]};
+  // Add the half products of each lag-one component, high halves at calc 3, 5, 7 and 9, the first
+  // of a component at calc 2 and 6, and negated ones at calc 8 and 9
+  assign product_term = product_high ? {product[25:0], 9'd0} : {{9{product[25]}}, product[25:0]};
 
-  // Subtract as the inverted term plus a carry-in, which rides in below the low bit
-  assign round_sum = 35'(({product_first ? 35'd0 : round_in, 1'b1} + {product_term ^ {35{product_minus}}, product_minus}) >> 1);
+  // Start each component from the rounding bias, so that no adder is needed after the last product.
+  // Subtract as the inverted term plus a carry-in, which rides in below the low bit.
+  assign round_sum = 35'(({product_first ? round_bias : round_in, 1'b1} + {product_term ^ {35{product_minus}}, product_minus}) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -333,41 +344,50 @@ module ssb_pss
   end
 
   // Round by PSS_SHIFT and clamp to +-7
-  // The bias 2^(shift-1) - 1 goes in as a mask of low ones, and 1 for p >= 0 as a carry-in.
-  assign shift      = (pss_shift == 5'd0) ? 5'd1 : pss_shift;
-  assign round_bias = ~({36{1'b1}} << (shift - 5'd1));
-  assign biased_sum = 36'(({round_in[34], round_in, 1'b1} + {round_bias, ~round_in[34]}) >> 1);
+  // The sum p arrives with the bias 2^(shift-1) - 1 already added. The further 1 for p >= 0 only
+  // reaches the window on a tie, where the low bits are all ones and the sign of p is the sign of
+  // the biased sum, so it is added to the 4-bit window instead of the whole sum.
+  assign shift  = (pss_shift == 5'd0) ? 5'd1 : pss_shift;
+  assign biased = {round_in[34], round_in};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_bias <= '0;
+    end else if (clear) begin
+      round_bias <= 35'(~({36{1'b1}} << (shift - 5'd1)));
+    end
+  end
 
   // Take the four bits at the shift, and saturate unless every bit above them is a sign bit
-  assign window       = 4'(biased >> shift);
-  assign above_window = {36{1'b1}} << (6'(shift) + 6'd3);
-  assign window_fits  = ~|((biased ^ {36{biased[35]}}) & above_window);
+  assign window         = 4'(biased >> shift);
+  assign above_window   = {36{1'b1}} << (6'(shift) + 6'd3);
+  assign below_shift    = ~({36{1'b1}} << shift);
+  assign window_fits    = ~|((biased ^ {36{biased[35]}}) & above_window);
+  assign tie_up         = ~biased[35] & ((biased & below_shift) == below_shift);
+  assign window_rounded = {window[3], window} + {4'd0, tie_up};
 
   always_comb begin
     if (!window_fits) begin
       clamped = biased[35] ? -4'sd7 : 4'sd7;
-    end else if (window == 4'b1000) begin
+    end else if (window_rounded == 5'sd8) begin
+      clamped = 4'sd7;
+    end else if (window_rounded == -5'sd8) begin
       clamped = -4'sd7;
     end else begin
-      clamped = window;
+      clamped = window_rounded[3:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      biased  <= '0;
       quant_i <= '0;
       quant_q <= '0;
     end else begin
-      if (calc[6] || calc[10]) begin
-        biased <= biased_sum;
-      end
-
-      if (calc[7]) begin
+      if (calc[6]) begin
         quant_i <= clamped;
       end
 
-      if (calc[11]) begin
+      if (calc[10]) begin
         quant_q <= clamped;
       end
     end
@@ -587,9 +607,10 @@ module ssb_pss
 
   assign later_go = later_valid & (later_count == 4'd15);
 
-  // Square I and Q on one multiplier
-  assign square_in        = energy_step[0] ? energy_c_i : energy_c_q;
-  assign square_magnitude = square_in[11] ? 12'(-square_in) : 12'(square_in);
+  // Square I and Q on one multiplier, from a magnitude taken a cycle ahead
+  function automatic logic [11:0] magnitude(input logic signed [11:0] value);
+    magnitude = value[11] ? 12'(-value) : 12'(value);
+  endfunction
 
   // Add each cross product once, doubled, which needs about half the partial products of a multiplier
   always_comb begin
@@ -608,13 +629,14 @@ module ssb_pss
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_step  <= '0;
-      energy_c_i   <= '0;
-      energy_c_q   <= '0;
-      energy_root  <= '0;
-      energy_n     <= '0;
-      energy_valid <= 1'b0;
-      energy       <= '0;
+      energy_step      <= '0;
+      energy_c_i       <= '0;
+      energy_c_q       <= '0;
+      energy_root      <= '0;
+      energy_n         <= '0;
+      energy_valid     <= 1'b0;
+      energy           <= '0;
+      square_magnitude <= '0;
     end else if (abort || clear) begin
       energy_step  <= '0;
       energy_valid <= 1'b0;
@@ -622,14 +644,18 @@ module ssb_pss
       energy_step  <= {energy_step[1:0], corr_valid | later_go};
       energy_valid <= energy_step[2];
       if (corr_valid) begin
-        energy_c_i  <= acc_i[corr_root];
-        energy_c_q  <= acc_q[corr_root];
-        energy_root <= corr_root;
-        energy_n    <= corr_n;
+        energy_c_i       <= acc_i[corr_root];
+        energy_c_q       <= acc_q[corr_root];
+        energy_root      <= corr_root;
+        energy_n         <= corr_n;
+        square_magnitude <= magnitude(acc_i[corr_root]);
       end else if (later_go) begin
-        energy_c_i  <= hold_i[later_root];
-        energy_c_q  <= hold_q[later_root];
-        energy_root <= later_root;
+        energy_c_i       <= hold_i[later_root];
+        energy_c_q       <= hold_q[later_root];
+        energy_root      <= later_root;
+        square_magnitude <= magnitude(hold_i[later_root]);
+      end else if (energy_step[0]) begin
+        square_magnitude <= magnitude(energy_c_q);
       end
 
       // Add the square of Q to that of I, ready a cycle before energy_valid
@@ -641,8 +667,20 @@ module ssb_pss
 
   // Decide peaks in detect bursts and follow the timing in track bursts
   assign timing_now = {energy_n, 1'b0} - 11'd254;
-  assign not_above  = (energy_cur[energy_root] >= energy);
   assign is_peak    = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[energy_root] & not_above;
+
+  // Compare the previous energy of the root a cycle before energy_valid, when the energy is final.
+  // Neither it nor the scan result can change in that cycle, because offers are 16 cycles apart and
+  // a scan ends within ten cycles of one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      not_above  <= 1'b0;
+      above_scan <= 1'b0;
+    end else if (energy_step[2]) begin
+      not_above  <= (energy_cur[energy_root] >= energy);
+      above_scan <= (energy_cur[energy_root] > scan_energy);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -683,7 +721,7 @@ module ssb_pss
   assign offer_energy = energy_cur[energy_root];
 
   // The scan result is the weakest slot once the scan is over, and no peak is offered during a scan
-  assign offer_take = offer_valid & ((cand_count != 5'd16) | (offer_energy > scan_energy));
+  assign offer_take = offer_valid & ((cand_count != 5'd16) | above_scan);
   assign offer_slot = (cand_count != 5'd16) ? cand_count[3:0] : scan_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -745,9 +783,11 @@ module ssb_pss
   );
 
   // Find the weakest slot again, two slots a cycle, after every write to a full list
+  // The pair is selected by a one-hot count, which keeps the select fanout out of the comparison.
   always_ff @(posedge clk or negedge rst_n) begin
     logic [22:0] even_energy;
     logic [22:0] odd_energy;
+    logic [2:0]  pair_index;
     if (!rst_n) begin
       scan_active     <= 1'b0;
       scan_pair       <= '0;
@@ -763,24 +803,33 @@ module ssb_pss
     end else begin
       if (offer_take && (cand_count >= 5'd15)) begin
         scan_active <= 1'b1;
-        scan_pair   <= '0;
+        scan_pair   <= 8'd1;
       end else if (scan_active) begin
-        scan_pair <= scan_pair + 4'd1;
-        if (scan_pair == 4'd7) begin
+        scan_pair <= {scan_pair[6:0], 1'b0};
+        if (scan_pair[7]) begin
           scan_active <= 1'b0;
         end
       end
 
-      even_energy = slot_energy[{scan_pair[2:0], 1'b0}];
-      odd_energy  = slot_energy[{scan_pair[2:0], 1'b1}];
+      even_energy = '0;
+      odd_energy  = '0;
+      for (int pair = 0; pair < 8; pair++) begin
+        even_energy |= {23{scan_pair[pair]}} & slot_energy[2 * pair];
+        odd_energy  |= {23{scan_pair[pair]}} & slot_energy[2 * pair + 1];
+      end
+      pair_index = {|scan_pair[7:4], scan_pair[7] | scan_pair[6] | scan_pair[3] | scan_pair[2],
+                    scan_pair[7] | scan_pair[5] | scan_pair[3] | scan_pair[1]};
+
       scan_pair_valid <= scan_active;
-      scan_first      <= (scan_pair == 4'd0);
-      if (odd_energy < even_energy) begin
-        pair_energy <= odd_energy;
-        pair_slot   <= {scan_pair[2:0], 1'b1};
-      end else begin
-        pair_energy <= even_energy;
-        pair_slot   <= {scan_pair[2:0], 1'b0};
+      if (scan_active) begin
+        scan_first <= scan_pair[0];
+        if (odd_energy < even_energy) begin
+          pair_energy <= odd_energy;
+          pair_slot   <= {pair_index, 1'b1};
+        end else begin
+          pair_energy <= even_energy;
+          pair_slot   <= {pair_index, 1'b0};
+        end
       end
 
       if (scan_pair_valid) begin
