@@ -29,3 +29,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, and functional use holds scan_en and scan_mode at 0"
+
+# Scan ports in functional use, on the core clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.3]
+
+# Every port during a shift at 25 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads at the block's edge
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
