@@ -272,11 +272,14 @@ tree.
 The minimum delays are 0 ns. In ``shift`` every port has 10 ns each way,
 and the resets are bounded to 20 ns.
 
-Scan stays free in ``func`` instead of being held at 0. The flow then sees
-the shift paths and repairs their hold time, which it would not do in a
-mode that it does not run. The crossings between ``clk`` and ``pclk`` and
-the asynchronous inputs are bounded with ``set_max_delay
--ignore_clock_latency`` and have their hold check removed. Every exception
+In ``func`` the scan enables are held at 0 by case analysis, as the chip
+does in use. The flow reads ``constraints/iddingsite_ssb_flow.sdc``
+instead, which sources the ``func`` file and frees ``scan_en`` and
+``scan_mode`` again with a delay of 0 on ``clk``. The flow then sees the
+shift paths and repairs their hold time, which it would not do in a mode
+that it does not run. The crossings between ``clk`` and ``pclk`` and the
+asynchronous inputs are bounded with ``set_max_delay -ignore_clock_latency``
+and have their hold check removed. Every exception
 has its reason in a comment above it. There is no clock group and no false
 path that covers a whole clock.
 
@@ -297,10 +300,16 @@ else, and no chain ends on a first stage.
 Running the flow
 ----------------
 
-The ``Makefile`` drives the flow with ``flow/config.mk`` and writes
+The ``Makefile`` drives the flow with ``flow/config.mk``, which includes
+one settings file for each stage (``flow/stage_*.mk``), and writes
 everything under ``build/iddingsite_ssb``. You need the tools that the
 machine image provides (OpenROAD, Yosys, the flow scripts in
 ``$FLOW_HOME`` and the PDK in ``$PDK_ROOT``).
+
+Each stage runs the flow's own steps through ``scripts/stage.sh``, which
+hashes the stage's inputs and the stage before it, and runs the stage again
+only when that hash changes. A fresh checkout gives every file a new date,
+so dates would start the whole flow again.
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +324,24 @@ machine image provides (OpenROAD, Yosys, the flow scripts in
      - the floorplan plan in ``build/iddingsite_ssb/floorplan`` and the
        database with macros, pin constraints and power grid
    * - ``make place``
-     - ``build/iddingsite_ssb/placed.odb``, then the constraint check of
-       both modes on it
+     - ``build/iddingsite_ssb/placed.odb``, with setup repair right after
+       placement, then the constraint check of both modes on it
    * - ``make cts``
-     - the trial clock tree, with timing repair against the rebuilt port
-       delays
+     - the clock tree, with timing repair against the rebuilt port delays
+   * - ``make route``, ``make finish``
+     - the routed database, fill, ``final.odb`` and ``final.gds``
+   * - ``make count``
+     - cells by unit after synthesis (``scripts/count_cells.tcl``, with the
+       hierarchy kept) and after placement (``scripts/count_placed.py``,
+       which gives each unnamed gate the unit of its neighbours)
+   * - ``make picture``
+     - a picture of the placed design
    * - ``make ci``
      - the checks below
+
+``scripts/unit_timing.sh`` places one unit alone, repairs it and reports
+its worst paths at the slow corner. A unit loses 1 to 1.4 ns to the block's
+wires (run r02), so each unit is held to about 1 ns of slack alone.
 
 The flow stops on any of these faults:
 
