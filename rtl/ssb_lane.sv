@@ -14,6 +14,7 @@ module ssb_lane #(
   input  logic [8:1][12:0]        seed_multiple,
   input  logic [3:0][16:0]        sum_i,
   input  logic [3:0][16:0]        sum_q,
+  input  logic                    load,
   input  logic                    accumulate,
   input  logic                    first,
   input  logic                    take,
@@ -28,7 +29,6 @@ module ssb_lane #(
   output logic signed [WIDTH-1:0] result_q
 );
 
-  logic [1:0]              offset;
   logic signed [16:0]      pick_i;
   logic signed [16:0]      pick_q;
   logic                    negate_i;
@@ -38,10 +38,15 @@ module ssb_lane #(
 
   if (DMRS) begin : g_dmrs
     logic [30:0] x2;
+    logic [30:0] x2_stepped;
+    logic        x2_step;
     logic [30:0] c_init;
+    logic [3:0]  x2_chip;
     logic [3:0]  chip;
     logic [1:0]  rotation;
     logic [1:0]  rotation_upper;
+    logic [1:0]  offset;
+    logic [1:0]  turn;
     logic [3:0]  choose;
     logic [16:0] part_i;
     logic [16:0] part_q;
@@ -59,23 +64,40 @@ module ssb_lane #(
       return extended[34:4];
     endfunction
 
+    assign x2_stepped = x2_advance(x2);
+    assign x2_step    = advance || (accumulate && dmrs_mode);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x2 <= '0;
       end else if (seed) begin
         x2 <= c_init;
-      end else if (advance || (accumulate && dmrs_mode)) begin
-        x2 <= x2_advance(x2);
+      end else if (x2_step) begin
+        x2 <= x2_stepped;
       end
     end
+
+    // The select is formed while the word is on the broadcast, a cycle ahead
+    // of its accumulation, so it takes the chips that x2 will hold then.
+    assign x2_chip = seed ? c_init[3:0] : x2_step ? x2_stepped[3:0] : x2[3:0];
 
     // Turn each chip pair into a power of j. The conjugate QPSK chip (a, b)
     // is (1 - j) * j^k with k = 0, 1, 2, 3 for (0,0), (0,1), (1,1), (1,0).
     // The factor 1 - j is applied at the hand-over. An SSS chip c is (c, c).
-    assign chip           = dmrs_mode ? (gold_x1 ^ x2[3:0]) : {sss_chip[1], sss_chip[1], sss_chip[0], sss_chip[0]};
+    assign chip           = dmrs_mode ? (gold_x1 ^ x2_chip) : {sss_chip[1], sss_chip[1], sss_chip[0], sss_chip[0]};
     assign rotation       = {chip[0], chip[0] ^ chip[1]};
     assign rotation_upper = {chip[2], chip[2] ^ chip[3]};
-    assign offset         = rotation_upper - rotation;
+
+    // Register the offset and the lower RE's turn
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset <= '0;
+        turn   <= '0;
+      end else if (load) begin
+        offset <= rotation_upper - rotation;
+        turn   <= rotation;
+      end
+    end
 
     // Pick the sum for the offset. An AND-OR of one-hot selects maps smaller
     // than an indexed mux here.
@@ -91,27 +113,58 @@ module ssb_lane #(
     end
 
     // Turn it by the lower RE's power of j
-    assign pick_i   = rotation[0] ? part_q : part_i;
-    assign pick_q   = rotation[0] ? part_i : part_q;
-    assign negate_i = chip[1];
-    assign negate_q = chip[0];
+    assign pick_i   = turn[0] ? part_q : part_i;
+    assign pick_q   = turn[0] ? part_i : part_q;
+    assign negate_i = turn[1] ^ turn[0];
+    assign negate_q = turn[1];
   end else begin : g_sss
-    assign offset   = {sss_chip[1] ^ sss_chip[0], 1'b0};
-    assign pick_i   = sum_i[offset];
-    assign pick_q   = sum_q[offset];
-    assign negate_i = sss_chip[0];
-    assign negate_q = sss_chip[0];
+    logic upper_negated;
+    logic negate;
+
+    // Register whether the upper RE is negated, and the sign
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_negated <= 1'b0;
+        negate        <= 1'b0;
+      end else if (load) begin
+        upper_negated <= sss_chip[1] ^ sss_chip[0];
+        negate        <= sss_chip[0];
+      end
+    end
+
+    assign pick_i   = upper_negated ? sum_i[2] : sum_i[0];
+    assign pick_q   = upper_negated ? sum_q[2] : sum_q[0];
+    assign negate_i = negate;
+    assign negate_q = negate;
   end
 
-  // Accumulate two REs a cycle. A negative term is the inverted sum plus a
-  // carry in, so the adder stays a single carry chain.
+  // Add a 17-bit signed term. A negative term is the inverted sum plus a
+  // carry in, so the low part stays a single carry chain. The upper bits can
+  // only move by -1, 0 or +1, so both outcomes are formed from the
+  // accumulator beside the chain and the carry out picks one.
+  function automatic logic [WIDTH-1:0] add_term(input logic [WIDTH-1:0] base, input logic [16:0] sum, input logic negate);
+    logic [16:0]       term;
+    logic [17:0]       low;
+    logic [WIDTH-18:0] upper;
+    logic [WIDTH-18:0] upper_carry;
+    logic [WIDTH-18:0] upper_no_carry;
+
+    term           = sum ^ {17{negate}};
+    low            = {1'b0, base[16:0]} + {1'b0, term} + 18'(negate);
+    upper          = base[WIDTH-1:17];
+    upper_carry    = term[16] ? upper : upper + 1'b1;
+    upper_no_carry = term[16] ? upper - 1'b1 : upper;
+    return {low[17] ? upper_carry : upper_no_carry, low[16:0]};
+  endfunction
+
+  // Accumulate two REs a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
     end else if (accumulate) begin
-      acc_i <= (first ? WIDTH'(0) : acc_i) + WIDTH'(signed'(pick_i ^ {17{negate_i}})) + WIDTH'(negate_i);
-      acc_q <= (first ? WIDTH'(0) : acc_q) + WIDTH'(signed'(pick_q ^ {17{negate_q}})) + WIDTH'(negate_q);
+      acc_i <= add_term(first ? '0 : acc_i, pick_i, negate_i);
+      acc_q <= add_term(first ? '0 : acc_q, pick_q, negate_q);
     end
   end
 

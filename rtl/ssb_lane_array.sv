@@ -315,22 +315,33 @@ module ssb_lane_array #(
 
   assign lower_i = wb1_rdata[15:0];
   assign lower_q = wb1_rdata[31:16];
-  assign upper_i = tag_b.upper_zero ? 16'sd0 : wb1_rdata[47:32];
-  assign upper_q = tag_b.upper_zero ? 16'sd0 : wb1_rdata[63:48];
+  assign upper_i = wb1_rdata[47:32];
+  assign upper_q = wb1_rdata[63:48];
 
   // Form lower + j^m upper for m = 0 to 3. Every lane picks one of these and
   // turns it, so its own adder takes a single term.
+  logic [3:0][16:0] both_i;
+  logic [3:0][16:0] both_q;
   logic [3:0][16:0] sum_i;
   logic [3:0][16:0] sum_q;
 
-  assign sum_i[0] = 17'(lower_i) + 17'(upper_i);
-  assign sum_q[0] = 17'(lower_q) + 17'(upper_q);
-  assign sum_i[1] = 17'(lower_i) - 17'(upper_q);
-  assign sum_q[1] = 17'(lower_q) + 17'(upper_i);
-  assign sum_i[2] = 17'(lower_i) - 17'(upper_i);
-  assign sum_q[2] = 17'(lower_q) - 17'(upper_q);
-  assign sum_i[3] = 17'(lower_i) + 17'(upper_q);
-  assign sum_q[3] = 17'(lower_q) - 17'(upper_i);
+  assign both_i[0] = 17'(lower_i) + 17'(upper_i);
+  assign both_q[0] = 17'(lower_q) + 17'(upper_q);
+  assign both_i[1] = 17'(lower_i) - 17'(upper_q);
+  assign both_q[1] = 17'(lower_q) + 17'(upper_i);
+  assign both_i[2] = 17'(lower_i) - 17'(upper_i);
+  assign both_q[2] = 17'(lower_q) - 17'(upper_q);
+  assign both_i[3] = 17'(lower_i) + 17'(upper_q);
+  assign both_q[3] = 17'(lower_q) - 17'(upper_i);
+
+  // Drop the upper RE after the adders, so that the wide select fans out
+  // while the carries ripple
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      sum_i[m] = tag_b.upper_zero ? 17'(lower_i) : both_i[m];
+      sum_q[m] = tag_b.upper_zero ? 17'(lower_q) : both_q[m];
+    end
+  end
 
   // Hand-over state
   logic               pop;
@@ -348,9 +359,26 @@ module ssb_lane_array #(
   // DMRS result for ibar = d and each result is handed over twice. With
   // L_max = 8 the ibar order is 0 to 7 twice, which lanes 0 to 7 give as a
   // ring. With L_max = 4 it is 0 to 3 twice, then 4 to 7 twice, so lanes 0
-  // to 3 form a ring for results 0 to 3 and 8 to 11.
-  assign ring8 = bank_dmrs && lmax8_q;
-  assign ring4 = bank_dmrs && !lmax8_q && (bank_count > 6'd12 || (bank_count > 6'd4 && bank_count <= 6'd8));
+  // to 3 form a ring for results 0 to 3 and 8 to 11. The ring selects are
+  // kept in flops, formed from the next bank state, so that their fanout into
+  // the result chain starts at a register.
+  logic [5:0] next_count;
+  logic       next_dmrs;
+  logic       next_lmax8;
+
+  assign next_count = abort ? 6'd0 : take_lanes ? pending_count : pop ? bank_count - 6'd1 : bank_count;
+  assign next_dmrs  = (!abort && take_lanes) ? dmrs_mode : bank_dmrs;
+  assign next_lmax8 = (lanes_start && state == IDLE && lanes_kind == 2'd1) ? lmax8 : lmax8_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring4 <= 1'b0;
+      ring8 <= 1'b0;
+    end else begin
+      ring8 <= next_dmrs && next_lmax8;
+      ring4 <= next_dmrs && !next_lmax8 && (next_count > 6'd12 || (next_count > 6'd4 && next_count <= 6'd8));
+    end
+  end
 
   // Repeat the broadcast once per lane group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -362,11 +390,9 @@ module ssb_lane_array #(
     logic [1:0][16:0]   even_q;
     logic [1:0][16:0]   odd_i;
     logic [1:0][16:0]   odd_q;
-    logic [2*COUNT-1:0] chips;
-    logic [3:0]         gold;
     logic [COUNT-1:0]   accumulate;
+    logic [COUNT-1:0]   first;
     logic               load;
-    logic               first;
     logic               take;
     logic               shift;
     logic               seed;
@@ -379,11 +405,9 @@ module ssb_lane_array #(
       if (!rst_n) begin
         even_i <= '0;
         even_q <= '0;
-        chips  <= '0;
       end else if (load) begin
         even_i <= {sum_i[2], sum_i[0]};
         even_q <= {sum_q[2], sum_q[0]};
-        chips  <= sss_chips[2*FIRST +: 2*COUNT];
       end
     end
 
@@ -398,30 +422,24 @@ module ssb_lane_array #(
           odd_q <= {sum_q[3], sum_q[1]};
         end
       end
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          gold <= '0;
-        end else if (tag_b.step && dmrs_mode) begin
-          gold <= gold_x1[3:0];
-        end
-      end
     end else begin : g_sss
       assign odd_i = '0;
       assign odd_q = '0;
-      assign gold  = '0;
     end
 
+    // Give every lane its own first, qualified like accumulate. Identical
+    // copies would be merged by synthesis into a single flop with the load of
+    // every accumulator.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulate <= '0;
-        first      <= 1'b0;
+        first      <= '0;
         take       <= 1'b0;
         seed       <= 1'b0;
         advance    <= 1'b0;
       end else begin
         accumulate <= tag_b.step ? lane_active[FIRST +: COUNT] : '0;
-        first      <= tag_b.first;
+        first      <= tag_b.first ? lane_active[FIRST +: COUNT] : '0;
         take       <= tag_b.take;
         seed       <= tag_b.seed & HAS_DMRS;
         advance    <= tag_b.advance & HAS_DMRS;
@@ -467,14 +485,15 @@ module ssb_lane_array #(
         .seed_multiple (seed_multiple),
         .sum_i         ({odd_i[1], even_i[1], odd_i[0], even_i[0]}),
         .sum_q         ({odd_q[1], even_q[1], odd_q[0], even_q[0]}),
+        .load          (load),
         .accumulate    (accumulate[k]),
-        .first         (first),
+        .first         (first[k]),
         .take          (take),
         .shift         (shift),
         .seed          (seed),
         .advance       (advance),
-        .sss_chip      (chips[2*k +: 2]),
-        .gold_x1       (gold),
+        .sss_chip      (sss_chips[2*LANE +: 2]),
+        .gold_x1       (gold_x1[3:0]),
         .shift_in_i    (shift_in_i),
         .shift_in_q    (shift_in_q),
         .result_i      (result_i),
@@ -486,12 +505,13 @@ module ssb_lane_array #(
     end
   end
 
-  // Restore the DMRS factor 1 - j that the lanes leave out
+  // Restore the DMRS factor 1 - j that the lanes leave out. The mode selects
+  // after the adders to keep its fanout off the carry chains.
   logic signed [24:0] head_i;
   logic signed [24:0] head_q;
 
-  assign head_i = 25'(chain_i[0]) + (bank_dmrs ? 25'(chain_q[0]) : 25'sd0);
-  assign head_q = 25'(chain_q[0]) - (bank_dmrs ? 25'(chain_i[0]) : 25'sd0);
+  assign head_i = bank_dmrs ? 25'(chain_i[0]) + 25'(chain_q[0]) : 25'(chain_i[0]);
+  assign head_q = bank_dmrs ? 25'(chain_q[0]) - 25'(chain_i[0]) : 25'(chain_q[0]);
 
   // Hand results to the combiner in index order
   always_ff @(posedge clk or negedge rst_n) begin
