@@ -1,8 +1,8 @@
 # Iddingsite-SSB placement settings
 
-# Timing repair follows right after placement, so the placer itself runs
-# without timing weights.
-export GPL_TIMING_DRIVEN = 0
+# Weight the nets of failing paths in global placement, because a unit
+# loses 1 to 1.4 ns to the block's wires once placed (run r02)
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
