@@ -42,13 +42,13 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 if {[info exists ::env(CLOCK_SPOIL)]} {
   set block [ord::get_db_block]
   set victim [lindex [get_cells -hierarchical u_lanes.*result_i*] 0]
-  set inst [$block findInst [get_full_name $victim]]
+  set inst [sta::sta_to_db_inst $victim]
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   for {set step 0} {$step < 4} {incr step} {
     set delay [odb::dbInst_create $block $master "clock_spoil_$step"]
-    $delay setLocation {*}[[$inst getBBox] ll]
+    $delay setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $net
     set net [odb::dbNet_create $block "clock_spoil_net_$step"]
@@ -67,8 +67,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
   set lib_cell [get_property $cell ref_name]
   if {[string match sg13g2_*lgcp* $lib_cell]} continue
-  if {[llength [get_clocks -quiet -of_objects $pin]] == 0} continue
-  if {[get_name [lindex [get_clocks -of_objects $pin] 0]] ne "clk"} continue
+  if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
   lappend flops $pin
 }
 foreach pin [get_pins -hierarchical */A_CLK] {
