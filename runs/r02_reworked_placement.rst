@@ -128,3 +128,41 @@ Decisions
   against the goal of 2,050, and the lanes would save about 6,000 of the
   73,000 placed cells, so the design stays about twice its planned size
   either way.
+
+Trial clock tree
+----------------
+
+``make cts`` built the stock tree on this placement (at most 8 sinks a
+cluster, buffers every 100 um) and repaired timing against the rebuilt
+port delays, which took 715 s. ``scripts/clock_tree.tcl`` then measured the
+rising arrival at every ``clk`` flop and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops (ns)
+     - SRAM clock pins (ns)
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - slow
+     - 3.625 to 4.340
+     - 3.864 to 4.139
+     - 4.340 (limit 2.7)
+     - 0.715 (limit 0.6)
+   * - fast
+     - 1.905 to 2.199
+     - 1.971 to 2.088
+     - 2.199
+     - 0.294
+
+The stock tree misses both limits at the slow corner, and the SRAM clocks
+do not lead their registers (they arrive 0.10 ns after the mean flop at
+the slow corner, where the plan wants 0.4 ns before it). The latest flops
+are in the capture channel, nearest the clock pin, so the delay comes from
+the depth of the tree and its two levels of clock gates, not from the
+distance. After the tree and its repair the setup WNS was -1.78 ns (TNS
+-672 ns) and the hold WNS +0.03 ns.
+
+The spoiled copy of the check, with one lane flop clocked through four
+delay cells, fails with 1.083 ns of skew at the fast corner.
