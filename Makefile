@@ -28,7 +28,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan place check-constraints cts route finish count picture ci clean
+.PHONY: cases synth floorplan place check-constraints cts route finish count picture netlist-checks clock-report ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -79,6 +79,19 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(WORK)/picture_full.png PICTURE_UM_PER_PIXEL=3.0 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl
 	convert $(WORK)/picture_full.png -resize 640x -colors 64 $(PICTURE_PNG)
+
+# Own checks on a netlist and a clock tree
+CHECK_NETLIST ?= $(WORK)/final.v
+CHECK_TREE ?= $(WORK)/cts.odb
+netlist-checks:
+	python3 tests/netlist/gate_enable.py $(CHECK_NETLIST)
+	python3 tests/netlist/xcheck.py $(CHECK_NETLIST)
+	python3 tests/netlist/scan_flush.py $(CHECK_NETLIST)
+
+clock-report:
+	for corner in slow fast; do \
+		CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log; \
+	done
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json

@@ -346,3 +346,141 @@ only after the last sample of the packet has been taken.
 interface guide only says that a start drops ``irq``. An abort while a
 result packet is being sent is not tested, because its outcome depends on
 the cycle in which the abort arrives.
+
+Netlist checks
+--------------
+
+Three scripts in ``tests/netlist/`` check a gate-level netlist of the
+engine, either the placed netlist or the final one
+(``build/iddingsite_ssb/results/ihp-sg13g2/iddingsite_ssb/base/6_final.v``).
+You give the netlist path as the only argument and run them from any
+folder. Each prints its progress, ends with a ``PASS`` or ``FAIL`` line and
+exits with 0 or 1. The models of the cells and SRAM macros are read from the
+PDK under ``$PDK_ROOT``. A missing tool or model, a netlist line that cannot
+be parsed, a crash or a simulation that runs past its limit ends in
+``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - Command
+     - Judges
+     - Time (placed)
+   * - ``python3 tests/netlist/scan_flush.py NETLIST``
+     - the chains as connected, and a pattern shifted through them
+     - 2.5 min
+   * - ``python3 tests/netlist/xcheck.py NETLIST``
+     - unknown control outputs after a reset from an unknown state
+     - 30 s
+   * - ``python3 tests/netlist/gate_enable.py NETLIST``
+     - the test enable of every clock gate
+     - 10 s
+
+Each script writes to its own folder under
+``/var/cache/iddingsite_build/netlist_checks/`` unless you name another
+with ``--build``. The simulation logs and the exact command lines are kept
+there.
+
+Both simulations run Icarus with ``FUNCTIONAL`` defined and the kit models,
+with one change. The cell models are copied into the build folder with a
+0.1 ns delay on every flop output, because the clock tree has no delay in
+simulation and a flop behind more clock buffers than its neighbour would
+take the neighbour's new value and drop a bit. With four extra buffers in
+the clock of one chain flop, the unchanged models drop bits of that chain.
+The copy models an ideal clock tree, so hold time in shift is left to the
+timing run in the ``shift`` mode.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_flush.py`` first traces each chain from ``scan_out[i]`` back through
+buffers, inverters and SCD pins until it reaches a port. The trace passes
+when:
+
+* chain ``i`` starts at ``scan_in[i]``;
+* every scan flop (``sg13g2_sdf*``) lies on exactly one chain;
+* the SCE pin of every scan flop is driven by ``scan_en`` through an even
+  number of inverters;
+* a chain is clocked by ``clk`` only, by ``pclk`` only, or by ``clk`` and
+  then ``pclk`` with one step between them;
+* the longest and the shortest chain differ by at most 2% of the ideal
+  length (the scan flops divided by eight, rounded up), which also holds the
+  longest chain, and so the shift time, within 2% of the ideal.
+
+The script prints the length, the clocks and the inverter count of every
+chain, and the spread of the lengths.
+
+The testbench ``tb_scan_flush`` then holds ``scan_mode`` and ``scan_en`` at 1
+and both resets inactive, ties the stream and APB inputs to 0, and runs
+``clk`` and ``pclk`` in phase at 40 ns. Each ``scan_in`` bit gets its own
+pattern, in which the level changes after runs of 1 to 32 cycles whose
+lengths come from a 16-bit LFSR seeded per chain. The runs have no period,
+so a chain that is one flop short or long fails. They also keep the
+activity low, because a random pattern takes about five times as long to
+simulate. The bench shifts for twice the longest chain plus 64 cycles and
+samples ``scan_out`` 10 ns before each rising edge. For a
+chain of ``n`` flops, ``scan_out`` must be unknown in the first ``n``
+samples, since every flop starts unknown, and must then equal the bit sent
+``n`` cycles earlier (inverted for an odd inverter count). The bench stops
+after 100 errors.
+
+You see the check fail with ``--spoil swap``, which exchanges the SCD
+connections of the middle flops of chains 2 and 5 in a copy of the netlist,
+or with ``--spoil tie``, which ties the SCD pin of the middle flop of chain
+2 low. The trace and the simulation must both fail on each copy.
+``--self-test`` runs both copies and passes only if that is so.
+
+Reset from unknown
+~~~~~~~~~~~~~~~~~~
+
+``xcheck.py`` runs the testbench ``tb_xcheck`` on the netlist. Every flop and
+every SRAM output starts unknown. ``clk`` runs at 8.51 ns and ``pclk`` at
+25 ns with a 3 ns offset, ``scan_en`` and ``scan_mode`` are 0, and the
+stream and APB inputs are 0. Both resets are held low for 64 ``clk``
+cycles. ``rst_n`` is released first and ``presetn`` 2 ns after the next
+rising edge of ``pclk``, and the engine then stays idle for 600 ``clk``
+cycles.
+
+From the fourth ``clk`` cycle of the reset to the end, ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``irq`` are sampled at every falling
+edge of ``clk``, and ``pready`` and ``pslverr`` at every falling edge of
+``pclk``. One unknown sample fails the check. The interface guide gives no
+value to ``m_axis_tdata`` outside a beat, nor to ``prdata`` outside the last
+cycle of a transfer, so these may be unknown while ``m_axis_tvalid`` or
+``pready`` is low and fail the check only while it is high. The bench
+counts the samples with unknown data and prints the unknown bits of
+``m_axis_tdata``, ``prdata`` and ``scan_out`` at the end. ``scan_out``
+shows the last flop of each chain in functional use and may be unknown
+where that flop has no reset.
+
+You see the check fail with ``--spoil m_axis_tvalid``, which ties the
+``RESET_B`` pin of the flop behind ``m_axis_tvalid`` high in a copy of the
+netlist. That flop is clocked through the ranking gate, which stays closed
+while the engine is idle, so the output stays unknown. ``--self-test`` runs
+the copy and passes only if it fails.
+
+Clock gate test enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+``gate_enable.py`` reads the netlist and follows the SCE pin of every
+``sg13g2_slgcp`` gate back through buffers and inverters. Each must reach
+the port ``scan_en`` through an even number of inverters. The check also
+fails when the netlist holds no such gate or any ``sg13g2_lgcp`` gate, which
+has no test enable. It prints the number of gates and the longest buffer
+path from ``scan_en``.
+
+You see the check fail with ``--spoil low``, which ties the SCE pin of one
+gate to 0 in a copy, or with ``--spoil mode``, which moves it to
+``scan_mode``. ``--self-test`` runs both copies and passes only if both
+fail. The scan simulation also fails on the copy with SCE tied low, while
+its trace passes, because the flops behind that gate stop during the shift.
+
+What the netlist checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan simulation only shifts. It takes no capture cycle with ``scan_en``
+low and does not check the reset bypass with a reset pulsed in test mode.
+The reset check runs the engine idle and makes no APB transfer and no
+search, so ``prdata`` and ``m_axis_tdata`` are never judged while valid
+there. Neither simulation checks timing.
