@@ -78,8 +78,23 @@ module ssb_capture (
   logic signed [11:0] s_reg;
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
-  logic signed [27:0] product_a;
-  logic signed [27:0] product_b;
+  logic signed [21:0] partial_a_low;
+  logic signed [21:0] partial_a_high;
+  logic signed [21:0] partial_b_low;
+  logic signed [21:0] partial_b_high;
+  logic [28:0]        word_a_low;
+  logic [28:0]        word_b_low;
+  logic [28:0]        word_a_high;
+  logic [28:0]        word_b_high;
+  logic [28:0]        first_sum;
+  logic [28:0]        first_carry;
+  logic [28:0]        save_sum;
+  logic [28:0]        save_carry;
+  logic [2:0]         block_carry;
+  (* keep *) logic [8:0] block_0;
+  (* keep *) logic [7:0] block_1 [2];
+  (* keep *) logic [7:0] block_2 [2];
+  (* keep *) logic [6:0] block_3 [2];
   logic signed [28:0] rotated_sum;
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
@@ -359,21 +374,52 @@ module ssb_capture (
   end
 
   // Take xI*c and xQ*s first, then xQ*c and xI*(-s), so that both sums are additions
+  // Each product is kept as two partial products on the low and the signed high six bits of the
+  // table value, and the four are added in the next stage. This keeps the long carry chain of a
+  // whole product out of the multiplier stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_a <= '0;
-      product_b <= '0;
+      partial_a_low  <= '0;
+      partial_a_high <= '0;
+      partial_b_low  <= '0;
+      partial_b_high <= '0;
     end else if (stage[1] || stage[2]) begin
-      product_a <= operand_a * c_reg;
-      product_b <= operand_b * s_reg;
+      partial_a_low  <= operand_a * $signed({1'b0, c_reg[5:0]});
+      partial_a_high <= operand_a * $signed(c_reg[11:6]);
+      partial_b_low  <= operand_b * $signed({1'b0, s_reg[5:0]});
+      partial_b_high <= operand_b * $signed(s_reg[11:6]);
     end
   end
+
+  // Reduce the four partial products to a sum and a carry word
+  assign word_a_low  = {{7{partial_a_low[21]}}, partial_a_low};
+  assign word_b_low  = {{7{partial_b_low[21]}}, partial_b_low};
+  assign word_a_high = {partial_a_high[21], partial_a_high, 6'd0};
+  assign word_b_high = {partial_b_high[21], partial_b_high, 6'd0};
+  assign first_sum   = word_a_low ^ word_b_low ^ word_a_high;
+  assign first_carry = {28'((word_a_low & word_b_low) | (word_a_low & word_a_high) | (word_b_low & word_a_high)), 1'b0};
+  assign save_sum    = first_sum ^ first_carry ^ word_b_high;
+  assign save_carry  = {28'((first_sum & first_carry) | (first_sum & word_b_high) | (first_carry & word_b_high)), 1'b0};
+
+  // Add the two words in carry-select blocks of 8, 7, 7 and 7 bits
+  // The block sums are kept, because ABC otherwise folds them back into one ripple adder.
+  assign block_0    = 9'(save_sum[7:0]) + 9'(save_carry[7:0]);
+  assign block_1[0] = 8'(save_sum[14:8]) + 8'(save_carry[14:8]);
+  assign block_1[1] = 8'(save_sum[14:8]) + 8'(save_carry[14:8]) + 8'd1;
+  assign block_2[0] = 8'(save_sum[21:15]) + 8'(save_carry[21:15]);
+  assign block_2[1] = 8'(save_sum[21:15]) + 8'(save_carry[21:15]) + 8'd1;
+  assign block_3[0] = save_sum[28:22] + save_carry[28:22];
+  assign block_3[1] = save_sum[28:22] + save_carry[28:22] + 7'd1;
+
+  assign block_carry[0] = block_0[8];
+  assign block_carry[1] = block_1[0][7] | (block_1[1][7] & block_carry[0]);
+  assign block_carry[2] = block_2[0][7] | (block_2[1][7] & block_carry[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotated_sum <= '0;
     end else if (stage[2] || stage[3]) begin
-      rotated_sum <= product_a + product_b;
+      rotated_sum <= {block_3[block_carry[2]], block_2[block_carry[1]][6:0], block_1[block_carry[0]][6:0], block_0[7:0]};
     end
   end
 

@@ -52,25 +52,36 @@ module ssb_pss
   logic signed [16:0] prev_i;
   logic signed [16:0] prev_q;
   logic               pair_last;
-  logic [12:0]        calc;
+  logic [13:0]        calc;
   logic               take_even;
   logic               take_odd;
   logic               calc_operand;
   logic               calc_pair_i;
   logic               calc_prev_i;
   logic               calc_high;
+  logic               calc_low;
   logic signed [16:0] prev_part;
   logic signed [16:0] operand_a;
   logic signed [9:0]  operand_b;
   logic               product_high;
   logic               product_first;
   logic               product_minus;
-  logic signed [34:0] product_term;
+  logic signed [34:0] term_low;
+  logic signed [34:0] term_high;
+  logic [34:0]        addend;
+  logic [34:0]        flip_low;
+  logic [34:0]        flip_high;
+  logic [34:0]        save_sum;
+  logic [34:0]        save_carry;
+  logic               carry_in;
+  logic [18:0]        round_low;
+  logic [16:0]        round_high;
+  logic               round_carry;
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
-  logic signed [26:0] product;
+  logic signed [21:0] partial_low;
+  logic signed [21:0] partial_high;
   logic signed [34:0] round_in;
-  logic [34:0]        round_sum;
   logic [34:0]        round_bias;
   logic [35:0]        biased;
   logic [35:0]        above_window;
@@ -103,6 +114,12 @@ module ssb_pss
   logic [3:0]         seq_group;
   logic [9:0]         seq_n;
   logic               seq_final;
+  logic               look_valid;
+  logic               look_first;
+  logic               look_last;
+  logic               look_lane7;
+  logic [1:0]         look_root;
+  logic [9:0]         look_n;
   logic               shift_now;
   logic [9:0]         shift_n;
   logic               shift_in_range;
@@ -124,6 +141,10 @@ module ssb_pss
   logic [7:0]         lane_on;
   logic [3:0]         term_i [0:15];
   logic [3:0]         term_q [0:15];
+  logic [31:0]        look_tap_i;
+  logic [31:0]        look_tap_q;
+  logic [7:0]         look_ref_i;
+  logic [7:0]         look_ref_q;
   logic [15:0]        one_i;
   logic [15:0]        one_q;
   logic [4:0]         level1_i [0:7];
@@ -184,6 +205,11 @@ module ssb_pss
   logic [15:0]        cordic_phase;
   logic               scan_active;
   logic [7:0]         scan_pair;
+  logic               select_valid;
+  logic               select_first;
+  logic [2:0]         select_index;
+  logic [22:0]        select_even;
+  logic [22:0]        select_odd;
   logic               scan_pair_valid;
   logic               scan_first;
   logic [22:0]        pair_energy;
@@ -236,7 +262,7 @@ module ssb_pss
   end
 
   // Take samples in pairs
-  assign sample_ready = running & (~have_even | (calc == 13'd0));
+  assign sample_ready = running & (~have_even | (calc == 14'd0));
   assign take_even    = sample_valid & sample_ready & ~have_even;
   assign take_odd     = sample_valid & sample_ready & have_even;
   assign sum_i        = {even_i[15], even_i} + {sample_i[15], sample_i};
@@ -264,7 +290,8 @@ module ssb_pss
     end
   end
 
-  // Step through the eight half products, the two roundings and the hand-over
+  // Step through the eight half products, a carry settling step after each component, the two
+  // roundings and the hand-over
   // Decode the adder controls a step ahead, since they fan out over the whole accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,26 +305,29 @@ module ssb_pss
       product_first <= 1'b0;
       product_minus <= 1'b0;
     end else if (take_odd) begin
-      calc <= 13'd1;
-    end else if (calc[12]) begin
+      calc <= 14'd1;
+    end else if (calc[13]) begin
       if (!q_pending || shift_now) begin
         calc <= '0;
       end
     end else begin
-      calc          <= {calc[11:0], 1'b0};
-      product_high  <= calc[2] | calc[4] | calc[6] | calc[8];
-      product_first <= calc[1] | calc[5];
-      product_minus <= calc[7] | calc[8];
+      calc          <= {calc[12:0], 1'b0};
+      product_high  <= calc[2] | calc[4] | calc[7] | calc[9];
+      product_first <= calc[1] | calc[6];
+      product_minus <= calc[8] | calc[9];
     end
   end
 
-  // Split the previous pair into a low part of nine bits and a signed high part, so that the
-  // multiplier is 17 x 10 bits. Half product k of dI*pI, dQ*pQ, dQ*pI and dI*pQ uses pair
+  // Split the previous pair into a low part of nine bits and a signed high part, so that each
+  // operand is ten bits wide. Half product k of dI*pI, dQ*pQ, dQ*pI and dI*pQ uses pair
   // component (k = 0, 1, 6, 7 ? I : Q) and previous component (k = 0, 1, 4, 5 ? I : Q).
-  assign calc_operand = |calc[7:0];
-  assign calc_pair_i  = calc[0] | calc[1] | calc[6] | calc[7];
-  assign calc_prev_i  = calc[0] | calc[1] | calc[4] | calc[5];
-  assign calc_high    = calc[1] | calc[3] | calc[5] | calc[7];
+  // Half products 0 to 3 are loaded at calc 0 to 3 and 4 to 7 at calc 5 to 8. The zero operand
+  // loaded at calc 4 and 9 gives the accumulator a step that only settles its carry.
+  assign calc_operand = |calc[9:0];
+  assign calc_pair_i  = calc[0] | calc[1] | calc[7] | calc[8];
+  assign calc_prev_i  = calc[0] | calc[1] | calc[5] | calc[6];
+  assign calc_high    = calc[1] | calc[3] | calc[6] | calc[8];
+  assign calc_low     = calc[0] | calc[2] | calc[5] | calc[7];
   assign prev_part    = calc_prev_i ? prev_i : prev_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,37 +336,57 @@ module ssb_pss
       operand_b <= '0;
     end else if (calc_operand) begin
       operand_a <= calc_pair_i ? pair_i : pair_q;
-      operand_b <= calc_high ? {{2{prev_part[16]}}, prev_part[16:9]} : {1'b0, prev_part[8:0]};
+      operand_b <= calc_high ? {{2{prev_part[16]}}, prev_part[16:9]} : calc_low ? {1'b0, prev_part[8:0]} : 10'd0;
     end
   end
 
-  // Add the half products of each lag-one component, high halves at calc 3, 5, 7 and 9, the first
-  // of a component at calc 2 and 6, and negated ones at calc 8 and 9
-  assign product_term = product_high ? {product[25:0], 9'd0} : {{9{product[25]}}, product[25:0]};
+  // Add the half products of each lag-one component, high halves at calc 3, 5, 8 and 10, the first
+  // of a component at calc 2 and 7, and negated ones at calc 9 and 10
+  // The multiplier is kept as two 17 x 5 bit products on the low and the signed high five bits
+  // of the operand, so that neither product has the long carry chain of the whole one. They are
+  // added in the accumulator, which is carry-save ahead of its own adder.
+  assign term_low  = product_high ? {{4{partial_low[21]}}, partial_low, 9'd0} : {{13{partial_low[21]}}, partial_low};
+  assign term_high = product_high ? {partial_high[20:0], 14'd0} : {{8{partial_high[21]}}, partial_high, 5'd0};
 
   // Start each component from the rounding bias, so that no adder is needed after the last product.
-  // Subtract as the inverted term plus a carry-in, which rides in below the low bit.
-  assign round_sum = 35'(({product_first ? round_bias : round_in, 1'b1} + {product_term ^ {35{product_minus}}, product_minus}) >> 1);
+  // A subtraction adds both terms inverted, and its two carry-ins take the free low bit of the carry
+  // vector and the carry-in of the low adder.
+  assign addend     = product_first ? round_bias : round_in;
+  assign flip_low   = term_low ^ {35{product_minus}};
+  assign flip_high  = term_high ^ {35{product_minus}};
+  assign save_sum   = addend ^ flip_low ^ flip_high;
+  assign save_carry = {34'((addend & flip_low) | (addend & flip_high) | (flip_low & flip_high)), product_minus};
+
+  // Add the low 18 bits and pass their carry to the high bits in the next step. The settling step
+  // after each component leaves the carry at zero, and the first step of a component drops it to
+  // avoid a stale carry after an abort.
+  assign carry_in   = ~product_first & round_carry;
+  assign round_low  = 19'(({1'b0, save_sum[17:0], 1'b1} + {1'b0, save_carry[17:0], product_minus}) >> 1);
+  assign round_high = 17'(({save_sum[34:18], 1'b1} + {save_carry[34:18], carry_in}) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product  <= '0;
-      round_in <= '0;
-      prev_i   <= '0;
-      prev_q   <= '0;
+      partial_low  <= '0;
+      partial_high <= '0;
+      round_in     <= '0;
+      round_carry  <= 1'b0;
+      prev_i       <= '0;
+      prev_q       <= '0;
     end else if (clear) begin
       prev_i <= '0;
       prev_q <= '0;
     end else begin
-      if (|calc[8:1]) begin
-        product <= operand_a * operand_b;
+      if (|calc[10:1]) begin
+        partial_low  <= operand_a * $signed({1'b0, operand_b[4:0]});
+        partial_high <= operand_a * $signed(operand_b[9:5]);
       end
 
-      if (|calc[9:2]) begin
-        round_in <= round_sum;
+      if (|calc[11:2]) begin
+        round_in    <= {round_high, round_low[17:0]};
+        round_carry <= round_low[18];
       end
 
-      if (calc[8]) begin
+      if (calc[9]) begin
         prev_i <= pair_i;
         prev_q <= pair_q;
       end
@@ -383,11 +433,11 @@ module ssb_pss
       quant_i <= '0;
       quant_q <= '0;
     end else begin
-      if (calc[6]) begin
+      if (calc[7]) begin
         quant_i <= clamped;
       end
 
-      if (calc[10]) begin
+      if (calc[12]) begin
         quant_q <= clamped;
       end
     end
@@ -401,7 +451,7 @@ module ssb_pss
       q_new_last <= 1'b0;
     end else if (abort || clear) begin
       q_pending <= 1'b0;
-    end else if (calc[12] && (!q_pending || shift_now)) begin
+    end else if (calc[13] && (!q_pending || shift_now)) begin
       q_pending  <= 1'b1;
       q_new_i    <= quant_i;
       q_new_q    <= quant_q;
@@ -493,17 +543,52 @@ module ssb_pss
   // Skip the read past entry 126, which wraps onto the oldest entry
   assign lane_on = {seq_group != 4'd15, 7'h7f};
 
-  // Multiply the taps by the conjugate reference signs and add them
+  // Hold the taps and the reference signs for a cycle, so that the lookup and the adder tree fall in
+  // separate cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+      look_first <= 1'b0;
+      look_last  <= 1'b0;
+      look_lane7 <= 1'b0;
+      look_root  <= '0;
+      look_n     <= '0;
+      look_tap_i <= '0;
+      look_tap_q <= '0;
+      look_ref_i <= '0;
+      look_ref_q <= '0;
+    end else if (abort || clear) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= seq_active & seq_in_range;
+      if (seq_active && seq_in_range) begin
+        look_first <= (seq_group == 4'd0);
+        look_last  <= seq_final;
+        look_lane7 <= lane_on[7];
+        look_root  <= seq_root;
+        look_n     <= seq_n;
+        look_tap_i <= tap_i & {{4{lane_on[7]}}, 28'hfffffff};
+        look_tap_q <= tap_q & {{4{lane_on[7]}}, 28'hfffffff};
+        look_ref_i <= ref_i & lane_on;
+        look_ref_q <= ref_q & lane_on;
+      end
+    end
+  end
+
+  // Multiply the taps by the conjugate reference signs
   // Re = sum(di*qi + dq*qq) and Im = sum(di*qq - dq*qi) with d = +-1. A negated tap is its inverse
   // plus one, and a 4-bit signed tap is (tap ^ 8) - 8, so every term enters the sum as four unsigned
   // bits and a single bit, and the -8 of each tap as a constant (-128, or -112 with lane 7 off).
+  // Lane 7 is off by its zero taps and signs, with the inverted sign bits masked as well.
   for (genvar lane = 0; lane < 8; lane++) begin : g_term
-    assign term_i[2 * lane]     = lane_on[lane] ? tap_i[4 * lane +: 4] ^ {~ref_i[lane], {3{ref_i[lane]}}} : 4'd0;
-    assign term_i[2 * lane + 1] = lane_on[lane] ? tap_q[4 * lane +: 4] ^ {~ref_q[lane], {3{ref_q[lane]}}} : 4'd0;
-    assign term_q[2 * lane]     = lane_on[lane] ? tap_q[4 * lane +: 4] ^ {~ref_i[lane], {3{ref_i[lane]}}} : 4'd0;
-    assign term_q[2 * lane + 1] = lane_on[lane] ? tap_i[4 * lane +: 4] ^ {ref_q[lane], {3{~ref_q[lane]}}} : 4'd0;
-    assign one_i[2 * lane +: 2] = lane_on[lane] ? {ref_q[lane], ref_i[lane]} : 2'b00;
-    assign one_q[2 * lane +: 2] = lane_on[lane] ? {~ref_q[lane], ref_i[lane]} : 2'b00;
+    logic on;
+    assign on = (lane != 7) | look_lane7;
+    assign term_i[2 * lane]     = look_tap_i[4 * lane +: 4] ^ ({~look_ref_i[lane], {3{look_ref_i[lane]}}} & {4{on}});
+    assign term_i[2 * lane + 1] = look_tap_q[4 * lane +: 4] ^ ({~look_ref_q[lane], {3{look_ref_q[lane]}}} & {4{on}});
+    assign term_q[2 * lane]     = look_tap_q[4 * lane +: 4] ^ ({~look_ref_i[lane], {3{look_ref_i[lane]}}} & {4{on}});
+    assign term_q[2 * lane + 1] = look_tap_i[4 * lane +: 4] ^ ({look_ref_q[lane], {3{~look_ref_q[lane]}}} & {4{on}});
+    assign one_i[2 * lane +: 2] = {look_ref_q[lane], look_ref_i[lane]};
+    assign one_q[2 * lane +: 2] = {~look_ref_q[lane] & on, look_ref_i[lane]};
   end
 
   // Add pairs level by level, each adder only as wide as its sum
@@ -522,8 +607,8 @@ module ssb_pss
     assign level3_q[k] = 7'(level2_q[2 * k]) + 7'(level2_q[2 * k + 1]) + 7'(one_q[12 + k]);
   end
 
-  assign lanes_i = 8'(level3_i[0]) + 8'(level3_i[1]) + 8'(one_i[14]) + 8'(one_i[15]) + {1'b1, 2'b00, ~lane_on[7], 4'b0000};
-  assign lanes_q = 8'(level3_q[0]) + 8'(level3_q[1]) + 8'(one_q[14]) + 8'(one_q[15]) + {1'b1, 2'b00, ~lane_on[7], 4'b0000};
+  assign lanes_i = 8'(level3_i[0]) + 8'(level3_i[1]) + 8'(one_i[14]) + 8'(one_i[15]) + {1'b1, 2'b00, ~look_lane7, 4'b0000};
+  assign lanes_q = 8'(level3_q[0]) + 8'(level3_q[1]) + 8'(one_q[14]) + 8'(one_q[15]) + {1'b1, 2'b00, ~look_lane7, 4'b0000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -537,12 +622,12 @@ module ssb_pss
     end else if (abort || clear) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= seq_active & seq_in_range;
-      if (seq_active && seq_in_range) begin
-        group_first <= (seq_group == 4'd0);
-        group_last  <= seq_final;
-        group_root  <= seq_root;
-        group_n     <= seq_n;
+      group_valid <= look_valid;
+      if (look_valid) begin
+        group_first <= look_first;
+        group_last  <= look_last;
+        group_root  <= look_root;
+        group_n     <= look_n;
         group_i     <= lanes_i;
         group_q     <= lanes_q;
       end
@@ -671,7 +756,7 @@ module ssb_pss
 
   // Compare the previous energy of the root a cycle before energy_valid, when the energy is final.
   // Neither it nor the scan result can change in that cycle, because offers are 16 cycles apart and
-  // a scan ends within ten cycles of one.
+  // a scan ends within eleven cycles of one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       not_above  <= 1'b0;
@@ -774,6 +859,7 @@ module ssb_pss
     .rst_n (rst_n),
     .abort (abort | clear),
     .start (offer_take),
+    .load  (energy_valid),
     .in_i  (peak_c_i[energy_root]),
     .in_q  (peak_c_q[energy_root]),
     .offset(phase_bias),
@@ -783,14 +869,19 @@ module ssb_pss
   );
 
   // Find the weakest slot again, two slots a cycle, after every write to a full list
-  // The pair is selected by a one-hot count, which keeps the select fanout out of the comparison.
+  // The pair is selected by a one-hot count and registered before the comparison, which keeps the
+  // select fanout out of it.
   always_ff @(posedge clk or negedge rst_n) begin
     logic [22:0] even_energy;
     logic [22:0] odd_energy;
-    logic [2:0]  pair_index;
     if (!rst_n) begin
       scan_active     <= 1'b0;
       scan_pair       <= '0;
+      select_valid    <= 1'b0;
+      select_first    <= 1'b0;
+      select_index    <= '0;
+      select_even     <= '0;
+      select_odd      <= '0;
       scan_pair_valid <= 1'b0;
       scan_first      <= 1'b0;
       pair_energy     <= '0;
@@ -799,6 +890,7 @@ module ssb_pss
       scan_slot       <= '0;
     end else if (abort || clear) begin
       scan_active     <= 1'b0;
+      select_valid    <= 1'b0;
       scan_pair_valid <= 1'b0;
     end else begin
       if (offer_take && (cand_count >= 5'd15)) begin
@@ -811,27 +903,37 @@ module ssb_pss
         end
       end
 
+      // Select the pair
       even_energy = '0;
       odd_energy  = '0;
       for (int pair = 0; pair < 8; pair++) begin
         even_energy |= {23{scan_pair[pair]}} & slot_energy[2 * pair];
         odd_energy  |= {23{scan_pair[pair]}} & slot_energy[2 * pair + 1];
       end
-      pair_index = {|scan_pair[7:4], scan_pair[7] | scan_pair[6] | scan_pair[3] | scan_pair[2],
-                    scan_pair[7] | scan_pair[5] | scan_pair[3] | scan_pair[1]};
 
-      scan_pair_valid <= scan_active;
+      select_valid <= scan_active;
       if (scan_active) begin
-        scan_first <= scan_pair[0];
-        if (odd_energy < even_energy) begin
-          pair_energy <= odd_energy;
-          pair_slot   <= {pair_index, 1'b1};
+        select_first <= scan_pair[0];
+        select_index <= {|scan_pair[7:4], scan_pair[7] | scan_pair[6] | scan_pair[3] | scan_pair[2],
+                         scan_pair[7] | scan_pair[5] | scan_pair[3] | scan_pair[1]};
+        select_even  <= even_energy;
+        select_odd   <= odd_energy;
+      end
+
+      // Keep the weaker slot of the pair
+      scan_pair_valid <= select_valid;
+      if (select_valid) begin
+        scan_first <= select_first;
+        if (select_odd < select_even) begin
+          pair_energy <= select_odd;
+          pair_slot   <= {select_index, 1'b1};
         end else begin
-          pair_energy <= even_energy;
-          pair_slot   <= {pair_index, 1'b0};
+          pair_energy <= select_even;
+          pair_slot   <= {select_index, 1'b0};
         end
       end
 
+      // Keep the weakest slot so far
       if (scan_pair_valid) begin
         if (scan_first || pair_energy < scan_energy) begin
           scan_energy <= pair_energy;
@@ -854,8 +956,8 @@ module ssb_pss
     end
   end
 
-  assign list_idle = ~cordic_busy & ~scan_active & ~scan_pair_valid;
-  assign pipe_idle = ~q_pending & (calc == 13'd0) & ~seq_active & ~group_valid & ~corr_valid
+  assign list_idle = ~cordic_busy & ~scan_active & ~select_valid & ~scan_pair_valid;
+  assign pipe_idle = ~q_pending & (calc == 14'd0) & ~seq_active & ~look_valid & ~group_valid & ~corr_valid
                    & ~later_valid & (energy_step == 3'd0) & ~energy_valid & list_idle;
 
 endmodule
