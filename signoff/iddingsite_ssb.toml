@@ -53,3 +53,49 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# APB byte address, of which bits 1:0 are ignored
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, and the interface guide ignores the byte offset"
+
+# Command strobes and status between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.abort_req", "u_apb.clear_req", "u_apb.result_req", "u_apb.start_req", "u_apb.u_abort_seen.q", "u_apb.u_clear_seen.q", "u_apb.u_result_req_seen.q", "u_apb.u_start_seen.q", "u_ctrl.core_busy", "u_ctrl.core_done"]
+reason = "level requests and acknowledges of the four-phase handshakes, each through a two-flop ssb_sync"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst.u_sync.meta", "u_apb_rst.u_sync.q"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through the core synchronizer, its pclk copy and the unit release flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_rst.u_sync.q"]
+modes = ["func"]
+reason = "released APB reset, which the core side sees through the abort handshake"
+
+# Configuration, held in pclk registers while a search runs
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_*"]
+modes = ["func"]
+reason = "configuration is copied into the core on the synchronized start, and writes are refused while a search runs"
+
+# Results, held in clk registers until the APB side acknowledges
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.result_hold*"]
+modes = ["func"]
+reason = "result words are copied on the synchronized result request and held until its acknowledge"
