@@ -93,7 +93,8 @@ First review
        and the chain drops bits.
      - serious
      - Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
-     - gate check script and scan shift simulation (not yet written)
+     - ``tests/netlist/gate_enable.py`` and ``tests/netlist/scan_flush.py``
+       (214 gates and eight chains of r01)
    * - R11
      - A 16-bit delay line needs 4,064 scan flops (0.26 mm2).
      - serious
@@ -102,16 +103,18 @@ First review
    * - R12
      - ``cells = 64000`` lets synthesis hold 96,000 logic cells.
      - minor
-     - No change to the limit. The planned size is met by ``LANES`` and
-       reported from placed cells.
-     - placed-cell count in the runs table
+     - No change to the limit. The design came out at 62,900 synthesized
+       cells, near twice the plan, with ``LANES`` held at 24 by the
+       throughput goal, and the specification states the corrected size.
+     - placed-cell count in the runs table (r02)
    * - R13
      - The limits do not bound insertion delay and skew over SRAM clock
        pins.
      - serious
      - The project's own script measures them across flops and SRAM clock
        pins.
-     - clock tree runs (not yet run)
+     - ``scripts/clock_tree.tcl`` on the trial tree of r02 (4.34 ns and
+       0.72 ns at the slow corner, both over the limits)
    * - R14
      - The budget pattern ``p*`` also matches ``pclk`` and ``presetn``.
      - minor
