@@ -17,11 +17,30 @@ MACRO_TOLERANCE_UM = 1.0
 
 def flow_settings():
     settings = {}
-    for line in (REPO / "flow" / "config.mk").read_text().splitlines():
-        match = re.match(r"export\s+(\w+)\s*=\s*(.*)$", line)
-        if match:
-            settings[match[1]] = match[2].strip()
+    for path in sorted((REPO / "flow").glob("*.mk")):
+        for line in path.read_text().splitlines():
+            match = re.match(r"export\s+(\w+)\s*=\s*(.*)$", line)
+            if match:
+                settings[match[1]] = match[2].strip()
     return settings
+
+
+def driver_through_buffers(net):
+    """Follow a net back through the buffers that repair added, to its real driver."""
+    for _ in range(64):
+        if net is None:
+            return None
+        inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if inputs:
+            return inputs[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0]
+        if not re.match(r"sg13g2_buf_\d+$", driver.getInst().getMaster().getName()):
+            return driver
+        net = driver.getInst().findITerm("A").getNet()
+    return None
 
 
 def edge_of(box, die):
@@ -126,16 +145,26 @@ def check(block, plan, settings, limits):
                     faults.append(f"port {bterm.getName()} has a shape on {layer.getName()}")
 
     # Check the scan chains
-    enable = block.findBTerm("scan_en").getNet()
+    enable = block.findBTerm("scan_en")
+    sources = {}
     flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCE") and inst.findITerm("SCD")]
-    loose = [inst.getName() for inst in flops if inst.findITerm("SCE").getNet() != enable]
+    loose = []
+    for inst in flops:
+        net = inst.findITerm("SCE").getNet()
+        if net is None:
+            loose.append(inst.getName())
+            continue
+        if net.getId() not in sources:
+            sources[net.getId()] = driver_through_buffers(net)
+        source = sources[net.getId()]
+        if source is None or not isinstance(source, odb.dbBTerm) or source.getName() != enable.getName():
+            loose.append(inst.getName())
     if loose:
         faults.append(f"{len(loose)} scan flops have SCE off scan_en, such as {loose[0]}")
     for bterm in block.getBTerms():
         if bterm.getName().startswith("scan_out"):
-            net = bterm.getNet()
-            drivers = [iterm for iterm in (net.getITerms() if net else []) if iterm.isOutputSignal()]
-            if not drivers or drivers[0].getMTerm().getName() != "Q":
+            driver = driver_through_buffers(bterm.getNet())
+            if driver is None or isinstance(driver, odb.dbBTerm) or driver.getMTerm().getName() != "Q":
                 faults.append(f"{bterm.getName()} is driven by no scan flop")
     return faults
 
