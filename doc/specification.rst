@@ -12,7 +12,7 @@ end of the search.
 
 The block is flat. It runs on one 117.5 MHz core clock (``clk``) with an
 asynchronous 40 MHz APB clock (``pclk``). It holds eight single-port SRAM
-macros and about 63,000 standard cells after synthesis (74,000 placed). Ports and registers are given in
+macros and about 63,000 standard cells after synthesis (73,000 placed). Ports and registers are given in
 the interface guide (``doc/interface.rst``), which you should read with this
 document. The Python reference model in ``model/`` implements every rule
 below, bit for bit, and writes the expected results used by the testbench.

@@ -34,3 +34,11 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 2,270,280
+   * - `r04 <r04_timing_closed_placement.rst>`_
+     - placement with timing repair
+     - +0.03
+     - 0
+     - -0.68
+     - \-
+     - \-
+     - 2,349,799

@@ -1,0 +1,110 @@
+r04: placement with timing met
+==============================
+
+This run took commit ``44f2a09`` through placement. Since r02 every unit
+had been pipelined until it had about 1 ns of slack when placed alone, and
+global placement now weights the nets of failing paths
+(``GPL_TIMING_DRIVEN = 1``). The flow ran in a separate checkout of that
+commit with 8 threads.
+
+.. image:: r04_placed.png
+   :width: 600
+
+Timing
+------
+
+Placed timing at the slow corner, with ideal clocks, scan flops, clock
+gates, 5% derates and 0.25 ns of setup uncertainty:
+
+.. code-block:: text
+
+   constraints: every name matches and every endpoint is constrained
+   worst slack max 0.03
+   tns max 0.00
+   worst slack min -0.68
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r02
+     - r04
+   * - setup WNS, ``func`` (ns)
+     - -1.35
+     - +0.03
+   * - setup TNS, ``func`` (ns)
+     - -320.25
+     - 0
+   * - setup WNS, ``shift`` (ns)
+     - 11.65
+     - 14.02
+   * - failing endpoints when repair started
+     - 2,589
+     - 0 after the resizer's design repair
+   * - global placement (min)
+     - 3.4
+     - 6.8
+   * - repair after placement (min)
+     - 8.6
+     - 1.5
+
+The hold figure is that of ideal clocks and is repaired after the tree.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r04
+   * - synthesized cells
+     - 63,252
+   * - flops and clock gates
+     - 11,225 and 222
+   * - standard-cell area after synthesis (um2)
+     - 1,026,181
+   * - die (um)
+     - 2471.04 x 1651.86 (core 2450.88 x 1629.18)
+   * - placed cells
+     - 72,955
+   * - placed utilization
+     - 59%
+
+.. list-table:: Placed cells by unit (``scripts/count_placed.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - lane array (24 lanes)
+     - 22,041
+   * - PSS correlator
+     - 11,563
+   * - metric combiner and rotators
+     - 9,888
+   * - FFT
+     - 7,802
+   * - buffers added by timing-driven placement
+     - 5,468
+   * - capture
+     - 5,504
+   * - ranking
+     - 3,663
+   * - SRAM wrappers, control, APB and the rest
+     - 7,024
+
+The count by unit gives each numbered gate the unit of its neighbours, so it
+is an estimate. The 5,468 buffers that timing-driven placement added keep
+the names it gave them and are counted apart.
+
+Checks
+------
+
+The constraint check passed in both modes. ``scripts/check_floorplan.py``
+passed on this database:
+
+.. code-block:: text
+
+   check: die 2471.0 x 1651.9 um, aspect 1.496, starting utilization 52.9%
+   check: placed utilization 58.8% (1262824 um2 of cells, 1086975 um2 of macros)
+   check: PASS, every floorplan target met
