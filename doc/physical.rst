@@ -29,7 +29,7 @@ of height ``H`` and width ``1.5 H`` gives ``(1.5 H - 2m)(H - 2m) = C``, so
    H = (5m + sqrt(m^2 + 6C)) / 3
 
 The core is then rounded up to whole sites (0.48 um) and rows (3.78 um).
-The first synthesis of the full RTL gives these figures:
+The synthesis of run r04 gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +37,15 @@ The first synthesis of the full RTL gives these figures:
    * - Quantity
      - Value
    * - Standard cells, without synthesis buffers
-     - 1,299,310 um2
+     - 1,026,181 um2
    * - Macros (six 512x64, two 256x64)
      - 1,086,975 um2
    * - Core target, sum / 0.53
-     - 4,502,425 um2
+     - 3,987,087 um2
    * - Die
-     - 2624.16 x 1753.92 um
+     - 2471.04 x 1651.86 um
    * - Core
-     - 2604.00 x 1731.24 um, from (10.08, 11.34)
+     - 2450.88 x 1629.18 um, from (10.08, 11.34)
    * - Starting utilization
      - 52.9%
 
@@ -87,12 +87,12 @@ apart (two halos). The column heights then follow:
      - Left for logic
    * - Left
      - 2 x 191.34 + 2 x 118.78 + 2 x 150 + 20 = 940.2 um
-     - 784.6 um above WB1
+     - 682.6 um above WB1
    * - Right
      - 4 x 191.34 + 2 x 150 = 1065.4 um
-     - 655.4 um between MB1 and MB2
+     - 553.3 um between MB1 and MB2
    * - Middle
-     - 2604.0 - 2 x 784.48 - 1.0 = 1033.8 um wide
+     - 2450.88 - 2 x 784.48 - 1.0 = 880.6 um wide
      - the whole height
 
 The 1 um in the middle width is left for ``place_macro``, which moves a
