@@ -48,6 +48,7 @@
       "+test=leader_change",
       "+test=fullscale",
       "+test=late_pss",
+      "+test=early_pss",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=backpressure +seed=7",

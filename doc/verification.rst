@@ -124,6 +124,11 @@ Cases
        430 at 970, cell 231 at 1,250 and 1.6 dB stronger, 15 dB; the
        stronger cell starts after the PSS of the first ends, because an
        overlap there moves the coarse frequency of the first)
+   * - ``early_pss``
+     - a PSS body on window sample 0, the first timing searched, and
+       ``N_ID^(1)`` 255, which runs on lane 15 of SSS pass 10 (cell 766 on
+       root 1, SSB index 6, -19 kHz on the signal, -20 kHz in ``NCO_FREQ``,
+       10 dB)
 
 SNR is the mean power of a PBCH symbol over the noise power per sample at
 3.84 Msps. Every case has noise, and its 16-slot candidate list is full.
@@ -191,6 +196,13 @@ transmitted SSB index in all but ``fullscale``:
      - 3
      - unresolved
      - 970
+     - 0
+   * - ``early_pss``
+     - 0
+     - 766
+     - 6
+     - unresolved
+     - 0
      - 0
 
 In ``fullscale`` the coarse frequency is 9 kHz off, and the DMRS sum of the
@@ -293,6 +305,15 @@ Runs
    * - ``late_pss``
      - Its case, samples at full rate.
      - searched timing range and delay-line clear (R16)
+   * - ``early_pss``
+     - Its case. A packet whose ``s_axis_tlast`` comes on its last sample
+       after a pause of 100 cycles is sent first, then the whole packet at
+       once. The bench makes the short packet just long enough to leave
+       the NCO in its third quadrant, so the reload at the restart moves the
+       NCO phase by about half a turn. The search must give the result of
+       ``early_pss``.
+     - lane 15, lowest timing (R16), NCO reloaded at a restart in a
+       single cycle (R9)
    * - ``reset_core``
      - With ``basic``, ``rst_n`` is asserted alone after 1,000 samples of
        the window and again in the sweep. While the core is held, ``STATUS`` shows
@@ -346,6 +367,63 @@ only after the last sample of the packet has been taken.
 interface guide only says that a start drops ``irq``. An abort while a
 result packet is being sent is not tested, because its outcome depends on
 the cycle in which the abort arrives.
+
+Mutants
+-------
+
+The mutant check of ``signoff`` (``--only mutants``) runs every bench run
+on each drawn mutant of the RTL. Two survivors of the default draw are
+caught by ``early_pss``. The lane 15 first flag stuck at 1 changes the SSS
+sum of hypotheses 15, 39 and so on up to 327, and only a case whose cell has
+``N_ID^(1) mod 24 = 15`` shows it. The inverted sample strobe of the
+capture's quadrant register gives the first sample after a one-cycle
+restart the quadrant of the NCO phase before the reload. It shows in the
+coarse frequency only when that sample lies in the correlation of the
+winning candidate (``T = 0``) and the reload moves the quadrant, which
+``partial`` with ``NCO_FREQ`` at 0 cannot do.
+
+The other five survivors change no port in any sequence that the interface
+guide allows, so no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why the ports do not show it
+   * - ``u_lanes_rst.staged_n`` stuck at 1 (lane array never reset)
+     - A core reset only freezes the lane array, because its clock gate
+       closes. Its own busy output reopens the gate as soon as the control
+       leaves reset, and the interrupted pass ends within about 1,100
+       cycles. Its results are written into metric words that the next
+       detect sweep writes again before reading them, with the SSS ranking
+       still disabled, and the next sweep comes at least one capture
+       (2,048 samples) later. The mid-sweep reset of ``reset_core`` falls
+       inside a lane pass and gives the same result with and without the
+       mutant.
+   * - ``u_core_rst.synced_n`` stuck at 1 towards ``u_capture_rst``
+     - The capture leaves reset two cycles before the control, but its
+       clock gate flop is held in the control's reset and stays closed
+       while the capture is idle. The symbol buffer wrappers on the free
+       clock load a zero read strobe in those two cycles, which is their
+       reset value.
+   * - ``u_rank.sss_best`` never reset
+     - After a reset the held value can only reach ``sss_lead``, which
+       ``rank_clear`` empties before the first SSS write-back of every
+       detect sweep. A burst without candidates sends ``found = 0``, whose
+       packet carries no leader field.
+   * - ``wait_count == 3'd1`` stuck at 1 for ``lead_drift`` in
+       ``DMRS_PREP``
+     - ``lead_drift`` then loads in both cycles of ``DMRS_PREP`` instead of
+       the second. The ranking is drained there, so both loads take the
+       same ``lead_d``, and the combiner reads ``lead_drift`` only while a
+       DMRS frame is active.
+   * - ``SCE`` of the WB1 capture gate stuck at 1
+     - The capture register then loads the macro output in every cycle.
+       The macro output changes only on a read, so the register differs
+       only between a core reset and the first read after it, when it holds
+       the last output instead of 0. The FFT and the lanes take WB1 data
+       only in the cycle after a read, so the gate saves power only.
 
 Netlist checks
 --------------

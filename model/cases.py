@@ -96,6 +96,13 @@ def case_late_pss():
     return scenario, {}
 
 
+def case_early_pss():
+    # N_ID1 255 runs on lane 15 of its SSS pass, and the PSS body starts on window sample 0
+    cell = Cell(cell_id=3 * 255 + 1, ssb_index=6, timing=0, freq_offset=-19000.0, phase=-0.5)
+    scenario = Scenario(cells=[cell], noise_rms=snr_noise(10), seed=108)
+    return scenario, {"nco_freq": nco_units(-20000.0)}
+
+
 CASES = [
     ("basic", case_basic),
     ("workload", case_workload),
@@ -104,6 +111,7 @@ CASES = [
     ("leader_change", case_leader_change),
     ("fullscale", case_fullscale),
     ("late_pss", case_late_pss),
+    ("early_pss", case_early_pss),
 ]
 
 

@@ -826,6 +826,38 @@ module iddingsite_ssb_tb;
     clear_done();
   endtask
 
+  task automatic test_early_pss();
+    int short_length;
+    logic [31:0] phase;
+    load_case("early_pss");
+    configure(1'b1);
+
+    // Find a short packet whose last taken sample leaves the NCO half a turn from the window start
+    short_length = 600;
+    phase = 32'(short_length - 1) * config_mem[1];
+    while (phase[31:30] != 2'd2 && short_length < 1500) begin
+      short_length = short_length + 1;
+      phase = 32'(short_length - 1) * config_mem[1];
+    end
+    if (phase[31:30] != 2'd2 || config_mem[2] != 0)
+      fail("case early_pss needs a nonzero NCO_FREQ and no NCO_DRIFT");
+
+    // Send the early tlast after a pause and the whole packet right behind it, so that the restart takes one cycle
+    start_search(1'b1);
+    fork
+      begin
+        send_samples(packet_start[0], short_length - 1, 1'b0);
+        repeat (100)
+          @(negedge clk);
+        send_samples(packet_start[0] + short_length - 1, 1, 1'b1);
+        note($sformatf("short packet of %0d samples sent, NCO phase %h at its end", short_length, phase));
+        send_packets(0, 1);
+      end
+    join_none
+    finish_search();
+    clear_done();
+  endtask
+
   // Test sequence
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -858,6 +890,10 @@ module iddingsite_ssb_tb;
       "freq_offset", "lmax4", "leader_change", "fullscale", "late_pss": begin
         watchdog_cycles = 350000;
         run_case(test_name);
+      end
+      "early_pss": begin
+        watchdog_cycles = 300000;
+        test_early_pss();
       end
       "backpressure": begin
         watchdog_cycles = 200000;
