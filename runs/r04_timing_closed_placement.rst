@@ -108,3 +108,66 @@ passed on this database:
    check: die 2471.0 x 1651.9 um, aspect 1.496, starting utilization 52.9%
    check: placed utilization 58.8% (1262824 um2 of cells, 1086975 um2 of macros)
    check: PASS, every floorplan target met
+
+Clock tree
+----------
+
+``make cts`` built the stock tree and repaired timing against the rebuilt
+port delays in 72 s. After it, setup WNS was 0.00 ns with TNS 0, and hold
+WNS +0.02 ns, at the flow's own estimate. ``scripts/clock_tree.tcl``
+measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops (ns)
+     - SRAM clock pins (ns)
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - slow
+     - 3.918 to 4.693
+     - 4.309 to 4.597
+     - 4.693 (limit 2.7)
+     - 0.775 (limit 0.6)
+   * - fast
+     - 2.018 to 2.401
+     - 2.166 to 2.381
+     - 2.401
+     - 0.383
+
+Two trials on copies of the placed database, measured the same way at the
+slow corner, show where the delay comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ns)
+     - Skew (ns)
+   * - stock settings, as the flow
+     - 4.693
+     - 0.775
+   * - ``sg13g2_buf_8`` and ``_16`` only, buffers every 200 um, clock wires
+       on Metal5
+     - 4.077
+     - 0.839
+   * - stock settings with ``-no_insertion_delay``
+     - 4.942
+     - 2.878
+
+In the stock tree the path to ``u_sb1.read_pending`` passes 29 delay
+buffers (``delaybuf_*``, 0.11 ns each) ahead of the register tree, which
+the builder adds to balance the registers against its deepest branch.
+Without that balancing the deepest branch shows itself: the path to the
+PSS delay ring passes ten buffers of the root tree, the PSS unit gate,
+eight buffers of the unit's tree, a synthesis clock gate that drives all
+1,016 ring flops, and seven more buffers, 4.94 ns in all. Every gated
+branch is built as a full tree of its own below its gate, so the levels of
+the three trees add up.
+
+The plan that follows is to cut the cascade: clone each synthesis gate by
+location so that no gate drives more than a leaf cluster, make the gates
+the leaves of one tree below the unit gates, and place the unit gates at
+taps of a trunk from the clock pin. The stock tree stays until then, and
+the miss is listed in ``signoff/pending``.
