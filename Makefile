@@ -39,7 +39,7 @@ cases:
 # Each stage runs the flow's own steps without its date checks, and only when
 # the content of its inputs has changed.
 synth:
-	$(STAGE) synth - design.json $(RTL) $(SDC) flow/config.mk flow/stage_synth.mk flow/synth.tcl flow/abc.script -- \
+	$(STAGE) synth - $(RTL) $(SDC) flow/config.mk flow/stage_synth.mk flow/synth.tcl flow/abc.script -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	ln -sfn $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
 
