@@ -355,9 +355,9 @@ The flow stops on any of these faults:
   constraint times (``flow/constraints_check.tcl``, on the placed design in
   both modes).
 
-``make ci`` runs the sign-off checks of the lock, the design files and the
-testbench, the flow through placement, the early sign-off run on the placed
-database, and ``scripts/check_floorplan.py``. That script holds the placed
+``make ci`` runs the sign-off checks of the lock, the design files, the
+testbench, the mutants and coverage, the flow through placement, the early
+sign-off run on the placed database, and ``scripts/check_floorplan.py``. That script holds the placed
 design and the flow settings to the plan that ``flow/floorplan.py`` wrote:
 the starting utilization within one point, the die aspect within 1%, each
 macro within 1 um of its planned place and in its planned orientation, no
