@@ -35,10 +35,10 @@ that the run did not reach the stage that gives the figure.
      - \-
      - 2,270,280
    * - `r04 <r04_timing_closed_placement.rst>`_
-     - placement with timing repair
+     - placement with timing repair; clock tree; global routing stopped
      - +0.03
      - 0
-     - -0.68
-     - \-
+     - -0.68 (ideal); +0.02 after the tree
+     - 37,518 after 10 iterations
      - \-
      - 2,349,799

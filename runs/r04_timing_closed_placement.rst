@@ -171,3 +171,48 @@ location so that no gate drives more than a leaf cluster, make the gates
 the leaves of one tree below the unit gates, and place the unit gates at
 taps of a trunk from the clock pin. The stock tree stays until then, and
 the miss is listed in ``signoff/pending``.
+
+Global routing
+--------------
+
+Global routing of the clock-tree database did not converge, and was
+stopped twice. The first attempt took its resources from
+``FASTROUTE_TCL``, which the flow applies at the floorplan, so a change to
+that file reached neither the placer nor the router. The second set them
+in ``PRE_GLOBAL_ROUTE_TCL`` (Metal2 0.35, Metal3 0.3, the rest 0.15):
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   Metal2     Vertical       756186        452937          40.10%
+   Metal3     Horizontal     970004        635717          34.46%
+   Metal4     Vertical       764714        613747          19.74%
+   Metal5     Horizontal    1125078        918847          18.33%
+   TopMetal1    Vertical       209976        144239          31.31%
+
+.. list-table:: Overflow from the congestion reports
+   :header-rows: 1
+
+   * - Attempt
+     - After 5 extra iterations
+     - After 10
+   * - Metal2 at 0.65
+     - 40,016 in 10,488 gcells
+     - \-
+   * - Metal2 at 0.35
+     - 40,516 in 10,270 gcells
+     - 37,518 in 10,387 gcells
+
+Giving Metal2 80% more resources changed almost nothing, because 88% of
+the overflow is vertical and lies over the macros (35,384 of 40,516),
+where the SRAMs block Metal1 to Metal4 and only TopMetal1 runs vertically,
+with one to three tracks a gcell. The overflow sits over MB2 (2,071
+gcells), MB1 (1,783), SB1 (1,594), WB1 (1,270) and WB0 (1,243): the nets
+between the channels of one macro column, such as the symbol buffer's read
+data from the capture channel to the FFT channel, and the ranking between
+MB1 and MB2 to both rotator channels, cross 784 um wide macros that have
+no vertical routing layer below TopMetal1.
+
+The floorplan has to give these nets a vertical path. Run r05 tries
+vertical routing channels of 40 um between each macro column and the core's
+outer edge.
