@@ -297,6 +297,22 @@ output feeds only the data input of another flop is kept directly ahead of
 it, so that a synchronizer's first stage feeds its second stage and nothing
 else, and no chain ends on a first stage.
 
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1. ``flow/fastroute.tcl`` derates the
+global routing resources of Metal2 by 0.35, Metal3 by 0.3 and the upper
+layers by 0.15, so that the cell pins and the SRAM pin escapes leave room
+for detailed routing. It runs in the hook ahead of global routing, because
+the flow applies its own routing script at the floorplan, where the placer
+also reads it. The fill uses ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only,
+without decap cells.
+
+Over an SRAM only Metal5 (horizontal) and TopMetal1 (vertical) are free,
+so a net that crosses a macro column vertically has one to three TopMetal1
+tracks a gcell. The global routing of run r04 overflowed there, and the
+floorplan is being changed to give those nets a vertical path.
+
 Running the flow
 ----------------
 
