@@ -216,3 +216,19 @@ no vertical routing layer below TopMetal1.
 The floorplan has to give these nets a vertical path. Run r05 tries
 vertical routing channels of 40 um between each macro column and the core's
 outer edge.
+
+Netlist checks
+--------------
+
+The project's own checks ran on the netlist of the clock-tree database
+(``write_verilog`` of ``4_cts.odb``):
+
+.. code-block:: text
+
+   PASS gate_enable: all 222 clock gates have SCE on scan_en
+   PASS xcheck: no unknown control output after reset
+   PASS scan_flush: chains 1404 1404 1404 1404 1404 1404 1404 1397
+
+``gate_enable`` took 5 s, ``xcheck`` 17 s and ``scan_flush`` 106 s. The
+eight chains differ by seven flops. ``signoff run --only
+size,structure,crossings,equiv`` passed on the same database.
