@@ -42,3 +42,11 @@ that the run did not reach the stage that gives the figure.
      - 37,518 after 10 iterations
      - \-
      - 2,349,799
+   * - `r05 <r05_edge_channels.rst>`_
+     - clock tree; global routing stopped
+     - -0.03 (placed), -0.05 (tree)
+     - -0.05
+     - +0.03 after the tree
+     - 37,116 after 5 iterations
+     - \-
+     - 2,349,641
