@@ -154,7 +154,11 @@ most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock pins.
 The trunk and the SRAM clock lead are not built yet. ``make cts`` runs a
 trial tree with the stock builder, with at most 8 sinks a cluster and
 buffers every 100 um, because the PDK's fanout limit of 8 binds the clock
-nets too.
+nets too. ``make clock-report`` measures the rising arrival at every
+``clk`` flop and SRAM clock pin at both corners (``scripts/clock_tree.tcl``).
+On run r04 the stock tree gave 4.69 ns of insertion delay and 0.78 ns of
+skew at the slow corner, because the root tree, each unit gate's tree and
+each synthesis gate's tree are built one below the other.
 
 Clock gates come from three places, and every one is an
 ``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``:
