@@ -68,3 +68,45 @@ floorplan gives each unit a placement region (capture channel, FFT channel,
 PSS and APB above the left column, lanes and control in the middle,
 rotators in their channels, ranking between MB1 and MB2), which leaves only
 the planned crossings.
+
+The regions must also hold their units. With the cell area of r05 by unit
+(``scripts/count_placed.py`` with the area of each cell added), a 150 um
+channel has about 102,000 um2 of rows between its halos, or 61,000 um2 of
+cells at the placement density of 0.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area (um2)
+     - Planned region
+     - Region rows (um2)
+   * - capture and SB wrappers
+     - 106,000
+     - capture channel
+     - 102,000
+   * - FFT and WB wrappers
+     - 152,000
+     - FFT channel
+     - 102,000
+   * - combiner and MB wrappers
+     - 191,000
+     - both rotator channels
+     - 204,000
+   * - ranking
+     - 60,000
+     - between MB1 and MB2
+     - 418,000
+   * - PSS correlator and APB
+     - 294,000
+     - above the left column
+     - 535,000
+   * - lanes and control
+     - 415,000
+     - middle column
+     - about 1,300,000
+
+The capture, FFT and combiner regions need about twice the rows of a
+150 um channel, which the plan sized for a design of half this size. Their
+channels are widened, or their regions extend into the middle column next
+to each channel, in the next floorplan.
