@@ -97,6 +97,7 @@ CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.p
 	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json
 
 ci:
+	python3 model/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb

@@ -174,7 +174,8 @@ Second review
      - serious
      - Open. A search of the leading SSS hypothesis at -1, 0 and +1 sample
        after the lock is the planned fix.
-     - listed as open in ``signoff/pending``
+     - model test ``test_pss_on_odd_sample``, a listed miss (index 1
+       reported for 5), and ``signoff/pending``
    * - S2
      - After a reset or abort between packets, discarding through the next
        ``s_axis_tlast`` throws the next complete burst away and the search
@@ -189,7 +190,8 @@ Second review
      - serious
      - Open. Keeping the three symbol sums apart and adding them with trial
        phase steps is the planned fix.
-     - listed as open in ``signoff/pending``
+     - model test ``test_residual_frequency_at_dmrs_null``, a listed miss
+       (index 6 reported for 5), and ``signoff/pending``
    * - S4
      - With L_max 4, SSB index 4 in half-frame 1 has the seed of index 0 in
        half-frame 1, so every L_max 4 result is flagged unresolved or wrong.

@@ -31,7 +31,8 @@ root:
      - writes the intermediate values of one case to ``DIR``, one value a
        line for ``$readmemh``; the docstring of ``dump.py`` lists the files
    * - ``python3 model/test_model.py``
-     - self-test of the model, also collected by ``pytest``
+     - self-test of the model, also collected by ``pytest``, which exits
+       with 1 on a failing test or on a listed miss that passes
 
 For a unit testbench you can call the model functions directly:
 
@@ -62,6 +63,64 @@ The PSS references are placed where the SSB carries the PSS. PSS element
 the RE mapping of the specification. References on subcarriers -63 to 63
 would shift every coarse frequency by one subcarrier against the RE
 extraction, so that no SSS would be found.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Two tests of the self-test show open cases of the design review, and they
+are kept as listed misses. Each sends one noise-free burst of cell 301 with
+SSB index 5 (L_max 8, ``PSS_SHIFT`` 21 as ``model/cases.py`` would choose)
+and asserts that the search reports the cell and the index that were sent.
+Both fail on the design as it stands. The self-test prints them as
+``XFAIL`` with the review row, and ``pytest`` reports them as expected
+failures. A listed miss that passes is printed as ``XPASS`` and fails the
+run, so the listing must be removed together with the fix.
+
+Each test prints what it sent and found, the residual frequency (the sent
+offset minus the coarse frequency ``phi_c``) and the DMRS lane sums of the
+reported cell. The sums are scaled so that a coherent sum over all 144 REs
+reads 144.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 19 11 12 12 13
+
+   * - Test
+     - Review
+     - Signal
+     - Residual
+     - Sum of index 5
+     - Best other index
+     - Reported
+   * - ``test_pss_on_odd_sample``
+     - S1
+     - PSS at sample 413, 7.5 kHz
+     - -2,109 Hz
+     - 11.5 of 144
+     - 28.7 of 144 (index 1)
+     - cell 301, index 1, timing 412
+   * - ``test_residual_frequency_at_dmrs_null``
+     - S3
+     - PSS at sample 412, 17,975 Hz
+     - -3,939 Hz
+     - 0.4 of 144
+     - 14.7 of 144 (index 6)
+     - cell 301, index 6, timing 412
+
+An odd PSS start also moves the coarse frequency. The offset of 7.5 kHz
+in the S1 test gave the smallest residual in a scan from -6 to 12 kHz, so
+the loss comes mainly from the window that is one sample off. With
+``PSS_SHIFT`` 22 the residual is about 14 kHz and the SSS no longer finds
+the cell. With the
+PSS moved to sample 412 and the rest unchanged, the search reports index 5
+(71.7 of 144 at a residual of -6,152 Hz).
+
+Without noise the coarse estimate is biased by several kilohertz, so the
+offset of the S3 test was chosen to bring the residual near 3.95 kHz. The
+phase then advances 101 degrees a symbol. In a scan of the sent offset
+from 12 to 20 kHz at this shift, the index was wrong at every residual
+reached between -3.66 and -4.21 kHz, and the cell was right at every
+point.
 
 Test case files
 ---------------

@@ -12,9 +12,24 @@ if os.path.abspath(sys.path[0]) == os.path.dirname(os.path.abspath(__file__)):
 
 import numpy as np  # noqa: E402
 
+try:
+    import pytest  # noqa: E402
+except ImportError:
+    pytest = None
+
 from model import numerics, pss_reference  # noqa: E402
-from model.engine import Config, Nco, pss_correlate, run_search  # noqa: E402
+from model.engine import Config, Nco, Trace, pss_correlate, run_search  # noqa: E402
 from model.signal import Cell, Scenario, generate  # noqa: E402
+
+
+def listed_miss(reason):
+    """Mark a test that shows an open design-review case and must keep failing."""
+    def mark(test):
+        test.listed_miss = reason
+        if pytest is not None:
+            test = pytest.mark.xfail(raises=AssertionError, strict=True, reason=reason)(test)
+        return test
+    return mark
 
 
 def test_rounding():
@@ -142,20 +157,82 @@ def test_overflow_guard():
     raise AssertionError("check_range accepted an out-of-range value")
 
 
+def search_noise_free(cell, pss_shift):
+    packets = generate(Scenario(cells=[cell], noise_rms=0.0, seed=11))
+    trace = Trace()
+    _, summaries = run_search(Config(pss_shift=pss_shift), packets, trace)
+    found = summaries[0]
+
+    # Scale the DMRS lane sums of the reported cell so that a coherent sum reads 144
+    lanes = next(entry for entry in trace.lane_results if entry["label"] == "burst0_dmrs")
+    res = np.concatenate([entry["res"][0] + 1j * entry["res"][1] for entry in trace.transforms
+                          if entry["label"] == "burst0_dmrs"])
+    sums = np.abs(lanes["i"] + 1j * lanes["q"]) / (math.sqrt(2) * np.mean(np.abs(res)))
+    other = max((j for j in range(16) if j % 8 != cell.ssb_index), key=lambda j: sums[j])
+    residual = cell.freq_offset - numerics.to_signed(found["phi_c"], 16) * 1.92e6 / 65536
+    print(f"  sent cell {cell.cell_id} SSB index {cell.ssb_index} timing {cell.timing}, "
+          f"found cell {found['cell_id']} SSB index {found['ssb_index']} timing {found['timing']}, "
+          f"residual {residual:.0f} Hz, DMRS sum of index {cell.ssb_index} {sums[cell.ssb_index]:.1f} "
+          f"of 144, best other index {other % 8} {sums[other]:.1f} of 144")
+    return found
+
+
+@listed_miss("design review S1 (open): an odd PSS start leaves every FFT window one sample off, "
+             "and the DMRS sum of the sent SSB index collapses")
+def test_pss_on_odd_sample():
+    # Use PSS_SHIFT 21, the choice of model/cases.py, because at 22 the odd start pulls the
+    # coarse frequency about 14 kHz off and the SSS loses the cell. Send 7.5 kHz, where the
+    # residual is smallest in a scan of -6 to 12 kHz (-2.1 kHz), so that the timing sets the
+    # DMRS loss.
+    cell = Cell(cell_id=301, ssb_index=5, timing=413, freq_offset=7500.0, phase=0.4)
+    found = search_noise_free(cell, 21)
+    assert (found["cell_id"], found["ssb_index"]) == (cell.cell_id, cell.ssb_index), \
+        f"cell {found['cell_id']} SSB index {found['ssb_index']} reported"
+
+
+@listed_miss("design review S3 (open): near 3.95 kHz of residual frequency error "
+             "the three-symbol DMRS sum of the sent SSB index cancels")
+def test_residual_frequency_at_dmrs_null():
+    # Send 17,975 Hz, which the coarse estimate at PSS_SHIFT 21 overshoots by 3.94 kHz
+    cell = Cell(cell_id=301, ssb_index=5, timing=412, freq_offset=17975.0, phase=0.4)
+    found = search_noise_free(cell, 21)
+    assert (found["cell_id"], found["ssb_index"]) == (cell.cell_id, cell.ssb_index), \
+        f"cell {found['cell_id']} SSB index {found['ssb_index']} reported"
+
+
 TESTS = [test_rounding, test_sincos_symmetry, test_fft_single_tone, test_pss_reference_against_float,
-         test_noise_free_ssb, test_nco_against_loop, test_dropped_and_long_packets, test_overflow_guard]
+         test_noise_free_ssb, test_nco_against_loop, test_dropped_and_long_packets, test_overflow_guard,
+         test_pss_on_odd_sample, test_residual_frequency_at_dmrs_null]
 
 
 def main():
-    failures = 0
+    passed = misses = failures = 0
     for test in TESTS:
+        reason = getattr(test, "listed_miss", None)
         try:
             test()
-            print(f"PASS {test.__name__}")
+        except AssertionError as error:
+            if reason is None:
+                print(f"FAIL {test.__name__}: AssertionError {error}")
+                failures += 1
+            else:
+                print(f"XFAIL {test.__name__}: {error} ({reason})")
+                misses += 1
+            continue
         except Exception as error:  # report every failing test, not only the first
             print(f"FAIL {test.__name__}: {type(error).__name__} {error}")
             failures += 1
-    print(f"{len(TESTS) - failures} of {len(TESTS)} tests passed")
+            continue
+
+        # A listed miss that passes counts as a failure until its listing is removed
+        if reason is None:
+            print(f"PASS {test.__name__}")
+            passed += 1
+        else:
+            print(f"XPASS {test.__name__}: passed although listed as a miss ({reason})")
+            failures += 1
+    print(f"{passed} of {len(TESTS)} tests passed, {misses} listed misses failed as expected, "
+          f"{failures} failed")
     return 1 if failures else 0
 
 
