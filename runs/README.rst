@@ -50,3 +50,11 @@ that the run did not reach the stage that gives the figure.
      - 37,116 after 5 iterations
      - \-
      - 2,349,641
+   * - `r06 <r06_unit_regions.rst>`_
+     - global placement stopped (GPL-0302)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
