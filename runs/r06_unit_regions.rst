@@ -46,10 +46,12 @@ Global placement stopped at once:
    Automatically adjusting to uniform density -0.1700.
    [INFO GPL-0027] Total bin area:             596841.834 um^2
 
-The placer sizes a region's bins from its bounding box (596,842 um2 for a
-capture region whose boxes hold 267,649 um2 of rows), and the macros inside
-that box then leave it a negative free area. Every region with more than
-one box failed the same way. The regions that the floorplan needs have
+The log gives the capture region 596,842 um2 of bins, which is close to
+the area of its bounding box, while its boxes hold 267,649 um2 of rows. So
+the placer appears to take a region's bounding box, macros included, and
+the macros then leave it a negative free area. This is read from the log
+and was not traced in the placer's code. Every region with more than one
+box failed the same way. The regions that the floorplan needs have
 more than one box, because each channel lies between two macros and its
 strip lies beside them, so the next attempt must give each region a single
 box, for example by widening the channels in ``flow/floorplan.py`` until
