@@ -58,3 +58,11 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - `r07 <r07_single_box_regions.rst>`_
+     - global placement stopped (GPL-0302, GPL-0307)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
