@@ -28,7 +28,8 @@ Global placement failed again:
    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
 
 Here the bin area equals the box, with no macro inside it, and the placer
-still finds a negative free area. The cause was not found in this run. The
+still finds a negative free area. Exclusive regions in place of inclusive
+ones gave the same warning for every region but the ranking's. The cause was not found in this run. The
 region fill was near the placement density of 0.6, so the next trial should
 give the regions some slack (or a higher density), and check on a small
 case whether the placer takes inclusive regions at all beside macros and
