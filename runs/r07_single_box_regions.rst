@@ -29,7 +29,11 @@ Global placement failed again:
 
 Here the bin area equals the box, with no macro inside it, and the placer
 still finds a negative free area. Exclusive regions in place of inclusive
-ones gave the same warning for every region but the ranking's. The cause was not found in this run. The
+ones gave the same warning for every region but the ranking's, the only
+one filled well below the density (14.1% against 57% to 60% for the
+others). The placer adds area for pin density (72,666 um2 at the top
+level in this run), so a region seems to need clearly more rows than its
+cells at the target density. The cause was not found in this run. The
 region fill was near the placement density of 0.6, so the next trial should
 give the regions some slack (or a higher density), and check on a small
 case whether the placer takes inclusive regions at all beside macros and
