@@ -366,12 +366,14 @@ applies its own routing script at the floorplan, where the placer also
 reads it. The fill uses ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only,
 without decap cells.
 
-Over an SRAM, Metal1 to Metal3 are blocked, Metal4 is free only between the
-macro's own vertical bars (about 56% of its width), and Metal5 and
-TopMetal1 are free. A net that crosses a macro column vertically therefore
-has a few tracks a gcell. The placer does not see this cost, so some units
-lie on both sides of a macro, and ``scripts/macro_crossings.py`` counts
-about 3,200 nets that cross one. Two other floorplans made it worse (runs
+Over an SRAM, Metal1 to Metal4 are blocked and only Metal5 and TopMetal1
+are free. The macro's Metal4 supply bars and obstructions leave gaps of
+0.3 um, where no Metal4 wire with its spacing fits. A net that crosses a
+macro column vertically therefore needs one of about 280 TopMetal1 tracks
+(344 over the 784 um width, less the grid's straps). The placer does not
+see this cost, so some units lie on both sides of a macro, and
+``scripts/macro_crossings.py`` counts up to 946 nets across one macro
+(WB1 in r10). Two other floorplans made it worse (runs
 r08 and r09): larger channels draw in units that do not belong there, and
 macro rows at two corners leave the sample channel below the correlator and
 the lanes that it feeds. The upper-layer derating decides most of it. A

@@ -114,3 +114,51 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - `r14 <r14_crossing_trials.rst>`_
+     - placement (FFT channel 250 um); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.67 (ideal)
+     - 13,442 after 5 iterations
+     - \-
+     - \-
+   * - `r15 <r14_crossing_trials.rst>`_
+     - placement (FFT channel 250 um, strip above WB1 blocked); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.69 (ideal)
+     - 11,554 after 5 iterations
+     - \-
+     - \-
+   * - `r16 <r14_crossing_trials.rst>`_
+     - placement (placement density 0.52); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.68 (ideal)
+     - 8,323 after 5 iterations
+     - \-
+     - \-
+   * - `r17 <r14_crossing_trials.rst>`_
+     - placement (120 um corridor beside the left column); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.68 (ideal)
+     - 7,769 after 5 iterations
+     - \-
+     - \-
+   * - `r18 <r14_crossing_trials.rst>`_
+     - placement (corridor and density 0.52); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.66 (ideal)
+     - 11,754 after 5 iterations
+     - \-
+     - \-
+   * - `r19 <r14_crossing_trials.rst>`_
+     - placement (corridors beside both columns, density 0.52); trial global route without a tree
+     - met (TNS 0)
+     - 0
+     - -0.68 (ideal)
+     - 9,940 after 5 iterations
+     - \-
+     - \-
