@@ -162,3 +162,11 @@ that the run did not reach the stage that gives the figure.
      - 9,940 after 5 iterations
      - \-
      - \-
+   * - `r20 <r14_crossing_trials.rst>`_
+     - global placement stopped (GPL-0302, unit regions at density 0.72)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

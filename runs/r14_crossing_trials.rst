@@ -1,7 +1,7 @@
-r14 to r19: trial placements against the overflow over WB1 and MB2
+r14 to r20: trial placements against the overflow over WB1 and MB2
 ===================================================================
 
-These six runs tried cheap changes to the floorplan and the placement
+These seven runs tried cheap changes to the floorplan and the placement
 against the overflow that stopped r10 over WB1 and MB2. Each took the
 synthesized netlist of r10 (commit ``1babdd4``), ran the floorplan and the
 placement of commit ``301f803`` with one change that was not kept, and
@@ -99,4 +99,29 @@ of its macros. The placer's regions stopped with GPL-0302 in r06 and r07,
 so the next trial is a fence that the placer accepts, or a floorplan whose
 units do not need to straddle a macro. None of these runs went past the
 trial route, and no timing was judged beyond the placer's estimate (setup
-met at the slow corner in all six, before the clock tree).
+met at the slow corner in all six, before the clock tree). Run r20 used the
+labelling step of r06, which is not part of the flow.
+
+Regions
+-------
+
+Run r20 put the units into the inclusive regions of r06 again (fills of
+14% to 55%) and raised the placement density to 0.72. Global placement
+stopped as before, and its log shows the cause. For every region it
+subtracts the area of all fixed instances of the block, the eight macros
+and the halo blockages, from the region's own bounding box:
+
+.. code-block:: text
+
+   [INFO GPL-0014] Region name: group_rank.
+   [INFO GPL-0015] Region area:                418378.874 um^2
+   [INFO GPL-0017] Fixed instances area:       1229642.467 um^2
+   [INFO GPL-0019] Utilization:                    -7.823 %
+   [WARNING GPL-0302] Target density 0.7200 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0700.
+
+Only a region whose bounding box exceeds about 1.23 mm2 (the combiner's,
+1.78 mm2) gets a usable density, so the placer's regions cannot hold a unit
+to one channel in this block. A fence must be made another way, for
+example by moving each unit's stray cells into its area after global
+placement and legalizing them there.
