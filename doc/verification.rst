@@ -520,7 +520,7 @@ cycles, and eight chains of 1,395 to 1,405 flops, with the lockup latch in
 chain 7, that return their patterns.
 
 Each script writes to its own folder under
-``/var/cache/iddingsite_build/netlist_checks/`` unless you name another
+``build/netlist_checks/`` unless you name another
 with ``--build``. The simulation logs and the exact command lines are kept
 there.
 

@@ -16,12 +16,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
-# Stop detailed routing after four passes and leave antenna repair out, so
-# that the first full pass reaches a GDS for the whole sign-off run. Each
-# antenna round would run the detailed router again. The violations left
-# stand in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 4
+# Stop detailed routing after its first two passes (the router counts them
+# from 0) and leave antenna repair out, so that the first full pass reaches
+# a GDS for the whole sign-off run. On the r10 placement the two passes took
+# two and a half hours at 10 threads, and each antenna round would run the
+# detailed router again. The violations left stand in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Connect and check the supplies once more before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supply.tcl
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -16,7 +16,7 @@ import activity  # noqa: E402
 import netlist  # noqa: E402
 
 RESULTS = os.path.join(ROOT, "build", "iddingsite_ssb", "results", "ihp-sg13g2", "iddingsite_ssb", "base")
-BUILD = "/var/cache/iddingsite_build/power_states"
+BUILD = os.path.join(ROOT, "build", "power_states")
 SDC = os.path.join(ROOT, "constraints", "iddingsite_ssb_func.sdc")
 SCOPE = ["TOP", "iddingsite_ssb_tb", "dut"]
 GATE = re.compile(r"sg13g2_s?lgcp_\d+$")

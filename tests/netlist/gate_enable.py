@@ -10,7 +10,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-BUILD = "/var/cache/iddingsite_build/netlist_checks/gate_enable"
+BUILD = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "build", "netlist_checks", "gate_enable")
 SPOILS = ("low", "mode")
 
 

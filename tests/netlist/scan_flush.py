@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import netlist  # noqa: E402
 
-BUILD = "/var/cache/iddingsite_build/netlist_checks/scan_flush"
+BUILD = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "build", "netlist_checks", "scan_flush")
 CHAINS = 8
 SPOILS = ("swap", "tie", "bypass")
 SCAN_FLOP = r"sg13g2_sdf\w+$"

@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import netlist  # noqa: E402
 
-BUILD = "/var/cache/iddingsite_build/netlist_checks/xcheck"
+BUILD = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "build", "netlist_checks", "xcheck")
 # The result valid flop sits behind the ranking clock gate, which stays closed
 # while idle, so without its reset it is never cleared
 SPOILS = ("m_axis_tvalid",)
