@@ -101,10 +101,13 @@ netlist-checks:
 	python3 tests/netlist/xcheck.py $(CHECK_NETLIST)
 	python3 tests/netlist/scan_flush.py $(CHECK_NETLIST)
 
+# Report both corners, and fail at the end if either missed
 clock-report:
+	status=0; \
 	for corner in slow fast; do \
-		CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log; \
-	done
+		CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json

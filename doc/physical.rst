@@ -408,12 +408,13 @@ through the flow's incremental routes, which otherwise stop on it
 (GRT-0116). It skips the timing repair on global-route parasitics and the
 antenna repair at global routing, because each incremental global route
 after a repair took over 20 minutes with the overflow. Detailed routing
-stops after four passes, without antenna repair, which would run the
-router again for each round. With this overflow a pass takes over an hour
-at 12 threads, so the overflow must come down before the design can be
-routed clean. The stock tree builder also puts a wide rule on 739 of its nets,
-which global routing then disables one at a time, with a new round of
-iterations for each (GRT-0273). ``flow/fastroute.tcl`` drops those rules
+stops after two passes, without antenna repair, which would run the router
+again for each round. With this overflow the two passes took two and a half
+hours at 10 threads and left 181,645 violations (run r21), so the overflow
+must come down before the design can be routed clean. The stock tree
+builder also puts a wide rule on 739 of its nets, which global routing then
+disables one at a time, with a new round of iterations for each
+(GRT-0273). ``flow/fastroute.tcl`` drops those rules
 before global routing and keeps only the rule of the designed trunk.
 
 A channel must not be widened so far that the interior macros of the two
@@ -421,6 +422,14 @@ columns meet at one height. In run r11 (channels sized for their units)
 WB1 and MB2 both covered 1040 to 1230 um, and all vertical traffic of the
 block had to pass through the middle column there (23,517 of trial
 overflow against 9,172).
+
+Cheaper changes did not remove the cause either (runs r14 to r19). A
+routing corridor of 120 um, blocked for cells, between the core's edge and
+the left column cut the trial overflow from 9,172 to 7,769, but placements
+that differ little varied by half. The placer's unit regions cannot be used
+in this block, because global placement subtracts the area of every fixed
+instance of the block from each region (run r20). A region smaller than
+about 1.23 mm2 then has no free area left and stops with GPL-0302.
 
 Running the flow
 ----------------

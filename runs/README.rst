@@ -170,3 +170,12 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - `r22 <r14_crossing_trials.rst>`_
+     - stray cells moved into their unit areas after placement; crossings
+       counted, trial route stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

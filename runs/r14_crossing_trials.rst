@@ -1,7 +1,7 @@
-r14 to r20: trial placements against the overflow over WB1 and MB2
+r14 to r22: trial placements against the overflow over WB1 and MB2
 ===================================================================
 
-These seven runs tried cheap changes to the floorplan and the placement
+These runs tried cheap changes to the floorplan and the placement
 against the overflow that stopped r10 over WB1 and MB2. Each took the
 synthesized netlist of r10 (commit ``1babdd4``), ran the floorplan and the
 placement of commit ``301f803`` with one change that was not kept, and
@@ -125,3 +125,19 @@ Only a region whose bounding box exceeds about 1.23 mm2 (the combiner's,
 to one channel in this block. A fence must be made another way, for
 example by moving each unit's stray cells into its area after global
 placement and legalizing them there.
+
+Run r22 tried that on the placement of r10. Each cell was labelled with its
+unit as in r06, every labelled cell outside its unit's area was moved to
+the nearest point inside it (29,733 of 47,539 cells), and the detailed
+placer legalized the result (average displacement 62 um). The moved cells
+kept their nets to the cells left behind, so the wire length rose from
+about 11 m to 16.0 m and the crossings rose instead of falling:
+
+.. code-block:: text
+
+   crossings: u_wb1.u_macro      3096  u_fft 338, u_pss 222, u_capture 162, u_lanes 123
+   crossings: u_mb1.u_macro      2885  u_comb 410, u_lanes 72, u_rank 35
+   crossings: u_mb2.u_macro      2600  u_comb 376, u_rank 65, u_lanes 62
+
+Its trial route was stopped. A fence therefore has to act during global
+placement, not after it.
