@@ -414,8 +414,11 @@ hours at 10 threads and left 181,645 violations (run r21), so the overflow
 must come down before the design can be routed clean. The stock tree
 builder also puts a wide rule on 739 of its nets, which global routing then
 disables one at a time, with a new round of iterations for each
-(GRT-0273). ``flow/fastroute.tcl`` drops those rules
-before global routing and keeps only the rule of the designed trunk.
+(GRT-0273). ``flow/fastroute.tcl`` drops those rules before global
+routing and keeps only the rule of the designed trunk, whose balance was
+computed with it. Two of the trunk's ribs cross the SRAM columns, where the
+router disables their rule too and starts its iterations again (runs r13
+and r23), so the ribs need tracks of their own over the macros.
 
 A channel must not be widened so far that the interior macros of the two
 columns meet at one height. In run r11 (channels sized for their units)
