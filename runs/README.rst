@@ -179,3 +179,19 @@ that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - `r21 <r21_first_gds.rst>`_
+     - GDS after two detailed routing passes; whole sign-off run
+     - -10.30 (sign-off)
+     - -2,717
+     - -0.49 (``func``), -2.92 (``shift``)
+     - 11,399 (global route of r10)
+     - 181,645 (router)
+     - 2,552,221
+   * - `r23 <r23_trunk_global_route.rst>`_
+     - global routing of the r13 trunk, rules dropped
+     - \-
+     - \-
+     - \-
+     - 12,246 after 10 iterations
+     - \-
+     - \-
