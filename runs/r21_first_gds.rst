@@ -43,8 +43,8 @@ was started on the GDS and its database. Every group had reported after
 59 minutes except drc, and the run was stopped after 2 hours 29 minutes,
 with two of the extra DRC rule decks still running after 2 hours 3 minutes.
 The run therefore gave no verdict line, and ``runs/signoff.csv`` was not
-written. The goals, faults, record and levels checks report only at the end
-of a run, so they did not report. Every failed check is listed in
+written. The goals, faults, record and levels checks had not reported when the run
+was stopped. Every failed check is listed in
 ``signoff/pending``.
 
 .. list-table::
@@ -53,7 +53,7 @@ of a run, so they did not report. Every failed check is listed in
    * - Group
      - Result
    * - lock, design, size, bench, structure, coverage, mutants
-     - pass (coverage and mutants unchanged since the RTL freeze)
+     - pass
    * - crossings, equiv, gatesim, rtl
      - pass; rtl in 3,517 s with 13 of 37,427 compare points
        (``u_pss.energy`` bits) on 20,000 random cycles rather than a proof
