@@ -137,7 +137,10 @@ foreach domain [concat clk [lsearch -all -inline -not -exact [dict keys $domains
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  # Sort along the band first, because lsort is stable and the last sort
+  # decides. The reverse order ran each chain across the die at random
+  # heights, so that most nets over the SRAMs were scan connections.
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set unit [list [lindex $entry 2]]
     while {[dict exists $follower [lindex $unit end]]} {
       lappend unit [dict get $follower [lindex $unit end]]
