@@ -195,3 +195,11 @@ that the run did not reach the stage that gives the figure.
      - 12,246 after 10 iterations
      - \-
      - \-
+   * - `r24 <r24_unit_fences.rst>`_
+     - placement with unit fences, and with the scan chains in band order; trial global route without a tree
+     - -0.78 (fences), +0.01 (stock, band order)
+     - \-
+     - \-
+     - 31,821 (fences, old order), 0 (band order)
+     - \-
+     - \-
