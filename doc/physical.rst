@@ -370,69 +370,43 @@ Over an SRAM, Metal1 to Metal4 are blocked and only Metal5 and TopMetal1
 are free. The macro's Metal4 supply bars and obstructions leave gaps of
 0.3 um, where no Metal4 wire with its spacing fits. A net that crosses a
 macro column vertically therefore needs one of about 280 TopMetal1 tracks
-(344 over the 784 um width, less the grid's straps). The placer does not
-see this cost, so some units lie on both sides of a macro, and
-``scripts/macro_crossings.py`` counts up to 946 nets across one macro
-(WB1 in r10). Two other floorplans made it worse (runs
-r08 and r09): larger channels draw in units that do not belong there, and
-macro rows at two corners leave the sample channel below the correlator and
-the lanes that it feeds. The upper-layer derating decides most of it. A
-trial global route of the r04 placement (``scripts/trial_route.tcl``, five
-extra iterations, no clock tree) left these overflows:
+(344 over the 784 um width, less the grid's straps).
+``scripts/macro_crossings.py`` counts the nets that have pins both below
+and above a macro within its width. Keep every macro under that figure.
 
-.. list-table::
-   :header-rows: 1
+The scan chains decide most of it. Stitched band by band, they cross each
+macro column at most 121 times (WB1), the units' own nets a few dozen more,
+and global routing of the whole design with its tree ends without overflow
+in 20 seconds, with 5.49 m of wire (run r25). Until commit ``20a5870``
+``flow/stitch.tcl`` sorted the flops by x first, so every chain ran across
+the die at random heights, and 824 of the 946 nets across WB1 were scan
+connections. That placement left 11,399 of overflow after ten extra
+iterations, over WB1 and MB2, and 181,645 violations after two detailed
+routing passes (runs r10 and r21). The floorplan changes tried against it
+(runs r11 and r14 to r19) were aimed at the units and did not help.
 
-   * - Metal2, Metal3
-     - Metal4, Metal5
-     - TopMetal1
-     - Overflow
-   * - 0.35, 0.3
-     - 0.15
-     - 0.15
-     - 27,185
-   * - 0.35, 0.3
-     - 0.05
-     - 0
-     - 9,680
-   * - 0.2, 0.2
-     - 0.05
-     - 0
-     - 5,359
+With no overflow, the flow repairs design rules and timing on the
+global-route parasitics and repairs antennas at global routing, and
+detailed routing runs to its end. Antenna repair after detailed routing is
+left out, because each of its rounds runs the detailed router again. The
+stock tree builder puts a wide rule on 739 of its nets, which global routing
+disables one at a time when it meets overflow, with a new round of
+iterations for each (GRT-0273, run r10). ``flow/fastroute.tcl`` drops those
+rules before global routing and keeps only the rule of the designed trunk,
+whose balance was computed with it. With the chains in band order the trunk
+routes globally with its rule and no overflow (run r25).
 
-The trial figures are without a clock tree. With the tree, the routing of
-run r10 ended its ten extra iterations with 11,399 of overflow, nearly all
-of it over WB1 and MB2, where the FFT and the combiner lie on both sides of
-their macros. The flow carries that overflow into detailed routing, also
-through the flow's incremental routes, which otherwise stop on it
-(GRT-0116). It skips the timing repair on global-route parasitics and the
-antenna repair at global routing, because each incremental global route
-after a repair took over 20 minutes with the overflow. Detailed routing
-stops after two passes, without antenna repair, which would run the router
-again for each round. With this overflow the two passes took two and a half
-hours at 10 threads and left 181,645 violations (run r21), so the overflow
-must come down before the design can be routed clean. The stock tree
-builder also puts a wide rule on 739 of its nets, which global routing then
-disables one at a time, with a new round of iterations for each
-(GRT-0273). ``flow/fastroute.tcl`` drops those rules before global
-routing and keeps only the rule of the designed trunk, whose balance was
-computed with it. Two of the trunk's ribs cross the SRAM columns, where the
-router disables their rule too and starts its iterations again (runs r13
-and r23), so the ribs need tracks of their own over the macros.
-
-A channel must not be widened so far that the interior macros of the two
-columns meet at one height. In run r11 (channels sized for their units)
-WB1 and MB2 both covered 1040 to 1230 um, and all vertical traffic of the
-block had to pass through the middle column there (23,517 of trial
-overflow against 9,172).
-
-Cheaper changes did not remove the cause either (runs r14 to r19). A
-routing corridor of 120 um, blocked for cells, between the core's edge and
-the left column cut the trial overflow from 9,172 to 7,769, but placements
-that differ little varied by half. The placer's unit regions cannot be used
-in this block, because global placement subtracts the area of every fixed
-instance of the block from each region (run r20). A region smaller than
-about 1.23 mm2 then has no free area left and stops with GPL-0302.
+The placer's regions cannot hold a unit in this block as they stand,
+because global placement takes every placement blockage of the block, the
+eight macro halos included, from each region's area (GPL-0017), and places
+a region over the bounding box of its boxes. ``scripts/unit_fences.py``
+works around both for global placement only (run r24). It lifts the halos,
+gives each unit a group, and covers the rest of each group's bounding box
+with fixed blockers of its own. ``flow/fence_release.tcl`` restores the
+halos ahead of the scan stitching, and ``scripts/fence_place.sh`` runs the
+place stage that way. The fences are not part of the flow, because with the
+chains in band order the stock placement has no overflow, and the fences
+cost 0.78 ns of setup slack and 18% of the wire length.
 
 Running the flow
 ----------------

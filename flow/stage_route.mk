@@ -10,6 +10,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # ten iterations are run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Stop detailed routing after four passes (the router counts from 0). On
+# run r25 the passes after the third removed about 5% of the violations
+# each, on Metal4 to TopMetal1, at two to seven minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 3
+
 # Leave the antenna repair after detailed routing out. Each of its rounds
 # runs the detailed router again, and the repair at global routing comes
 # first.
