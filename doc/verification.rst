@@ -514,11 +514,11 @@ be parsed, a crash or a simulation that runs past its limit ends in
      - the test enable of every clock gate
      - 10 s
 
-On the routed netlist of run r21 all three pass: 222 gates with SCE on
+On the routed netlist of run r25 all three pass: 222 gates with SCE on
 ``scan_en``, no unknown control output after 666 core and 227 ``pclk``
-cycles, and eight chains of 1,395 to 1,405 flops, with the lockup latch in
-chain 7, that return their patterns. They gave the same results on the
-clock-tree netlist of r10.
+cycles, and eight chains of 1,396 to 1,405 flops, with the lockup latch in
+chain 7, that return their patterns. They passed on the routed netlist of
+r21 as well, whose chains were stitched in the old order.
 
 Each script writes to its own folder under
 ``build/netlist_checks/`` unless you name another
@@ -727,11 +727,11 @@ when they are held open. With the unit gates open the workload still
 passes, and its detection sweep takes one core cycle more, so the unit
 gates are not free of function.
 
-On the routed netlist of run r21, with the parasitics that the flow
-extracted, idle took 6.3% and acquisition 22.8% of the sweep's 69.8 mW of
+On the routed netlist of run r25, with the parasitics that the flow
+extracted, idle took 6.9% and acquisition 24.6% of the sweep's 59.1 mW of
 standard-cell power, and 11,138 of 11,225 flops (99.2%) were gated. That
-layout still has routing violations, so the wire loads are those of a
-layout with long detours. On the clock-tree netlist of run r04, with
+layout still has 3,503 routing violations, most of them over the SRAMs.
+Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
 estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%
 and 41.8% and failed, and the ``bypass`` copy gave a gated share of 0% and
 failed.

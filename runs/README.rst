@@ -7,6 +7,9 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
+``signoff.csv`` holds the figures of the last whole sign-off run (r25). It
+is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
+
 .. list-table::
    :header-rows: 1
 
@@ -203,3 +206,11 @@ that the run did not reach the stage that gives the figure.
      - 31,821 (fences, old order), 0 (band order)
      - \-
      - \-
+   * - `r25 <r25_band_order_route.rst>`_
+     - GDS with the scan chains in band order, four detailed routing passes; whole sign-off run (SIGNOFF OPEN)
+     - -1.59 (sign-off)
+     - -41.46
+     - -0.16 (``func``), -2.77 (``shift``)
+     - 0
+     - 3,503 (router), 700 (decks)
+     - 1,476,900
