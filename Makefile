@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
 NUM_CORES ?= 8
-CLOCK_TREE ?= stock
+CLOCK_TREE ?= trunk
 
 DESIGN = iddingsite_ssb
 BUILD = build/$(DESIGN)
@@ -30,7 +30,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan place check-constraints cts route finish views count picture netlist-checks clock-report signoff ci clean
+.PHONY: cases synth floorplan place check-constraints cts route eco finish views count picture netlist-checks clock-report signoff ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -68,8 +68,12 @@ route: cts
 	$(STAGE) route cts flow/stage_route.mk flow/fastroute.tcl -- $(ORFS) do-route
 	ln -sfn $(RESULTS)/5_route.odb $(WORK)/routed.odb
 
-finish: route
-	$(STAGE) finish route -- $(ORFS) do-finish do-gds
+# Repair timing, limits and antennas on the routed database
+eco: route
+	$(STAGE) eco route flow/eco.tcl flow/clock_trim.tcl -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+finish: eco
+	$(STAGE) finish eco -- $(ORFS) do-finish do-gds
 	ln -sfn $(RESULTS)/6_final.odb $(WORK)/final.odb
 	ln -sfn $(RESULTS)/6_final.gds $(WORK)/final.gds
 	ln -sfn $(RESULTS)/6_final.v $(WORK)/final.v

@@ -42,8 +42,14 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 set_input_delay {*}$core_outside -max 10.0 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 10.0 $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# The last chain ends on the APB flops, so its output is timed against pclk
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set apb_scan_outputs [get_ports {scan_out[7]}]
+set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_scan_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
 
 # Functional ports
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
@@ -62,3 +68,10 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 set_input_delay {*}$core_outside 0.0 [get_ports {rst_n presetn}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Functional paths from pclk to clk
+# No chain passes from pclk to clk, so during a shift these paths end only on
+# functional D pins, which scan_en deselects. They keep a bound of half a
+# shift period, and their hold side has no meaning.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

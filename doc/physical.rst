@@ -190,6 +190,21 @@ SRAM clock pin at both corners (``scripts/clock_tree.tcl``):
      - 1.344, 0.409
      - 0.00
 
+The trunk is padded with placement estimates of its wires. Extracted after
+routing, its long ribs come out faster than estimated, so the far taps,
+which got the fewest pads, lead the near ones. On run r26 the flops spread
+from 1.437 to 2.316 ns at the slow corner and the SRAM clock pins reached
+1.307 ns. The post-route repair therefore balances the tree again with the
+extracted parasitics (``flow/clock_trim.tcl``). Every register group below
+a trunk pad or tap buffer loses or gains ``sg13g2_buf_4`` pads until it is
+centred on the median flop, and every SRAM gate gains pads until its SRAM
+clock pin leads that median by about 0.25 ns. A pad comes out only where
+nothing but its own group lies below it. On r26, four rounds took out 508
+pads and added 382, and left the flops from 1.616 to 2.064 ns and the
+SRAM pins from 1.484 ns (the changed nets with placement estimates).
+The lead is short of the planned 0.4 ns, because with 0.4 ns the SRAM pins
+alone would take the skew to its limit.
+
 The stock builder builds the root tree, each unit gate's tree and each
 synthesis gate's tree one below the other. The trunk meets both limits. In
 r12 it lost setup, because every enable net of a copied gate was buffered
@@ -199,9 +214,9 @@ each enable up to its logic driver and builds one tree of its own for the
 gate enable pins below it (leaves of up to eight pins within 100 um), which
 lets repair reach the data paths (r13). The SRAM taps lead the mean flop
 arrival by 0.34 ns at the slow corner, short of the planned 0.4 ns because
-the SRAMs at the top right cannot be reached earlier. The trunk has not
-been routed yet, so the default of ``make cts`` is still the stock
-builder, and ``make cts CLOCK_TREE=trunk`` selects the trunk.
+the SRAMs at the top right cannot be reached earlier. The trunk is the
+default of ``make cts``, and ``make cts CLOCK_TREE=stock`` selects the stock
+builder.
 
 Clock gates come from three places, and every one is an
 ``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``:
@@ -325,7 +340,13 @@ tree.
      -
 
 The minimum delays are 0 ns. In ``shift`` every port has 10 ns each way,
-and the resets are bounded to 20 ns.
+and the resets are bounded to 20 ns. ``scan_out[7]`` is timed against
+``pclk`` there and the other scan outputs against ``clk``, because the last
+chain ends on the APB flops. No chain passes from ``pclk`` to ``clk``, so in
+``shift`` the 85 paths from ``pclk`` to ``clk`` all end on functional D
+pins, which ``scan_en`` deselects during a shift. They are bounded to 20 ns
+without a hold check. Timed as ordinary paths, they missed hold by up to
+2.77 ns, the difference between the two clock trees (run r25).
 
 In ``func`` the scan enables are held at 0 by case analysis, as the chip
 does in use. The flow reads ``constraints/iddingsite_ssb_flow.sdc``
@@ -368,9 +389,22 @@ without decap cells.
 
 Over an SRAM, Metal1 to Metal4 are blocked and only Metal5 and TopMetal1
 are free. The macro's Metal4 supply bars and obstructions leave gaps of
-0.3 um, where no Metal4 wire with its spacing fits. A net that crosses a
-macro column vertically therefore needs one of about 280 TopMetal1 tracks
-(344 over the 784 um width, less the grid's straps).
+0.3 um, where no Metal4 wire with its spacing fits. The detailed router
+still tried those gaps for short jogs between Metal5 and TopMetal1, which
+made 2,400 of the 3,503 violations of run r25 (Metal4 shorts to ``VSS``,
+Via4 and Metal5 spacing at the straps). ``flow/fastroute.tcl`` therefore
+puts a Metal4 routing obstruction over every SRAM ahead of global routing.
+The signal pins are on Metal2 at the bottom edge, so no net needs Metal4
+inside a macro. The obstructions are deleted once the post-route repair has
+routed, and the GDS carries none.
+
+The technology LEF gives TopMetal1 a pitch of 2.28 um, but its width and
+spacing are 1.64 um each, so wires on neighbouring tracks stand 0.64 um
+apart. That made another 560 violations over the SRAMs in run r25.
+``flow/tracks.tcl`` lays the TopMetal1 tracks at 3.28 um, and global
+routing counts its capacity from those tracks. A net that crosses a macro
+column vertically needs one of about 220 TopMetal1 tracks (239 over the
+784 um width, less the grid's straps).
 ``scripts/macro_crossings.py`` counts the nets that have pins both below
 and above a macro within its width. Keep every macro under that figure.
 
@@ -395,6 +429,35 @@ iterations for each (GRT-0273, run r10). ``flow/fastroute.tcl`` drops those
 rules before global routing and keeps only the rule of the designed trunk,
 whose balance was computed with it. With the chains in band order the trunk
 routes globally with its rule and no overflow (run r25).
+
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+``make eco`` repairs the routed database with ``flow/eco.tcl`` before the
+finish stage. Repair at global routing sees the global route's parasitics,
+and the nets that its own buffers push into a detour are routed again at
+its end without another timing check. The FFT's operand paths, whose
+cells sit in the channels on both sides of SB1 and WB0, then missed setup
+by 2.2 ns once extracted (run r26), where global routing had reported
++0.003 ns.
+
+The script extracts the routed wires with the platform's extraction
+rules, then repairs in up to two rounds:
+
+#. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
+   described under Clocking);
+#. repairs slew, capacitance and fanout, then setup, then hold with a
+   margin of 0.05 ns;
+#. legalizes the new and resized cells with every other cell locked;
+#. unroutes every net whose pins changed or moved, routes them globally
+   and in detail (up to ten passes, which also work on the violations
+   that the route stage left), and repairs antennas with a new detailed
+   route after each repair;
+#. extracts again and stops when setup and hold are met.
+
+The resizer needs placement estimates to buffer a net, so they are made
+before the extracted parasitics are read over them. The Metal4
+obstructions over the SRAMs are deleted at the end, with the fill put back.
 
 The placer's regions cannot hold a unit in this block as they stand,
 because global placement takes every placement blockage of the block, the
@@ -439,8 +502,12 @@ so dates would start the whole flow again.
        placement, then the constraint check of both modes on it
    * - ``make cts``
      - the clock tree, with timing repair against the rebuilt port delays
-   * - ``make route``, ``make finish``
-     - the routed database, fill, ``final.odb`` and ``final.gds``
+   * - ``make route``
+     - the routed database with fill
+   * - ``make eco``
+     - the post-route repair (``flow/eco.tcl``) on the routed database
+   * - ``make finish``
+     - ``final.odb`` and ``final.gds``
    * - ``make count``
      - cells by unit after synthesis (``scripts/count_cells.tcl``, with the
        hierarchy kept) and after placement (``scripts/count_placed.py``,

@@ -41,3 +41,20 @@ if {[info commands ::global_route_stock] eq ""} {
     uplevel 1 [list ::global_route_stock {*}$args]
   }
 }
+
+# Keep signal wires off Metal4 over the SRAMs
+# Their supply bars fill Metal4 with gaps of about 0.3 um, which the detailed
+# router still tried, and its jogs there made most of the violations of run
+# r25. Signal pins are on Metal2 at the bottom edge, so nothing needs Metal4
+# inside a macro.
+set block [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr blocked
+  }
+}
+puts "fastroute: Metal4 blocked over $blocked SRAMs"

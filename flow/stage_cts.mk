@@ -3,9 +3,12 @@
 # Tree of clk
 # With CLOCK_TREE = trunk the trunk script builds the tree of clk itself and
 # hands the tree builder only the remaining clock nets, with its arguments
-# in CTS_ARGS. The stock builder is the default until the trunk also meets
-# setup (runs r10 and r12).
-CLOCK_TREE ?= stock
+# in CTS_ARGS. The trunk is the default. On the placement of run r25 it met
+# setup after the tree with 647 hold buffers, where the stock builder
+# missed by 0.13 ns with 1,636. Its insertion delay at the slow corner was
+# 2.68 ns at global routing, and the stock tree's 4.39 ns in the GDS.
+# CLOCK_TREE = stock gives the stock builder.
+CLOCK_TREE ?= trunk
 ifeq ($(CLOCK_TREE),trunk)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 else

@@ -214,3 +214,11 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 3,503 (router), 700 (decks)
      - 1,476,900
+   * - `r26 <r26_sram_obstructions.rst>`_
+     - trunk of r25 routed with Metal4 obstructions over the SRAMs and TopMetal1 tracks at 3.28 um; four detailed routing passes
+     - +0.003 (global route), -2.196 (extracted)
+     - -33.69 (extracted)
+     - -0.23 (extracted)
+     - 0
+     - 488 (router)
+     - \-

@@ -1,0 +1,214 @@
+# Clock arrival trim
+
+# The trunk pads every tap and sink to one target with placement estimates
+# of the wires. Extracted after routing, its long ribs came out faster than
+# estimated, so the far registers led the near ones, and the flops spread
+# over 0.88 ns (run r26). This trim balances the routed tree again with
+# the session's parasitics. Each register group below a trunk pad buffer
+# loses or gains pad buffers until it is centred on the median flop of the
+# first round, and each SRAM gate gains pads until its SRAM clock pin leads
+# that median by about trim_sram_lead. A group right below a tap can only
+# gain pads. A net that a round changes is
+# timed with placement estimates in the next round.
+set trim_sram_lead 0.25
+set trim_pad_delay 0.12
+set trim_pad_master sg13g2_buf_4
+set trim_block [ord::get_db_block]
+
+# Collect the clk sinks and their rising arrivals
+proc trim_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set lib_cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_*lgcp* $lib_cell]} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin flop]
+  }
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin sram]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc trim_iterm {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc trim_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc trim_is_pad {inst} {
+  return [string match clock_*_pad_* [$inst getName]]
+}
+
+# Find the trunk pad or tap buffer nearest above a clock pin
+proc trim_pad_above {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [trim_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[trim_is_pad $inst] || [string match clock_tap_* [$inst getName]]} {
+      return $inst
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Count the pads in series that feed only this pad, itself included
+proc trim_chain_length {pad} {
+  set length 1
+  while {1} {
+    set driver [trim_driver [[$pad findITerm A] getNet]]
+    if {$driver eq "NULL"} break
+    set above [$driver getInst]
+    if {![trim_is_pad $above] || [llength [[$driver getNet] getITerms]] != 2} break
+    set pad $above
+    incr length
+  }
+  return $length
+}
+
+# Take a pad buffer out, moving its loads to its input net
+proc trim_remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+# Put pad buffers in series between a net and some of its loads
+proc trim_add_pads {net loads count} {
+  set box [[[trim_driver $net] getInst] getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_trim_pad_$::trim_count"
+    incr ::trim_count
+    set output [odb::dbNet_create $::trim_block $name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set pad [odb::dbInst_create $::trim_block [[ord::get_db] findMaster $::trim_pad_master] $name]
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $output
+    set net $output
+    set loads [lmap iterm [$output getITerms] {expr {$iterm eq [$pad findITerm X] ? [continue] : $iterm}}]
+  }
+}
+
+# List the loads of a pad that are not pads themselves
+proc trim_direct_loads {pad} {
+  set loads {}
+  foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![trim_is_pad [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc trim_has_pad_loads {pad} {
+  foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [trim_is_pad [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trim in rounds, measuring again after each
+set trim_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [trim_arrivals]
+  set flops [lmap entry $arrivals {expr {[lindex $entry 2] eq "flop" ? [lindex $entry 0] : [continue]}}]
+  if {$round == 0} {
+    set median [lindex $flops [expr {[llength $flops] / 2}]]
+  }
+  puts [format "clock trim: round %d, flops from %.3f to %.3f ns, target %.3f ns, sinks from %.3f ns" \
+    $round [lindex $flops 0] [lindex $flops end] $median [lindex $arrivals 0 0]]
+
+  # Group the registers by the pad above them
+  set groups {}
+  set srams {}
+  foreach entry $arrivals {
+    lassign $entry arrival pin kind
+    if {$kind eq "sram"} {
+      lappend srams $entry
+      continue
+    }
+    set pad [trim_pad_above [trim_iterm $pin]]
+    if {$pad ne "NULL"} {
+      dict lappend groups [$pad getName] $arrival
+    }
+  }
+
+  # Centre each group on the median flop by whole pads
+  # A pad comes out only where nothing but this group lies below it.
+  set removed 0
+  set added 0
+  dict for {name values} $groups {
+    set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set steps [expr {int(round(($median - $centre) / $trim_pad_delay))}]
+    set pad [$trim_block findInst $name]
+    if {$steps < 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
+      set steps [expr {max($steps, -[trim_chain_length $pad])}]
+      for {set step 0} {$step < -$steps} {incr step} {
+        set above [[trim_driver [[$pad findITerm A] getNet]] getInst]
+        trim_remove_pad $pad
+        set pad $above
+        incr removed
+      }
+    } elseif {$steps > 0} {
+      trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
+      incr added $steps
+    }
+  }
+
+  # Pad each SRAM gate that leads by more than the planned lead
+  foreach entry $srams {
+    lassign $entry arrival pin
+    set steps [expr {int(floor(($median - $trim_sram_lead - $arrival) / $trim_pad_delay + 0.5))}]
+    if {$steps > 0} {
+      set gate [[trim_driver [[trim_iterm $pin] getNet]] getInst]
+      set clock_pin [$gate findITerm CLK]
+      trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps
+      incr added $steps
+    }
+  }
+  puts "clock trim: round $round, $removed pads removed, $added added"
+  if {$removed == 0 && $added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  if {[info exists ::eco_spef]} {
+    read_spef $::eco_spef
+  }
+}

@@ -1,0 +1,148 @@
+# Post-route repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Report the timing and limits of the routed design
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+  set ::eco_spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::eco_spef
+  read_spef $::eco_spef
+}
+eco_extract 5_4_eco_before
+eco_report "routed, before repair"
+
+# Record every cell and every net's pins
+proc eco_snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Repair in up to two rounds
+# Each round trims the clock arrivals (the first only), repairs slew,
+# capacitance and fanout, setup and hold, legalizes and routes what changed,
+# and extracts again. Filler cells are taken out so that new buffers find
+# room, and global routing runs incrementally to give the changed nets
+# their guides.
+remove_fillers
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [eco_snapshot] cells_before nets_before
+  global_route -start_incremental
+
+  # Give the resizer placement estimates under the extracted parasitics
+  # It cannot buffer a net without a model for the nets that it makes
+  # (RSZ-0075). Made ahead of the incremental global route, the estimates
+  # stop it (EST-0104).
+  estimate_parasitics -placement
+  read_spef $eco_spef
+
+  if {$round == 1} {
+    source [file join [file dirname [info script]] clock_trim.tcl]
+  }
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+
+  # Legalize the new and resized cells only
+  # The other cells are locked, so that their wires stay where they are.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Unroute every net whose pins changed or moved
+  lassign [eco_snapshot] cells_after nets_after
+  set moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      dict set moved $name 1
+    }
+  }
+  set unrouted 0
+  dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach pin $pins {
+        if {[dict exists $moved [lindex [split $pin /] 0]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    set net [$block findNet $name]
+    if {$changed && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: round $round, [dict size $moved] cells new, resized or moved, $unrouted nets unrouted"
+
+  # Route the changed nets
+  # The router also works on the violations that the route stage left. Up
+  # to ten passes are allowed here, because a pass over a few hundred
+  # markers takes a minute or two, where the route stage's first passes
+  # take twenty.
+  global_route -end_incremental -allow_congestion
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 9 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Repair antennas, routing again after each repair
+  for {set pass 0} {$pass < 2} {incr pass} {
+    if {![repair_antennas]} {
+      break
+    }
+    detailed_route {*}$route_args
+  }
+
+  eco_extract 5_4_eco_round$round
+  eco_report "after round $round"
+  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} {
+    break
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Delete the routing obstructions over the SRAMs
+# They only steer the router, and the GDS carries none.
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+
+write_db $::env(RESULTS_DIR)/5_route.odb
