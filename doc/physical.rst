@@ -441,8 +441,9 @@ cells sit in the channels on both sides of SB1 and WB0, then missed setup
 by 2.2 ns once extracted (run r26), where global routing had reported
 +0.003 ns.
 
-The script extracts the routed wires with the platform's extraction
-rules, then repairs in up to two rounds:
+It runs two rounds. In each, ``flow/extract.tcl`` extracts the routed
+wires with the platform's extraction rules in a session of its own, and
+``flow/eco.tcl`` then reads that SPEF and:
 
 #. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
    described under Clocking);
@@ -452,12 +453,15 @@ rules, then repairs in up to two rounds:
 #. unroutes every net whose pins changed or moved, routes them globally
    and in detail (up to ten passes, which also work on the violations
    that the route stage left), and repairs antennas with a new detailed
-   route after each repair;
-#. extracts again and stops when setup and hold are met.
+   route after each repair, then fills again.
 
-The resizer needs placement estimates to buffer a net, so they are made
-before the extracted parasitics are read over them. The Metal4
-obstructions over the SRAMs are deleted at the end, with the fill put back.
+The second round repairs only if setup or hold is still missed. The
+extractor reorders the wires of the database it runs on, and the detailed
+router stops on the reordered wires as slanted segments (DRT-1010), which
+is why extraction has a session of its own. The resizer needs placement
+estimates to buffer a net, so they are made before the extracted
+parasitics are read over them. The Metal4 obstructions over the SRAMs are
+deleted after the last round.
 
 The placer's regions cannot hold a unit in this block as they stand,
 because global placement takes every placement blockage of the block, the

@@ -1,15 +1,9 @@
 # Clock arrival trim
 
-# The trunk pads every tap and sink to one target with placement estimates
-# of the wires. Extracted after routing, its long ribs came out faster than
-# estimated, so the far registers led the near ones, and the flops spread
-# over 0.88 ns (run r26). This trim balances the routed tree again with
-# the session's parasitics. Each register group below a trunk pad buffer
-# loses or gains pad buffers until it is centred on the median flop of the
-# first round, and each SRAM gate gains pads until its SRAM clock pin leads
-# that median by about trim_sram_lead. A group right below a tap can only
-# gain pads. A net that a round changes is
-# timed with placement estimates in the next round.
+# The trunk is padded with placement estimates of its wires, and once
+# extracted its long ribs came out faster, so the far registers led the
+# near ones by up to 0.88 ns (run r26). Balance the routed tree again by
+# whole pad buffers with the session's parasitics.
 set trim_sram_lead 0.25
 set trim_pad_delay 0.12
 set trim_pad_master sg13g2_buf_4
@@ -146,14 +140,14 @@ proc trim_has_pad_loads {pad} {
 
 # Trim in rounds, measuring again after each
 set trim_count 0
-for {set round 0} {$round < 4} {incr round} {
+for {set trim_round 0} {$trim_round < 4} {incr trim_round} {
   set arrivals [trim_arrivals]
   set flops [lmap entry $arrivals {expr {[lindex $entry 2] eq "flop" ? [lindex $entry 0] : [continue]}}]
-  if {$round == 0} {
+  if {$trim_round == 0} {
     set median [lindex $flops [expr {[llength $flops] / 2}]]
   }
   puts [format "clock trim: round %d, flops from %.3f to %.3f ns, target %.3f ns, sinks from %.3f ns" \
-    $round [lindex $flops 0] [lindex $flops end] $median [lindex $arrivals 0 0]]
+    $trim_round [lindex $flops 0] [lindex $flops end] $median [lindex $arrivals 0 0]]
 
   # Group the registers by the pad above them
   set groups {}
@@ -203,7 +197,7 @@ for {set round 0} {$round < 4} {incr round} {
       incr added $steps
     }
   }
-  puts "clock trim: round $round, $removed pads removed, $added added"
+  puts "clock trim: round $trim_round, $removed pads removed, $added added"
   if {$removed == 0 && $added == 0} {
     break
   }

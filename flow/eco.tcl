@@ -1,7 +1,7 @@
 # Post-route repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -15,16 +15,15 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  set ::eco_spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::eco_spef
-  read_spef $::eco_spef
-}
-eco_extract 5_4_eco_before
-eco_report "routed, before repair"
+# Read the extracted parasitics of the input
+# They come from a session of their own (flow/extract.tcl), because the
+# extractor reorders the wires in the database, and the detailed router
+# then stops on them as slanted segments (DRT-1010).
+set eco_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+read_spef $eco_spef
+eco_report "round $::env(ECO_ROUND), before repair"
+set round $::env(ECO_ROUND)
+set repair [expr {$round == 1 || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0}]
 
 # Record every cell and every net's pins
 proc eco_snapshot {} {
@@ -43,14 +42,12 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
-# Repair in up to two rounds
-# Each round trims the clock arrivals (the first only), repairs slew,
-# capacitance and fanout, setup and hold, legalizes and routes what changed,
-# and extracts again. Filler cells are taken out so that new buffers find
-# room, and global routing runs incrementally to give the changed nets
-# their guides.
-remove_fillers
-for {set round 1} {$round <= 2} {incr round} {
+# Repair in the first round and wherever setup or hold is missed
+# The first round also trims the clock arrivals. Filler cells are taken
+# out so that new buffers find room, and global routing runs incrementally
+# to give the changed nets their guides.
+if {$repair} {
+  remove_fillers
   lassign [eco_snapshot] cells_before nets_before
   global_route -start_incremental
 
@@ -128,21 +125,19 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route {*}$route_args
   }
 
-  eco_extract 5_4_eco_round$round
-  eco_report "after round $round"
-  if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} {
-    break
-  }
+  # Fill and connect the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+} else {
+  puts "eco: round $round, setup and hold met, nothing repaired"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Delete the routing obstructions over the SRAMs
+# Delete the routing obstructions over the SRAMs after the last round
 # They only steer the router, and the GDS carries none.
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
+if {$round == $::env(ECO_ROUNDS)} {
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+}
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
