@@ -75,7 +75,7 @@ eco: route
 	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl -- bash -c 'set -e; \
 		input=5_3_fillcell.odb; \
 		for round in $$(seq $(ECO_ROUNDS)); do \
-			export ECO_INPUT=$$input ECO_SPEF=5_4_eco_$$round.spef ECO_OUTPUT=5_4_eco_$$round.odb ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS); \
+			export ECO_INPUT=$$input ECO_NAMED=5_4_named_$$round.odb ECO_SPEF=5_4_eco_$$round.spef ECO_OUTPUT=5_4_eco_$$round.odb ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS); \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round; \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
 			input=$$ECO_OUTPUT; \

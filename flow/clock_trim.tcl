@@ -102,7 +102,7 @@ proc trim_add_pads {net loads count} {
   for {set index 0} {$index < $count} {incr index} {
     set name "clock_trim_pad_$::trim_count"
     incr ::trim_count
-    set output [odb::dbNet_create $::trim_block $name]
+    set output [odb::dbNet_create $::trim_block "${name}_net"]
     $output setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect

@@ -1,7 +1,7 @@
 # Post-route repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 5_route.sdc
+load_design $::env(ECO_NAMED) 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
