@@ -70,7 +70,9 @@ route: cts
 
 # Repair timing, limits and antennas on the routed database
 # Each round extracts in a session of its own and repairs in the next.
-ECO_ROUNDS = 2
+# One round: in run r27 the second round's detailed routing stopped on 26
+# trunk nets left open (DRT-0206).
+ECO_ROUNDS = 1
 eco: route
 	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl -- bash -c 'set -e; \
 		input=5_3_fillcell.odb; \

@@ -191,17 +191,22 @@ SRAM clock pin at both corners (``scripts/clock_tree.tcl``):
      - 0.00
 
 The trunk is padded with placement estimates of its wires. Extracted after
-routing, its long ribs come out faster than estimated, so the far taps,
-which got the fewest pads, lead the near ones. On run r26 the flops spread
-from 1.437 to 2.316 ns at the slow corner and the SRAM clock pins reached
-1.307 ns. The post-route repair therefore balances the tree again with the
-extracted parasitics (``flow/clock_trim.tcl``). Every register group below
-a trunk pad or tap buffer loses or gains ``sg13g2_buf_4`` pads until it is
-centred on the median flop, and every SRAM gate gains pads until its SRAM
-clock pin leads that median by about 0.25 ns. A pad comes out only where
-nothing but its own group lies below it. On r26, four rounds took out 508
-pads and added 382, and left the flops from 1.616 to 2.064 ns and the
-SRAM pins from 1.484 ns (the changed nets with placement estimates).
+routing (run r27), the flops spread from 2.022 to 2.722 ns at the slow
+corner and the SRAM clock pins reached 1.798 ns: the extracted wires do
+not keep the balance that the estimates gave. The post-route repair
+therefore balances the tree again with the extracted parasitics
+(``flow/clock_trim.tcl``). Every register group below a trunk pad or tap
+buffer loses or gains ``sg13g2_buf_4`` pads until it is centred on the
+median flop, and every SRAM gate gains pads until its SRAM clock pin leads
+that median by about 0.25 ns. A pad comes out only where nothing but its
+own group lies below it. On r27, four rounds took out 477 pads and added
+314, and left the flops from 2.137 to 2.568 ns and the SRAM pins from
+2.078 ns (the changed nets with placement estimates).
+Runs r26 and the first build of r27 extracted a tree that looked about
+0.5 ns faster, because the trunk named each buffer's output net after the
+buffer and the SPEF reader took the nets' internal nodes for missing pins
+of those buffers (STA-1652), dropping their resistance. The post-route
+extraction now renames such nets first (``flow/extract.tcl``).
 The lead is short of the planned 0.4 ns, because with 0.4 ns the SRAM pins
 alone would take the skew to its limit.
 
@@ -441,9 +446,11 @@ cells sit in the channels on both sides of SB1 and WB0, then missed setup
 by 2.2 ns once extracted (run r26), where global routing had reported
 +0.003 ns.
 
-It runs two rounds. In each, ``flow/extract.tcl`` extracts the routed
-wires with the platform's extraction rules in a session of its own, and
-``flow/eco.tcl`` then reads that SPEF and:
+It runs ``ECO_ROUNDS`` rounds (one by default). In each, ``flow/extract.tcl`` gives every net that
+carries an instance's name a name of its own (the SPEF reader would drop
+such a net's internal nodes), writes that database, and extracts the
+routed wires with the platform's extraction rules in a session of its own;
+``flow/eco.tcl`` then loads the renamed database, reads that SPEF and:
 
 #. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
    described under Clocking);
@@ -455,7 +462,13 @@ wires with the platform's extraction rules in a session of its own, and
    that the route stage left), and repairs antennas with a new detailed
    route after each repair, then fills again.
 
-The second round repairs only if setup or hold is still missed. The
+A second round, if asked for, repairs only if setup or hold is still
+missed. In run r27 the second round repaired 35 setup and 389 hold
+endpoints, and its detailed routing then stopped after four passes on 26
+nets of the trunk (spine and ribs) with pins that it had left open
+(DRT-0206, checkConnectivity). The cause has not been found, so the
+default is one round, and what the second round would have repaired is
+left as a miss. The
 extractor reorders the wires of the database it runs on, and the detailed
 router stops on the reordered wires as slanted segments (DRT-1010), which
 is why extraction has a session of its own. The resizer needs placement
