@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r25). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r27). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -222,3 +222,11 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 488 (router)
      - \-
+   * - `r27 <r27_trunk_eco_gds.rst>`_
+     - designed trunk, GDS after one post-route repair round with 30 trunk nets left open; whole sign-off run (SIGNOFF FAIL)
+     - -1.406 (sign-off)
+     - -35.33
+     - -0.167 (slow), -0.122 (fast)
+     - 0
+     - 0 (router), 4 (decks)
+     - 1,474,010

@@ -81,3 +81,8 @@ What was not checked
 
 This run was not taken to a GDS or a sign-off run. Its routed database
 served to try the post-route repair (``flow/eco.tcl``) before run r27.
+
+The extracted figures of this run in the run table (setup -2.196 ns, hold
+-0.23 ns) were read from a SPEF whose trunk nets lost their resistance to
+a name clash between the trunk's nets and buffers (STA-1652, described in
+r27); they are not comparable with r27's.
