@@ -468,7 +468,13 @@ endpoints, and its detailed routing then stopped after four passes on 26
 nets of the trunk (spine and ribs) with pins that it had left open
 (DRT-0206, checkConnectivity). The cause has not been found, so the
 default is one round, and what the second round would have repaired is
-left as a miss. The
+left as a miss. The first round itself leaves those 30 trunk nets open, in
+two to four pieces each, although its router reports no violation and no
+open: sign-off finds them in the routing, LVS and parasitic checks of r27.
+Detailed routing alone on the route stage's database leaves them whole, so
+one of the repair's other steps (the tree trim, the incremental global
+route or the antenna repair) breaks them; which one has not been found.
+The
 extractor reorders the wires of the database it runs on, and the detailed
 router stops on the reordered wires as slanted segments (DRT-1010), which
 is why extraction has a session of its own. The resizer needs placement

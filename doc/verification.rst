@@ -514,11 +514,12 @@ be parsed, a crash or a simulation that runs past its limit ends in
      - the test enable of every clock gate
      - 10 s
 
-On the routed netlist of run r25 all three pass: 222 gates with SCE on
-``scan_en``, no unknown control output after 666 core and 227 ``pclk``
-cycles, and eight chains of 1,396 to 1,405 flops, with the lockup latch in
-chain 7, that return their patterns. They passed on the routed netlist of
-r21 as well, whose chains were stitched in the old order.
+On the final netlist of run r27 all three pass: 4,037 gates with SCE on
+``scan_en`` (the designed trunk copies the gates to its taps), no unknown
+control output after 666 core and 227 ``pclk`` cycles, and eight chains of
+1,392 to 1,408 flops, with the lockup latch in chain 7, that return their
+patterns. They passed on the routed netlists of r21 and r25 as well, whose
+trees were the stock one.
 
 Each script writes to its own folder under
 ``build/netlist_checks/`` unless you name another
@@ -727,11 +728,18 @@ when they are held open. With the unit gates open the workload still
 passes, and its detection sweep takes one core cycle more, so the unit
 gates are not free of function.
 
-On the routed netlist of run r25, with the parasitics that the flow
-extracted, idle took 6.9% and acquisition 24.6% of the sweep's 59.1 mW of
-standard-cell power, and 11,138 of 11,225 flops (99.2%) were gated. That
-layout still has 3,503 routing violations, most of them over the SRAMs.
-Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
+On the final netlist of run r27, with the parasitics that the flow
+extracted, idle took 29.7% and acquisition 45.3% of the sweep's 57.0 mW of
+standard-cell power, and both ratios were missed; 11,138 of 11,225 flops
+(99.2%) were gated. That layout has 30 trunk nets open, which the figures
+read with partial parasitics. In idle the clock network takes 16.5 of the
+16.9 mW (97.6%, the Clock group of ``report_power``; 21.2 of 25.8 mW in
+acquisition). The designed trunk runs in every state up to its taps, with
+206 taps, its pad buffers and 3,815 copied gates whose clock pins toggle
+whether or not their unit works; how the clock power splits among these
+has not been reported. On the routed
+netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
+59.1 mW. Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
 estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%
 and 41.8% and failed, and the ``bypass`` copy gave a gated share of 0% and
 failed.

@@ -186,10 +186,13 @@ Own checks on the final netlist and the flow's SPEF
 
 The clock and power figures read the 30 open trunk nets with partial
 parasitics. The power ratios were 6.9% and 24.6% on the stock tree of r25.
-The designed trunk runs in every state up to its taps: the spine, 17 ribs,
-206 taps, 1,945 pad buffers and the clock pins of 3,815 copied gates (4,037
-gates in all, against 222 on r25) toggle whether or not a unit works, which
-is the likely cause; the power by tree level has not been reported.
+In idle the clock network takes 16.5 of the 16.9 mW (97.6%, the Clock
+group of ``report_power`` in ``build/power_states/power.log``), and 21.2 of
+25.8 mW in acquisition. The designed trunk runs in every state up to its
+taps: the spine, 17 ribs, 206 taps, the pad buffers and the clock pins of
+3,815 copied gates (4,037 gates in all, against 222 on r25) toggle whether
+or not a unit works. How the clock power splits among these has not been
+reported.
 
 Not done
 --------
