@@ -162,6 +162,10 @@ parasitics:
    SIGNOFF FAIL iddingsite_ssb (not signed off): 21 passed; failed: antenna,
    parasitics; open: routing, drc, lvs, slack, clocks, electrical
 
+A run of those two checks alone with the new rows
+(``signoff run ... --only antenna,parasitics``) gave antenna PASS and
+parasitics OPEN under its row.
+
 Against r25, the router's violations over the SRAMs, the shorts and 696 of
 the 700 DRC markers are gone, and every antenna rule is met. What fails
 now comes from the broken trunk (parasitics, routing, lvs, drc and likely
