@@ -202,5 +202,7 @@ Not done
 --------
 
 The second repair round, and with it the last 35 setup and 389 hold
-endpoints it would have repaired, the abstract views (``make views``), and
-a cause for the broken trunk nets.
+endpoints it would have repaired, and a cause for the broken trunk nets.
+``make views`` wrote the abstract LEF and the slow and fast Liberty views
+of this layout into ``build/iddingsite_ssb/views``; they were not checked
+beyond being written, and they carry the open trunk.
