@@ -466,14 +466,17 @@ A second round, if asked for, repairs only if setup or hold is still
 missed. In run r27 the second round repaired 35 setup and 389 hold
 endpoints, and its detailed routing then stopped after four passes on 26
 nets of the trunk (spine and ribs) with pins that it had left open
-(DRT-0206, checkConnectivity). The cause has not been found, so the
-default is one round, and what the second round would have repaired is
+(DRT-0206, checkConnectivity). The default is therefore one round, and what the second round would have repaired is
 left as a miss. The first round itself leaves those 30 trunk nets open, in
 two to four pieces each, although its router reports no violation and no
 open: sign-off finds them in the routing, LVS and parasitic checks of r27.
-Detailed routing alone on the route stage's database leaves them whole, so
-one of the repair's other steps (the tree trim, the incremental global
-route or the antenna repair) breaks them; which one has not been found.
+Detailed routing alone on the route stage's database, with no repair,
+breaks them too: two passes (1,102 violations each) leave every net whole,
+and nine passes, which end with no violation, leave 41 of the trunk's nets
+in pieces and no other net. The router's later passes over the existing
+routes of the nets with the ``clock_trunk`` non-default rule are therefore
+the cause, and the route stage, which routes them from their guides in
+four passes, is not affected.
 The
 extractor reorders the wires of the database it runs on, and the detailed
 router stops on the reordered wires as slanted segments (DRT-1010), which

@@ -124,11 +124,20 @@ connectivity error; the second round's router found them when it read
 that database. The resistor networks of the SPEF that the first round
 extracted from the route stage's database connect every pin of every net,
 and those of the SPEF extracted from the first round's output leave these
-30 nets in pieces, and no other. Two detailed routing passes alone on the
-route stage's database (1,102 violations after each, from 455) left every
-net whole, so the break comes from one of the repair's other steps: the
-trim and buffering of the trunk's loads, the incremental global route, or
-the antenna repair with its new routes. It has not been narrowed further.
+30 nets in pieces, and no other. Detailed routing alone on the route
+stage's renamed database, with no repair (a diagnostic session, not part
+of the flow), narrowed it down:
+
+.. code-block:: text
+
+   passes   violations after each               trunk nets in pieces
+   2        1,102, 1,102                        0
+   9        1,102 x3, 255, 8, 2, 2, 0           41 (37 ribs, 4 spine nets)
+
+The router's later passes over the existing routes of the nets with the
+``clock_trunk`` rule break them without reporting it; the repair's own
+steps are not needed for it. The route stage routes these nets from their
+guides in four passes and leaves them whole.
 
 Finish and sign-off
 -------------------
@@ -202,7 +211,8 @@ Not done
 --------
 
 The second repair round, and with it the last 35 setup and 389 hold
-endpoints it would have repaired, and a cause for the broken trunk nets.
+endpoints it would have repaired, and a repair flow that keeps the trunk
+whole.
 ``make views`` wrote the abstract LEF and the slow and fast Liberty views
 of this layout into ``build/iddingsite_ssb/views``; they were not checked
 beyond being written, and they carry the open trunk.
