@@ -46,7 +46,7 @@ synth:
 	ln -sfn $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
 
 floorplan: synth
-	$(STAGE) floorplan synth flow/stage_floorplan.mk flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
+	$(STAGE) floorplan synth flow/stage_floorplan.mk flow/setRC.tcl flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
 		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
 
 place: floorplan

@@ -435,6 +435,58 @@ rules before global routing and keeps only the rule of the designed trunk,
 whose balance was computed with it. With the chains in band order the trunk
 routes globally with its rule and no overflow (run r25).
 
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+Every stage from the floorplan on estimates wires with
+``flow/setRC.tcl`` (``LAYER_PARASITICS_FILE``) in place of the platform's
+figures. ``scripts/correlate_rc.tcl`` writes each routed net's extracted
+wire capacitance and resistance with its routed length on each layer and
+its vias, and ``scripts/correlate_rc.py`` fits capacitance and resistance
+per um of each layer and resistance per via by least squares, and writes
+the file. Fitted to the 76,604 signal nets of run r27 and sign-off's SPEF
+at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - Fitted, fF/um and ohm/um
+     - Platform, fF/um and ohm/um
+   * - Metal2
+     - 32.5%
+     - 0.176, 0.44
+     - 0.169, 2.54
+   * - Metal3
+     - 45.7%
+     - 0.194, 0.44
+     - 0.183, 1.54
+   * - Metal4
+     - 8.8%
+     - 0.168, 0.44
+     - 0.166, 0.63
+   * - Metal5
+     - 11.5%
+     - 0.187, 0.44
+     - 0.086, 0.68
+   * - TopMetal1
+     - 1.5%
+     - 0.136, 0.013
+     - none
+   * - Via1 to Via4
+     -
+     - 20 ohm
+     - 2 ohm
+
+The global route's estimate of a net on Metal5 was half its extracted
+load. The 128 nets between the capture channel and the FFT channel cross
+SB1 and WB0, where only TopMetal1 runs vertically, and 76 of them detour
+round the column's end on Metal5 and Metal4 (run r27). One of them, 967 um
+long for 383 um between its pins, loaded an ``sg13g2_o21ai_1`` with 250 fF
+at sign-off, 3.7 ns of slew and the worst setup path, after the repair at
+global routing had met timing on its estimate.
+
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 

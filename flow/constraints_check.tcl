@@ -29,7 +29,7 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]
 puts "constraints: every name matches and every endpoint is constrained"
 
 # Report the placed timing at the slow corner
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow setRC.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

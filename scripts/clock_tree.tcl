@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $root/flow/setRC.tcl
   estimate_parasitics -placement
 }
 

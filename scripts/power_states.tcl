@@ -16,7 +16,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "power: parasitics from $::env(POWER_SPEF)"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source [file join [file dirname [file normalize [info script]]] .. flow setRC.tcl]
   estimate_parasitics -placement
   puts "power: parasitics estimated from placement"
 }
