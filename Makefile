@@ -73,8 +73,12 @@ route: cts
 # One round: in run r27 the second round's detailed routing stopped on 26
 # trunk nets left open (DRT-0206).
 ECO_ROUNDS = 1
+# Then extract the result and check every net whole (scripts/spef_opens.py).
+# Open nets lose their wires and are routed again (flow/reroute.tcl), up to
+# ECO_REROUTES times; the stage fails if any is still open.
+ECO_REROUTES = 2
 eco: route
-	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl -- bash -c 'set -e; \
+	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/reroute.tcl flow/eco_final.tcl scripts/spef_opens.py -- bash -c 'set -eo pipefail; \
 		input=5_3_fillcell.odb; \
 		for round in $$(seq $(ECO_ROUNDS)); do \
 			export ECO_INPUT=$$input ECO_NAMED=5_4_named_$$round.odb ECO_SPEF=5_4_eco_$$round.spef ECO_OUTPUT=5_4_eco_$$round.odb ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS); \
@@ -82,7 +86,18 @@ eco: route
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
 			input=$$ECO_OUTPUT; \
 		done; \
-		cp $(RESULTS)/$$input $(RESULTS)/5_route.odb'
+		for check in $$(seq 0 $(ECO_REROUTES)); do \
+			export ECO_INPUT=$$input ECO_NAMED=5_4_checked_$$check.odb ECO_SPEF=5_4_check_$$check.spef; \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_check_$$check; \
+			input=$$ECO_NAMED; \
+			if python3 scripts/spef_opens.py $(RESULTS)/$$ECO_SPEF $(WORK)/opens_$$check.txt | tee $(WORK)/opens_$$check.log; then break; fi; \
+			if [ $$check = $(ECO_REROUTES) ]; then echo "eco: nets still open after $(ECO_REROUTES) reroutes" >&2; exit 1; fi; \
+			export REROUTE_INPUT=$$input REROUTE_NETS=$(WORK)/opens_$$check.txt REROUTE_OUTPUT=5_4_reroute_$$check.odb; \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_4_reroute_$$check; \
+			input=$$REROUTE_OUTPUT; \
+		done; \
+		export ECO_INPUT=$$input; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final'
 
 finish: eco
 	$(STAGE) finish eco -- $(ORFS) do-finish do-gds

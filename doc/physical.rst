@@ -529,13 +529,26 @@ in pieces and no other net. The router's later passes over the existing
 routes of the nets with the ``clock_trunk`` non-default rule are therefore
 the cause, and the route stage, which routes them from their guides in
 four passes, is not affected.
+
+The stage therefore ends with a check of its own result. ``flow/extract.tcl``
+extracts the repaired database, and ``scripts/spef_opens.py`` builds each
+net's resistor graph from the SPEF and lists every net whose pins fall into
+more than one part (on r27's sign-off SPEF it lists the same 30 trunk nets
+that sign-off found open). The open nets lose their wires and are routed
+again from their guides in four passes at most (``flow/reroute.tcl``),
+with antenna repair and fill after; the check then runs again, up to
+``ECO_REROUTES`` (2) times, and the stage fails if a net is still open.
+On r27's repaired database, the 45 trunk nets routed again this way came
+out whole, with 13 Metal2 markers left (11 spacing, 2 shorts, at the rule's
+double-width wires next to tap buffer pins), after 1,701, 272, 210 and 13
+violations in the four passes. ``flow/eco_final.tcl`` then deletes the
+SRAM obstructions and writes the database for the finish stage.
 The
 extractor reorders the wires of the database it runs on, and the detailed
 router stops on the reordered wires as slanted segments (DRT-1010), which
 is why extraction has a session of its own. The resizer needs placement
 estimates to buffer a net, so they are made before the extracted
-parasitics are read over them. The Metal4 obstructions over the SRAMs are
-deleted after the last round.
+parasitics are read over them.
 
 The placer's regions cannot hold a unit in this block as they stand,
 because global placement takes every placement blockage of the block, the

@@ -133,11 +133,7 @@ if {$repair} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Delete the routing obstructions over the SRAMs after the last round
-# They only steer the router, and the GDS carries none.
-if {$round == $::env(ECO_ROUNDS)} {
-  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-  deleteRoutingObstructions
-}
+# The routing obstructions over the SRAMs stay until every net is checked
+# whole (flow/eco_final.tcl).
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
