@@ -434,15 +434,18 @@ set root_net [$port getNet]
 set clock_nets [list $root_net {*}[trunk_gated_nets $root_net]]
 
 # Copy the gates, the registers' own gates first
-# A copy of a register's gate takes up to 8 registers within 50 um, and a copy
-# of a unit gate up to 4 gates within 60 um, so that the weak gate cell drives
-# at most about 40 fF and the gated clock starts next to its loads. Smaller
-# groups sharpen the clock pins' slew but deepen the enable trees, which then
-# miss setup (5 registers within 40 um: WNS -0.50 ns after the tree).
-set trunk_cluster 8
-set trunk_fine_span 50.0
-set trunk_unit_cluster 4
-set trunk_unit_span 60.0
+# A copy of a register's gate takes up to 6 registers within 40 um, and a copy
+# of a unit gate up to 3 gates within 50 um, so that the gated clock starts
+# next to its loads and meets the 150 ps clock slew at the typical corner,
+# which sg13g2_slgcp_1 reaches at about 35 fF. With 8 registers in 50 um and
+# 4 gates in 60 um, sign-off found 2,280 clock pins over it (run r27), and the
+# placement estimate of the tree 3,555; with these groups it finds 98, and
+# setup after the tree is unchanged (run r28). Smaller groups still deepen
+# the enable trees (5 registers within 40 um: WNS -0.50 ns after the tree).
+set trunk_cluster 6
+set trunk_fine_span 40.0
+set trunk_unit_cluster 3
+set trunk_unit_span 50.0
 set fine_copies 0
 set unit_copies 0
 set enable_nets {}
