@@ -155,8 +155,12 @@ most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock pins.
 tree builder, which then builds only ``pclk``. A gate that drives a tree of
 its own at the far side of the block is what makes a cascade slow, so the
 script first copies every synthesized gate next to each group of up to
-eight of its registers (within 50 um), and every unit gate next to each
-group of up to four of its loads (within 60 um). The copies share the
+six of its registers (within 40 um), and every unit gate next to each
+group of up to three of its loads (within 50 um), so that no copy of the
+weak ``sg13g2_slgcp_1`` drives more than about 35 fF, where its output
+reaches the 150 ps clock slew limit at the typical corner. With groups of
+eight within 50 um and four within 60 um, sign-off counted 2,280 clock pins
+over that limit (run r27). The copies share the
 original gate's enable and SCE nets, which are buffered back to the fanout
 limit of 8. The clock port's sinks (gate copies, ungated flops and SRAM
 gates) are then grouped into taps of at most eight sinks of one gate depth
@@ -506,6 +510,10 @@ routed wires with the platform's extraction rules in a session of its own;
 
 #. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
    described under Clocking);
+#. buffers every scan port that meets a flop or logic directly (first
+   round only, ``flow/port_buffers.tcl``): the chains are stitched after
+   the flow buffers its ports, and sign-off found nine such ports in run
+   r27;
 #. repairs slew, capacitance and fanout, then setup, then hold with a
    margin of 0.05 ns;
 #. legalizes the new and resized cells with every other cell locked;

@@ -43,7 +43,7 @@ proc eco_snapshot {} {
 }
 
 # Repair in the first round and wherever setup or hold is missed
-# The first round also trims the clock arrivals. Filler cells are taken
+# The first round also trims the clock arrivals and buffers the scan ports. Filler cells are taken
 # out so that new buffers find room, and global routing runs incrementally
 # to give the changed nets their guides.
 if {$repair} {
@@ -60,6 +60,7 @@ if {$repair} {
 
   if {$round == 1} {
     source [file join [file dirname [info script]] clock_trim.tcl]
+    source [file join [file dirname [info script]] port_buffers.tcl]
   }
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
