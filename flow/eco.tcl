@@ -43,9 +43,9 @@ proc eco_snapshot {} {
 }
 
 # Repair in the first round and wherever setup or hold is missed
-# The first round also trims the clock arrivals and buffers the scan ports. Filler cells are taken
-# out so that new buffers find room, and global routing runs incrementally
-# to give the changed nets their guides.
+# The first round also trims the clock arrivals and buffers the scan
+# ports. Filler cells are taken out so that new buffers find room, and
+# global routing runs incrementally to give the changed nets their guides.
 if {$repair} {
   remove_fillers
   lassign [eco_snapshot] cells_before nets_before
