@@ -61,6 +61,11 @@ if {$repair} {
   if {$round == 1} {
     source [file join [file dirname [info script]] clock_trim.tcl]
     source [file join [file dirname [info script]] port_buffers.tcl]
+
+    # Estimate the new nets, which odb made behind the estimator's back
+    # (EST-0104 otherwise)
+    estimate_parasitics -placement
+    read_spef $eco_spef
   }
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
