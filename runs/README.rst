@@ -232,7 +232,7 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 1,474,010
    * - `r28 <r28_fitted_rc_reroute.rst>`_
      - fitted wire estimates, smaller gate groups; post-route repair
-       routing when recorded, no GDS yet
+       failed on 36 open trunk nets, no GDS
      - +0.002 (global route), +0.206 (extracted, before repair)
      - 0.0 (extracted, before repair)
      - -0.087 (extracted, before repair)

@@ -142,12 +142,25 @@ The repair's detailed routing of the 945 changed nets took ten passes to
 then put in 128 diodes for 41 violations, and the next routing took ten
 passes to 32 violations, and a second antenna repair 5 diodes for 2.
 
+Open-net check
+--------------
+
+The repair's result, extracted, had 36 open nets, all of the trunk
+(``clock_spine_*`` and ``clock_rib_*``). The first reroute (their wires
+destroyed, four passes from their guides, an antenna repair and four more
+passes) left 11 open, and the second 33, so the stage failed, as written,
+after two reroutes. The build folder of r28 did not survive to this record's
+last edit, so no log lines are quoted here.
+
+Routing a few nets of the trunk's rule again among routed neighbours,
+with the antenna step's passes after it, breaks as many as it mends, where
+routing all 45 at once with no later pass (the experiment above) broke
+none. No net of the default rule was found open in r27 or r28.
+
 State of this record
 --------------------
 
-This record was written while the third detailed routing of the repair
-ran (59 violations after three passes). The open-net check and reroute,
-the finish stage, the GDS and a sign-off run of r28 had not run when it
-was written, so r28 has no extracted figures after repair, no sign-off
-figures and no layout picture yet; the last whole sign-off run is still
-r27's.
+The post-route repair stage failed on the open-net check, so r28 has no
+finish stage, GDS, sign-off run or layout picture; the last whole sign-off
+run is still r27's. Run r29 routes the trunk at the default rule and pads
+the tree with delay cells.
