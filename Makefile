@@ -6,7 +6,8 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
-NUM_CORES ?= 8
+# Threads for every stage, fixed so that a run repeats exactly
+NUM_CORES ?= 14
 CLOCK_TREE ?= trunk
 
 DESIGN = iddingsite_ssb
@@ -65,7 +66,7 @@ cts: place
 	ln -sfn $(RESULTS)/4_cts.odb $(WORK)/cts.odb
 
 route: cts
-	$(STAGE) route cts flow/stage_route.mk flow/fastroute.tcl -- $(ORFS) do-route
+	$(STAGE) route cts flow/stage_route.mk flow/fastroute.tcl flow/pre_detail_route.tcl flow/supply.tcl -- $(ORFS) do-route
 	ln -sfn $(RESULTS)/5_route.odb $(WORK)/routed.odb
 
 # Repair timing, limits and antennas on the routed database

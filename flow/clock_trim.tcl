@@ -7,6 +7,8 @@
 set trim_sram_lead 0.25
 set trim_pad_delay 0.12
 set trim_pad_master sg13g2_buf_4
+# The trunk's pads are also delay cells (flow/clock_trunk.tcl)
+set trim_pad_delays {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_1 0.086}
 set trim_block [ord::get_db_block]
 
 # Collect the clk sinks and their rising arrivals
@@ -68,18 +70,27 @@ proc trim_pad_above {iterm} {
   return NULL
 }
 
-# Count the pads in series that feed only this pad, itself included
-proc trim_chain_length {pad} {
-  set length 1
+# List the pads in series that feed only this pad, from itself upwards
+proc trim_chain {pad} {
+  set chain [list $pad]
   while {1} {
     set driver [trim_driver [[$pad findITerm A] getNet]]
     if {$driver eq "NULL"} break
     set above [$driver getInst]
     if {![trim_is_pad $above] || [llength [[$driver getNet] getITerms]] != 2} break
+    lappend chain $above
     set pad $above
-    incr length
   }
-  return $length
+  return $chain
+}
+
+# Delay of one pad at the slow corner, driving the next one's input
+proc trim_delay {pad} {
+  set master [[$pad getMaster] getName]
+  if {[dict exists $::trim_pad_delays $master]} {
+    return [dict get $::trim_pad_delays $master]
+  }
+  return $::trim_pad_delay
 }
 
 # Take a pad buffer out, moving its loads to its input net
@@ -170,19 +181,31 @@ for {set trim_round 0} {$trim_round < 4} {incr trim_round} {
   set added 0
   dict for {name values} $groups {
     set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
-    set steps [expr {int(round(($median - $centre) / $trim_pad_delay))}]
+    set late [expr {$centre - $median}]
     set pad [$trim_block findInst $name]
-    if {$steps < 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
-      set steps [expr {max($steps, -[trim_chain_length $pad])}]
-      for {set step 0} {$step < -$steps} {incr step} {
-        set above [[trim_driver [[$pad findITerm A] getNet]] getInst]
-        trim_remove_pad $pad
-        set pad $above
-        incr removed
+    if {$late > 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
+      # Take out the longest pads first while each brings the group nearer
+      # the median. A pad that drives several loads stays, since it is the
+      # driver of a tap's group.
+      set chain [trim_chain $pad]
+      if {[llength [trim_direct_loads $pad]] > 1} {
+        set chain [lrange $chain 1 end]
       }
-    } elseif {$steps > 0} {
-      trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
-      incr added $steps
+      set chain [lsort -real -decreasing -index 0 [lmap above $chain {list [trim_delay $above] $above}]]
+      foreach entry $chain {
+        lassign $entry delay above
+        if {$delay < 2.0 * $late} {
+          trim_remove_pad $above
+          set late [expr {$late - $delay}]
+          incr removed
+        }
+      }
+    } elseif {$late < 0} {
+      set steps [expr {int(round(-$late / $trim_pad_delay))}]
+      if {$steps > 0} {
+        trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
+        incr added $steps
+      }
     }
   }
 

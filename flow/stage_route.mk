@@ -20,8 +20,9 @@ export DETAILED_ROUTE_END_ITERATION = 3
 # first.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Connect and check the supplies once more before detailed routing
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supply.tcl
+# Connect and check the supplies once more before detailed routing, and
+# route the trunk at the default rule (flow/pre_detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
