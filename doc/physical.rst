@@ -167,9 +167,24 @@ gates) are then grouped into taps of at most eight sinks of one gate depth
 within 250 um, each with an ``sg13g2_buf_4``. A spine of ``sg13g2_buf_16``
 runs along the clock port's row, with ribs up and down at every 150 um
 column of taps, and every tap is reached along a shortest path. The spine
-and rib nets get a rule of double width and spacing. Pad buffers then bring
-every tap, and every early sink within a tap, to the latest arrival at the
-registers, and the SRAM taps to 0.35 ns before it.
+and rib nets get a rule of double width and spacing (``clock_trunk``),
+which the balance and global routing use; detailed routing routes them at
+the default rule (see below). Pads then bring every tap, and every early
+sink within a tap, to the latest arrival at the registers, and the SRAM
+taps to 0.35 ns before it. Every pad lies ahead of the gates, so it is
+clocked in every load state: in run r28, 2,743 ``sg13g2_buf_4`` pads of
+about 0.13 ns drew about 13 mW at the typical corner, where r27's clock
+network took 16.5 of its 16.9 mW in idle. The pads are therefore delay
+cells, the longest first: ``sg13g2_dlygate4sd3_1`` (0.60 ns at the slow
+corner for 5.2 uW at the typical one), ``sg13g2_dlygate4sd1_1`` (0.24 ns,
+3.1 uW) and ``sg13g2_buf_1`` (0.12 ns, 1.7 uW), whose delays scale from
+the fast to the slow corner as a buffer's do (2.3 to 2.4 times). A tap's
+chain goes ahead of its buffer, which keeps driving the group, and a
+sink's chain drives the sink. Each of three rounds measures the arrivals
+and aims at 90% of what is missing, whole cells of the longer kinds first.
+In run r29 this made 179, 282 and 2,301 cells of the three kinds, about
+5.7 mW by the figures above, with the taps from 2.741 to 2.882 ns and the
+sinks from 2.776 to 2.931 ns by the placement estimate.
 
 ``make clock-report`` measures the rising arrival at every ``clk`` flop and
 SRAM clock pin at both corners (``scripts/clock_tree.tcl``):
@@ -199,11 +214,22 @@ routing (run r27), the flops spread from 2.022 to 2.722 ns at the slow
 corner and the SRAM clock pins reached 1.798 ns: the extracted wires do
 not keep the balance that the estimates gave. The post-route repair
 therefore balances the tree again with the extracted parasitics
-(``flow/clock_trim.tcl``). Every register group below a trunk pad or tap
-buffer loses or gains ``sg13g2_buf_4`` pads until it is centred on the
-median flop, and every SRAM gate gains pads until its SRAM clock pin leads
-that median by about 0.25 ns. A pad comes out only where nothing but its
-own group lies below it. On r27, four rounds took out 477 pads and added
+(``flow/clock_trim.tcl``). Its target is the lowest arrival that every tap
+can reach by losing the pads ahead of its buffer, or the median flop where
+that is lower. A round first brings each tap's registers, and its SRAM
+clock pins less a lead of 0.25 ns, to the target by taking out pads ahead
+of the tap buffer, the longest first while each brings the tap nearer.
+Once no tap moves, a round centres every register group below a trunk pad
+or tap buffer on the target, taking out pads below the tap or adding
+``sg13g2_buf_1`` pads (``sg13g2_buf_4`` where the pad drives several
+loads), and pads every SRAM gate until its SRAM clock pin leads the target
+by about 0.25 ns. A pad comes out only where nothing but its own group
+lies below it, and a pad or buffer that drives a tap's group stays. In run
+r29 the extracted tree had the near taps' registers at up to 3.318 ns and
+the far taps' from 2.139 ns, because the pads ahead of the near taps came
+out slower than estimated; six rounds (a target of 2.377 ns) took out 502
+pads and added 1,103, and left the flops from 2.246 to 2.577 ns and the
+SRAM pins from 2.073 ns (the changed nets with placement estimates). On r27, four rounds took out 477 pads and added
 314, and left the flops from 2.137 to 2.568 ns and the SRAM pins from
 2.078 ns (the changed nets with placement estimates).
 Runs r26 and the first build of r27 extracted a tree that looked about
@@ -536,7 +562,13 @@ and nine passes, which end with no violation, leave 41 of the trunk's nets
 in pieces and no other net. The router's later passes over the existing
 routes of the nets with the ``clock_trunk`` non-default rule are therefore
 the cause, and the route stage, which routes them from their guides in
-four passes, is not affected.
+four passes, is not affected. In run r28 the check below found 36 trunk
+nets open after the repair, and its two reroutes left 11 and then 33, so
+routing a few such nets again among routed neighbours does not mend them.
+No net of the default rule was found open in r27 or r28. The route stage
+therefore takes the rule off the trunk's nets just before detailed routing
+(``flow/pre_detail_route.tcl``), and the trim after routing balances the
+narrower wires as extracted.
 
 The stage therefore ends with a check of its own result. ``flow/extract.tcl``
 extracts the repaired database, and ``scripts/spef_opens.py`` builds each

@@ -7,8 +7,9 @@
 set trim_sram_lead 0.25
 set trim_pad_delay 0.12
 set trim_pad_master sg13g2_buf_4
+set trim_light_master sg13g2_buf_1
 # The trunk's pads are also delay cells (flow/clock_trunk.tcl)
-set trim_pad_delays {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_1 0.086}
+set trim_pad_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
 set trim_block [ord::get_db_block]
 
 # Collect the clk sinks and their rising arrivals
@@ -93,6 +94,61 @@ proc trim_delay {pad} {
   return $::trim_pad_delay
 }
 
+# Find the tap buffer above a clock pin, through pads and gates
+proc trim_is_tap {inst} {
+  return [regexp {^clock_tap_[0-9]+$} [$inst getName]]
+}
+
+proc trim_tap_above {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 24} {incr level} {
+    set driver [trim_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[trim_is_tap $inst]} {
+      return $inst
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# List the pads ahead of a tap buffer, nearest first
+proc trim_tap_chain {tap} {
+  set driver [trim_driver [[$tap findITerm A] getNet]]
+  if {$driver eq "NULL" || ![trim_is_pad [$driver getInst]] || [llength [[$driver getNet] getITerms]] != 2} {
+    return {}
+  }
+  return [trim_chain [$driver getInst]]
+}
+
+# Take out the longest pads of a chain first, while each brings the
+# arrival nearer the target. Returns the delay taken out.
+proc trim_remove_chain {chain late} {
+  set taken 0.0
+  set chain [lsort -real -decreasing -index 0 [lmap pad $chain {list [trim_delay $pad] $pad}]]
+  foreach entry $chain {
+    lassign $entry delay pad
+    if {$delay < 2.0 * ($late - $taken)} {
+      trim_remove_pad $pad
+      set taken [expr {$taken + $delay}]
+      incr ::trim_removed
+    }
+  }
+  return $taken
+}
+
 # Take a pad buffer out, moving its loads to its input net
 proc trim_remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
@@ -108,6 +164,8 @@ proc trim_remove_pad {pad} {
 }
 
 # Put pad buffers in series between a net and some of its loads
+# The pad that drives several loads is an sg13g2_buf_4, and the others are
+# sg13g2_buf_1, which costs a third of its power (flow/clock_trunk.tcl).
 proc trim_add_pads {net loads count} {
   set box [[[trim_driver $net] getInst] getBBox]
   for {set index 0} {$index < $count} {incr index} {
@@ -119,7 +177,8 @@ proc trim_add_pads {net loads count} {
       $iterm disconnect
       $iterm connect $output
     }
-    set pad [odb::dbInst_create $::trim_block [[ord::get_db] findMaster $::trim_pad_master] $name]
+    set master [expr {$index == $count - 1 && [llength $loads] > 1 ? $::trim_pad_master : $::trim_light_master}]
+    set pad [odb::dbInst_create $::trim_block [[ord::get_db] findMaster $master] $name]
     $pad setLocation [$box xMin] [$box yMin]
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
@@ -150,78 +209,110 @@ proc trim_has_pad_loads {pad} {
 }
 
 # Trim in rounds, measuring again after each
+# A round first brings each tap's registers, and SRAM pins less their lead,
+# to the target by the pads ahead of the tap buffer. Extracted, the pads
+# ahead of the near taps came out slower and the far taps' trunk faster
+# than estimated, so that in run r29 the near taps' registers reached 3.32
+# ns and the far ones 2.14 ns. The target is the lowest arrival that every
+# tap can reach by losing its pads, or the median flop where that is lower.
+# Once no tap moves, a round centres the register groups below each pad or
+# tap buffer on the target, and pads the SRAM gates.
 set trim_count 0
-for {set trim_round 0} {$trim_round < 4} {incr trim_round} {
+set trim_tap_tolerance 0.06
+for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   set arrivals [trim_arrivals]
   set flops [lmap entry $arrivals {expr {[lindex $entry 2] eq "flop" ? [lindex $entry 0] : [continue]}}]
-  if {$trim_round == 0} {
-    set median [lindex $flops [expr {[llength $flops] / 2}]]
-  }
-  puts [format "clock trim: round %d, flops from %.3f to %.3f ns, target %.3f ns, sinks from %.3f ns" \
-    $trim_round [lindex $flops 0] [lindex $flops end] $median [lindex $arrivals 0 0]]
 
-  # Group the registers by the pad above them
-  set groups {}
-  set srams {}
+  # Group the registers by the tap above them
+  set taps {}
   foreach entry $arrivals {
     lassign $entry arrival pin kind
-    if {$kind eq "sram"} {
-      lappend srams $entry
-      continue
-    }
-    set pad [trim_pad_above [trim_iterm $pin]]
-    if {$pad ne "NULL"} {
-      dict lappend groups [$pad getName] $arrival
+    set tap [trim_tap_above [trim_iterm $pin]]
+    if {$tap ne "NULL"} {
+      dict lappend taps [$tap getName] [expr {$kind eq "sram" ? $arrival + $trim_sram_lead : $arrival}]
     }
   }
-
-  # Centre each group on the median flop by whole pads
-  # A pad comes out only where nothing but this group lies below it.
-  set removed 0
-  set added 0
-  dict for {name values} $groups {
-    set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
-    set late [expr {$centre - $median}]
-    set pad [$trim_block findInst $name]
-    if {$late > 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
-      # Take out the longest pads first while each brings the group nearer
-      # the median. A pad that drives several loads stays, since it is the
-      # driver of a tap's group.
-      set chain [trim_chain $pad]
-      if {[llength [trim_direct_loads $pad]] > 1} {
-        set chain [lrange $chain 1 end]
+  if {$trim_round == 0} {
+    set median [lindex $flops [expr {[llength $flops] / 2}]]
+    set target 0.0
+    dict for {name values} $taps {
+      set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+      set removable 0.0
+      foreach pad [trim_tap_chain [$trim_block findInst $name]] {
+        set removable [expr {$removable + [trim_delay $pad]}]
       }
-      set chain [lsort -real -decreasing -index 0 [lmap above $chain {list [trim_delay $above] $above}]]
-      foreach entry $chain {
-        lassign $entry delay above
-        if {$delay < 2.0 * $late} {
-          trim_remove_pad $above
-          set late [expr {$late - $delay}]
-          incr removed
+      set target [expr {max($target, $centre - $removable)}]
+    }
+    set target [expr {min($target, $median)}]
+  }
+  puts [format "clock trim: round %d, flops from %.3f to %.3f ns, target %.3f ns, sinks from %.3f ns" \
+    $trim_round [lindex $flops 0] [lindex $flops end] $target [lindex $arrivals 0 0]]
+
+  set ::trim_removed 0
+  set ::trim_added 0
+  dict for {name values} $taps {
+    set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set late [expr {$centre - $target}]
+    if {$late > $trim_tap_tolerance} {
+      trim_remove_chain [trim_tap_chain [$trim_block findInst $name]] $late
+    }
+  }
+  set step taps
+  if {$::trim_removed == 0} {
+    set step groups
+
+    # Group the registers by the pad above them
+    set groups {}
+    set srams {}
+    foreach entry $arrivals {
+      lassign $entry arrival pin kind
+      if {$kind eq "sram"} {
+        lappend srams $entry
+        continue
+      }
+      set pad [trim_pad_above [trim_iterm $pin]]
+      if {$pad ne "NULL"} {
+        dict lappend groups [$pad getName] $arrival
+      }
+    }
+
+    # Centre each group on the target by whole pads
+    # A pad comes out only where nothing but this group lies below it.
+    dict for {name values} $groups {
+      set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+      set late [expr {$centre - $target}]
+      set pad [$trim_block findInst $name]
+      if {$late > 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
+        # A pad that drives several loads stays, since it drives a tap's
+        # group.
+        set chain [trim_chain $pad]
+        if {[llength [trim_direct_loads $pad]] > 1} {
+          set chain [lrange $chain 1 end]
+        }
+        trim_remove_chain $chain $late
+      } elseif {$late < 0} {
+        set steps [expr {int(round(-$late / $trim_pad_delay))}]
+        if {$steps > 0} {
+          trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
+          incr ::trim_added $steps
         }
       }
-    } elseif {$late < 0} {
-      set steps [expr {int(round(-$late / $trim_pad_delay))}]
+    }
+
+    # Pad each SRAM gate that leads by more than the planned lead
+    foreach entry $srams {
+      lassign $entry arrival pin
+      set steps [expr {int(floor(($target - $trim_sram_lead - $arrival) / $trim_pad_delay + 0.5))}]
       if {$steps > 0} {
-        trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
-        incr added $steps
+        set gate [[trim_driver [[trim_iterm $pin] getNet]] getInst]
+        set clock_pin [$gate findITerm CLK]
+        trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps
+        incr ::trim_added $steps
       }
     }
   }
-
-  # Pad each SRAM gate that leads by more than the planned lead
-  foreach entry $srams {
-    lassign $entry arrival pin
-    set steps [expr {int(floor(($median - $trim_sram_lead - $arrival) / $trim_pad_delay + 0.5))}]
-    if {$steps > 0} {
-      set gate [[trim_driver [[trim_iterm $pin] getNet]] getInst]
-      set clock_pin [$gate findITerm CLK]
-      trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps
-      incr added $steps
-    }
-  }
-  puts "clock trim: round $trim_round, $removed pads removed, $added added"
-  if {$removed == 0 && $added == 0} {
+  puts "clock trim: round $trim_round, $step, $::trim_removed pads removed, $::trim_added added"
+  if {$::trim_removed == 0 && $::trim_added == 0} {
     break
   }
   estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 # ORFS sources this file inside a procedure, so the variables that the
 # procedures below read are declared global.
-global trunk_segment trunk_fanout trunk_buffer trunk_pad_buffer trunk_pad_delay
+global trunk_segment trunk_fanout trunk_buffer
 global trunk_pad_count trunk_pad_cells trunk_pad_name trunk_enable_count trunk_nets trunk_macro_boxes block
 
 set block [ord::get_db_block]
@@ -401,11 +401,11 @@ proc trunk_arrivals {groups} {
 }
 
 # Pad each group of sinks up to the target
-# A group of several sinks keeps a strong driver at its loads (driver, with
-# its delay in trunk_pad_delay). The rest of the delay is made of delay
-# cells put ahead of the chain, the longest first (trunk_pad_cells), which
-# cost about a quarter of a buffer's power for each nanosecond. Returns the
-# number of cells added.
+# The pads are delay cells put ahead of the chain, the longest first
+# (trunk_pad_cells). A tap's chain goes ahead of its buffer, which keeps
+# driving the group; a sink's chain drives the sink. Each round aims at 90%
+# of what is missing, with whole cells of the longer kinds, and the next
+# round measures again. Returns the number of cells added.
 proc trunk_pad_insert {loads master point} {
   set pad_name clock_${::trunk_pad_name}_pad_$::trunk_pad_count
   set pad_net [trunk_net $pad_name]
@@ -416,10 +416,17 @@ proc trunk_pad_insert {loads master point} {
   return [trunk_input $inst]
 }
 
-proc trunk_pad {groups target name driver} {
+proc trunk_pad {groups target name ahead} {
   set ::trunk_pad_name $name
   set count 0
-  set heads [lrepeat [llength $groups] {}]
+  set heads {}
+  foreach group $groups {
+    set head ""
+    if {$ahead} {
+      set head [trunk_input [[trunk_driver [[lindex $group 0 0] getNet]] getInst]]
+    }
+    lappend heads $head
+  }
   for {set round 0} {$round < 3} {incr round} {
     set arrivals [trunk_arrivals $groups]
     puts [format "clock trunk: %s arrivals %.3f to %.3f ns, target %.3f ns" $name \
@@ -428,17 +435,12 @@ proc trunk_pad {groups target name driver} {
     set index 0
     foreach group $groups arrival $arrivals {
       lassign $group sinks point
-      set need [expr {$target - $arrival}]
+      set need [expr {($target - $arrival) * ($round == 0 ? 0.9 : 1.0)}]
       set head [lindex $heads $index]
-      if {$head eq "" && $driver ne "" && $need >= 0.7 * $::trunk_pad_delay} {
-        set head [trunk_pad_insert $sinks $driver $point]
-        set need [expr {$need - $::trunk_pad_delay}]
-        incr count
-        set padded 1
-      }
+      set last [lindex $::trunk_pad_cells end 0]
       foreach cell $::trunk_pad_cells {
         lassign $cell master delay
-        set pads [expr {int(floor($need / $delay + 0.2))}]
+        set pads [expr {int(floor($need / $delay + ($master eq $last ? 0.5 : 0.0)))}]
         for {set pad 0} {$pad < $pads} {incr pad} {
           set loads [expr {$head eq "" ? $sinks : [list $head]}]
           set head [trunk_pad_insert $loads $master $point]
@@ -627,24 +629,22 @@ foreach clock [all_clocks] {
   }
 }
 set_propagated_clock $trunk_clock
-# Pad cells with their delay at the slow corner, each driving the next one's
-# input: sg13g2_buf_4 drives a tap's group of sinks. In run r28, 2,743
-# sg13g2_buf_4 pads of 0.13 ns each, ahead of every gate and so clocked in
-# every load state, drew about 13 mW by their typical power at 117.5 MHz,
-# where the clock network took 16.5 of r27's 16.9 mW in idle. A delay cell
-# sg13g2_dlygate4sd3_1 gives 0.55 ns for 5.2 uW, sg13g2_dlygate4sd1_1 0.19
-# ns for 3.1 uW and sg13g2_buf_1 0.086 ns for 1.7 uW, where sg13g2_buf_4
-# gives 0.12 ns for 4.9 uW; their delays scale alike from the fast to the
-# slow corner (2.3 to 2.4 times).
-set trunk_pad_buffer sg13g2_buf_4
-set trunk_pad_delay 0.13
-set trunk_pad_cells {{sg13g2_dlygate4sd3_1 0.55} {sg13g2_dlygate4sd1_1 0.19} {sg13g2_buf_1 0.086}}
+# Pad cells with their delay at the slow corner as placed in the tree, each
+# driving the next one's input or a sink. In run r28, 2,743 sg13g2_buf_4
+# pads, ahead of every gate and so clocked in every load state, drew about
+# 13 mW by their typical power at 117.5 MHz, where the clock network took
+# 16.5 of r27's 16.9 mW in idle. By typical power at 117.5 MHz,
+# sg13g2_dlygate4sd3_1 costs 5.2 uW, sg13g2_dlygate4sd1_1 3.1 uW and
+# sg13g2_buf_1 1.7 uW, where sg13g2_buf_4 costs 4.9 uW for 0.12 ns; their
+# delays scale alike from the fast to the slow corner (2.3 to 2.4 times).
+# The delays are the medians measured on the tree of run r29's first trial.
+set trunk_pad_cells {{sg13g2_dlygate4sd3_1 0.60} {sg13g2_dlygate4sd1_1 0.24} {sg13g2_buf_1 0.12}}
 set ::trunk_pad_count 0
 set arrivals [trunk_arrivals $tap_pins]
 set target [tcl::mathfunc::max {*}[lmap tap_pin $tap_pins arrival $arrivals {
   expr {[lindex $tap_pin 2] >= 0 ? $arrival : [continue]}
 }]]
-set pad_count [trunk_pad $tap_pins $target tap $trunk_pad_buffer]
+set pad_count [trunk_pad $tap_pins $target tap 1]
 set sink_pins {}
 foreach tap_pin $tap_pins {
   lassign $tap_pin sinks point offset
@@ -652,7 +652,7 @@ foreach tap_pin $tap_pins {
     lappend sink_pins [list [list $iterm] [trunk_point $iterm] $offset [trunk_registers $iterm]]
   }
 }
-incr pad_count [trunk_pad $sink_pins $target sink ""]
+incr pad_count [trunk_pad $sink_pins $target sink 0]
 puts "clock trunk: $pad_count pad buffers"
 unset_propagated_clock $trunk_clock
 
