@@ -6,7 +6,6 @@
 # whole pad buffers with the session's parasitics.
 set trim_sram_lead 0.25
 set trim_pad_delay 0.12
-set trim_pad_master sg13g2_buf_4
 set trim_light_master sg13g2_buf_1
 # The trunk's pads are also delay cells (flow/clock_trunk.tcl)
 set trim_pad_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
@@ -43,32 +42,6 @@ proc trim_driver {net} {
 
 proc trim_is_pad {inst} {
   return [string match clock_*_pad_* [$inst getName]]
-}
-
-# Find the trunk pad or tap buffer nearest above a clock pin
-proc trim_pad_above {iterm} {
-  set net [$iterm getNet]
-  for {set level 0} {$level < 6} {incr level} {
-    set driver [trim_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[trim_is_pad $inst] || [string match clock_tap_* [$inst getName]]} {
-      return $inst
-    }
-    set input NULL
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set input $candidate
-      }
-    }
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
-  }
-  return NULL
 }
 
 # List the pads in series that feed only this pad, from itself upwards
@@ -149,6 +122,62 @@ proc trim_remove_chain {chain late} {
   return $taken
 }
 
+# Find the sink above a clock pin: the last instance other than a pad on
+# the way up to its tap buffer
+proc trim_sink_above {iterm} {
+  set sink [$iterm getInst]
+  set net [$iterm getNet]
+  for {set level 0} {$level < 24} {incr level} {
+    set driver [trim_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[trim_is_tap $inst]} {
+      return $sink
+    }
+    if {![trim_is_pad $inst]} {
+      set sink $inst
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# List the pads that serve one gate alone: those ahead of it up to its tap,
+# and those after it down to its loads
+proc trim_gate_pads {gate} {
+  set pads {}
+  set driver [trim_driver [[$gate findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [trim_is_pad [$driver getInst]] && [llength [[$driver getNet] getITerms]] == 2} {
+    lappend pads {*}[trim_chain [$driver getInst]]
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![trim_is_pad $inst]} break
+    lappend pads $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  return $pads
+}
+
+proc trim_gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 # Take a pad buffer out, moving its loads to its input net
 proc trim_remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
@@ -164,10 +193,11 @@ proc trim_remove_pad {pad} {
 }
 
 # Put pad buffers in series between a net and some of its loads
-# The pad that drives several loads is an sg13g2_buf_4, and the others are
-# sg13g2_buf_1, which costs a third of its power (flow/clock_trunk.tcl).
-proc trim_add_pads {net loads count} {
-  set box [[[trim_driver $net] getInst] getBBox]
+# The pads are sg13g2_buf_1, which costs a third of an sg13g2_buf_4's power
+# (flow/clock_trunk.tcl), but for the one that drives the loads
+# (last_master).
+proc trim_add_pads {net loads count last_master} {
+  set box [[[lindex $loads 0] getInst] getBBox]
   for {set index 0} {$index < $count} {incr index} {
     set name "clock_trim_pad_$::trim_count"
     incr ::trim_count
@@ -177,7 +207,7 @@ proc trim_add_pads {net loads count} {
       $iterm disconnect
       $iterm connect $output
     }
-    set master [expr {$index == $count - 1 && [llength $loads] > 1 ? $::trim_pad_master : $::trim_light_master}]
+    set master [expr {$index == $count - 1 ? $last_master : $::trim_light_master}]
     set pad [odb::dbInst_create $::trim_block [[ord::get_db] findMaster $master] $name]
     $pad setLocation [$box xMin] [$box yMin]
     $pad setPlacementStatus PLACED
@@ -188,24 +218,22 @@ proc trim_add_pads {net loads count} {
   }
 }
 
-# List the loads of a pad that are not pads themselves
-proc trim_direct_loads {pad} {
-  set loads {}
-  foreach iterm [[[$pad findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![trim_is_pad [$iterm getInst]]} {
-      lappend loads $iterm
+# Legalize the new pads, and nothing else
+# Measured where they were put, before legalization, the pads of run r29
+# looked 0.12 ns each; legalized up to 100 um apart in the crowd round
+# their tap, they came out at 0.23 to 0.28 ns once routed.
+proc trim_legalize {} {
+  set locked {}
+  foreach inst [$::trim_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_trim_pad_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  return $loads
-}
-
-proc trim_has_pad_loads {pad} {
-  foreach iterm [[[$pad findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [trim_is_pad [$iterm getInst]]} {
-      return 1
-    }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  return 0
 }
 
 # Trim in rounds, measuring again after each
@@ -215,8 +243,8 @@ proc trim_has_pad_loads {pad} {
 # than estimated, so that in run r29 the near taps' registers reached 3.32
 # ns and the far ones 2.14 ns. The target is the lowest arrival that every
 # tap can reach by losing its pads, or the median flop where that is lower.
-# Once no tap moves, a round centres the register groups below each pad or
-# tap buffer on the target, and pads the SRAM gates.
+# Once no tap moves, a round centres the registers of each gate below a tap
+# on the target, and pads the SRAM gates.
 set trim_count 0
 set trim_tap_tolerance 0.06
 for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
@@ -261,7 +289,7 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   if {$::trim_removed == 0} {
     set step groups
 
-    # Group the registers by the pad above them
+    # Group the registers by the gate below their tap
     set groups {}
     set srams {}
     foreach entry $arrivals {
@@ -270,30 +298,25 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
         lappend srams $entry
         continue
       }
-      set pad [trim_pad_above [trim_iterm $pin]]
-      if {$pad ne "NULL"} {
-        dict lappend groups [$pad getName] $arrival
+      set sink [trim_sink_above [trim_iterm $pin]]
+      if {$sink ne "NULL" && [string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
+        dict lappend groups [$sink getName] $arrival
       }
     }
 
     # Centre each group on the target by whole pads
-    # A pad comes out only where nothing but this group lies below it.
+    # Pads come out ahead of the gate or after it, and new ones go after it,
+    # where they are clocked only while the gate is open.
     dict for {name values} $groups {
       set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
       set late [expr {$centre - $target}]
-      set pad [$trim_block findInst $name]
-      if {$late > 0 && [trim_is_pad $pad] && ![trim_has_pad_loads $pad]} {
-        # A pad that drives several loads stays, since it drives a tap's
-        # group.
-        set chain [trim_chain $pad]
-        if {[llength [trim_direct_loads $pad]] > 1} {
-          set chain [lrange $chain 1 end]
-        }
-        trim_remove_chain $chain $late
-      } elseif {$late < 0} {
+      set gate [$trim_block findInst $name]
+      if {$late > 0} {
+        trim_remove_chain [trim_gate_pads $gate] $late
+      } else {
         set steps [expr {int(round(-$late / $trim_pad_delay))}]
         if {$steps > 0} {
-          trim_add_pads [[$pad findITerm X] getNet] [trim_direct_loads $pad] $steps
+          trim_add_pads [[$gate findITerm GCLK] getNet] [trim_gate_loads $gate] $steps $trim_light_master
           incr ::trim_added $steps
         }
       }
@@ -306,7 +329,7 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
       if {$steps > 0} {
         set gate [[trim_driver [[trim_iterm $pin] getNet]] getInst]
         set clock_pin [$gate findITerm CLK]
-        trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps
+        trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps $trim_light_master
         incr ::trim_added $steps
       }
     }
@@ -314,6 +337,9 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   puts "clock trim: round $trim_round, $step, $::trim_removed pads removed, $::trim_added added"
   if {$::trim_removed == 0 && $::trim_added == 0} {
     break
+  }
+  if {$::trim_added > 0} {
+    trim_legalize
   }
   estimate_parasitics -placement
   if {[info exists ::eco_spef]} {

@@ -645,11 +645,23 @@ set target [tcl::mathfunc::max {*}[lmap tap_pin $tap_pins arrival $arrivals {
   expr {[lindex $tap_pin 2] >= 0 ? $arrival : [continue]}
 }]]
 set pad_count [trunk_pad $tap_pins $target tap 1]
+# A sink that is a gate of registers takes its chain after the gate, so that
+# the chain is clocked only while the gate is open. Its loads are its
+# register gates or registers, at most six within 40 um or three within
+# 50 um.
 set sink_pins {}
 foreach tap_pin $tap_pins {
   lassign $tap_pin sinks point offset
   foreach iterm $sinks {
-    lappend sink_pins [list [list $iterm] [trunk_point $iterm] $offset [trunk_registers $iterm]]
+    set inst [$iterm getInst]
+    set loads [list $iterm]
+    if {[trunk_is_gate $inst] && ![trunk_has_macro $inst]} {
+      set gated [trunk_loads [[trunk_output $inst] getNet]]
+      if {[llength $gated] > 0 && [llength $gated] <= $trunk_fanout} {
+        set loads $gated
+      }
+    }
+    lappend sink_pins [list $loads [trunk_point $iterm] $offset [trunk_registers $iterm]]
   }
 }
 incr pad_count [trunk_pad $sink_pins $target sink 0]

@@ -150,14 +150,25 @@ foreach domain [concat clk [lsearch -all -inline -not -exact [dict keys $domains
 }
 
 # Split the order into chains of nearly equal length
-set length [expr {([llength $flops] + $chains - 1) / $chains}]
+# A chain ends at the unit boundary nearest its share of the flops, so that
+# each chain's end lies within half a unit of its share. Filling each chain
+# up to its share first left the last chain 43 flops shorter than the
+# longest (run r29), over the 2% that the scan check allows.
+set total 0
+foreach unit $units {
+  incr total [llength $unit]
+}
 set chain_flops [lrepeat $chains {}]
 set chain 0
+set count 0
 foreach unit $units {
-  if {[llength [lindex $chain_flops $chain]] >= $length && $chain < $chains - 1} {
+  set size [llength $unit]
+  set share [expr {double($chain + 1) * $total / $chains}]
+  if {$chain < $chains - 1 && $count + $size / 2.0 > $share} {
     incr chain
   }
   lset chain_flops $chain [concat [lindex $chain_flops $chain] $unit]
+  incr count $size
 }
 
 # Connect the scan enable
