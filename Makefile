@@ -71,9 +71,13 @@ route: cts
 
 # Repair timing, limits and antennas on the routed database
 # Each round extracts in a session of its own and repairs in the next.
-# One round: in run r27 the second round's detailed routing stopped on 26
-# trunk nets left open (DRT-0206).
-ECO_ROUNDS = 1
+# Two rounds: the second repairs, with the first round's extracted result,
+# whatever the first left (in run r29, once extracted, setup -0.225 ns on 9
+# endpoints, hold -0.209 ns on 17, and 9 pins over the capacitance limit).
+# In run r27 the second round's detailed routing stopped on 26 trunk nets
+# left open (DRT-0206), under the trunk's wide rule, which detailed routing
+# no longer uses (flow/pre_detail_route.tcl).
+ECO_ROUNDS = 2
 # Then extract the result and check every net whole (scripts/spef_opens.py).
 # Open nets lose their wires and are routed again (flow/reroute.tcl), up to
 # ECO_REROUTES times; the stage fails if any is still open.

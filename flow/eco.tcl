@@ -124,7 +124,8 @@ if {$repair} {
   detailed_route {*}$route_args
 
   # Repair antennas, routing again after each repair
-  for {set pass 0} {$pass < 2} {incr pass} {
+  # Two passes left one net at a ratio of 250 against 200 in run r29.
+  for {set pass 0} {$pass < 3} {incr pass} {
     if {![repair_antennas]} {
       break
     }
