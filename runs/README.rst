@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r27). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r29). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -239,3 +239,13 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 483 (router, route stage)
      - \-
+   * - `r29 <r29_default_rule_trunk.rst>`_
+     - trunk routed at the default rule, delay-cell pads, tap-first trim;
+       GDS after one post-route repair round; whole sign-off run
+       (SIGNOFF FAIL)
+     - -0.225 (sign-off)
+     - -0.94
+     - -0.209 (slow), -0.132 (fast)
+     - 0
+     - 0 (router), 0 (decks)
+     - 1,523,080
