@@ -171,20 +171,29 @@ and rib nets get a rule of double width and spacing (``clock_trunk``),
 which the balance and global routing use; detailed routing routes them at
 the default rule (see below). Pads then bring every tap, and every early
 sink within a tap, to the latest arrival at the registers, and the SRAM
-taps to 0.35 ns before it. Every pad lies ahead of the gates, so it is
-clocked in every load state: in run r28, 2,743 ``sg13g2_buf_4`` pads of
-about 0.13 ns drew about 13 mW at the typical corner, where r27's clock
-network took 16.5 of its 16.9 mW in idle. The pads are therefore delay
-cells, the longest first: ``sg13g2_dlygate4sd3_1`` (0.60 ns at the slow
+taps to 0.35 ns before it. A pad ahead of the gates is clocked in every
+load state: in run r28, 2,743 ``sg13g2_buf_4`` pads of about 0.13 ns, all
+ahead of the gates, drew about 13 mW at the typical corner, where r27's
+clock network took 16.5 of its 16.9 mW in idle. The pads are therefore
+delay cells, the longest first: ``sg13g2_dlygate4sd3_1`` (0.60 ns at the slow
 corner for 5.2 uW at the typical one), ``sg13g2_dlygate4sd1_1`` (0.24 ns,
 3.1 uW) and ``sg13g2_buf_1`` (0.12 ns, 1.7 uW), whose delays scale from
 the fast to the slow corner as a buffer's do (2.3 to 2.4 times). A tap's
-chain goes ahead of its buffer, which keeps driving the group, and a
-sink's chain drives the sink. Each of three rounds measures the arrivals
-and aims at 90% of what is missing, whole cells of the longer kinds first.
-In run r29 this made 179, 282 and 2,301 cells of the three kinds, about
-5.7 mW by the figures above, with the taps from 2.741 to 2.882 ns and the
-sinks from 2.776 to 2.931 ns by the placement estimate.
+chain goes ahead of its buffer, which keeps driving the group. A sink that
+is a gate of registers (not of an SRAM) takes its chain after the gate,
+where it is clocked only while the gate is open; other sinks take it ahead.
+Each of three rounds measures the arrivals and aims at 90% of what is
+missing, whole cells of the longer kinds first. In run r29, with every
+sink's chain ahead of its sink, this made 179, 282 and 2,301 cells of the
+three kinds, with the taps from 2.741 to 2.882 ns and the sinks from 2.776
+to 2.931 ns by the placement estimate. By ``report_power`` per instance in
+the idle window of that tree, the pads took 7.6 mW (4.4 mW in the sinks'
+chains), the 273 tap buffers 4.2 mW, the clock pins of the 5,124 gate
+copies 3.1 mW and the spine and ribs 2.1 mW, of 17.5 mW. With the sinks'
+chains after their gates, on the same placement, the tree's idle power
+fell from 28.9% to 23.0% of the sweep's by ``scripts/power_states.py``
+with placement estimates. The taps, the tap buffers and the unit gate
+copies' clock pins stay clocked in every state.
 
 ``make clock-report`` measures the rising arrival at every ``clk`` flop and
 SRAM clock pin at both corners (``scripts/clock_tree.tcl``):
@@ -219,12 +228,15 @@ can reach by losing the pads ahead of its buffer, or the median flop where
 that is lower. A round first brings each tap's registers, and its SRAM
 clock pins less a lead of 0.25 ns, to the target by taking out pads ahead
 of the tap buffer, the longest first while each brings the tap nearer.
-Once no tap moves, a round centres every register group below a trunk pad
-or tap buffer on the target, taking out pads below the tap or adding
-``sg13g2_buf_1`` pads (``sg13g2_buf_4`` where the pad drives several
-loads), and pads every SRAM gate until its SRAM clock pin leads the target
-by about 0.25 ns. A pad comes out only where nothing but its own group
-lies below it, and a pad or buffer that drives a tap's group stays. In run
+Once no tap moves, a round centres the registers of every gate below a
+tap on the target, taking out pads ahead of that gate or after it, or
+adding ``sg13g2_buf_1`` pads after it, and pads every SRAM gate until its
+SRAM clock pin leads the target by about 0.25 ns. New pads are put by
+their loads and legalized before the next round measures. In run r29,
+whose trim grouped registers below the nearest pad, put new pads at the
+driver and measured them before legalization, the pads came out 0.23 to
+0.28 ns each once routed, against the 0.12 ns measured, and the routed
+flops spread from 2.035 to 2.974 ns at the slow corner. In run
 r29 the extracted tree had the near taps' registers at up to 3.318 ns and
 the far taps' from 2.139 ns, because the pads ahead of the near taps came
 out slower than estimated; six rounds (a target of 2.377 ns) took out 502
@@ -409,7 +421,12 @@ clock net, so it is transparent while the clock is low and passes the bit
 launched on the rising edge half a cycle later. Its RESET_B is tied high. A flop whose
 output feeds only the data input of another flop is kept directly ahead of
 it, so that a synchronizer's first stage feeds its second stage and nothing
-else, and no chain ends on a first stage.
+else, and no chain ends on a first stage. Such a run of flops stays whole,
+so each chain ends at the run boundary nearest its share of the flops.
+Filling each chain up to its share first left the chains of run r29 from
+1,376 to 1,419 flops, a spread of 43 against the 28 (2%) that the scan
+check allows; on the same placement the nearest boundary gives 1,397 to
+1,407.
 
 Routing
 -------
