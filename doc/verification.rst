@@ -514,11 +514,13 @@ be parsed, a crash or a simulation that runs past its limit ends in
      - the test enable of every clock gate
      - 10 s
 
-On the final netlist of run r27 all three pass: 4,037 gates with SCE on
+On the final netlist of run r27 all three passed: 4,037 gates with SCE on
 ``scan_en`` (the designed trunk copies the gates to its taps), no unknown
 control output after 666 core and 227 ``pclk`` cycles, and eight chains of
 1,392 to 1,408 flops, with the lockup latch in chain 7, that return their
-patterns. They passed on the routed netlists of r21 and r25 as well, whose
+patterns. On that of run r29 the gate and reset checks pass (5,346 gates)
+and every chain returns its pattern, but the scan check fails on the
+chains' lengths, 1,376 to 1,419 flops, a spread of 43 against 28. They passed on the routed netlists of r21 and r25 as well, whose
 trees were the stock one.
 
 Each script writes to its own folder under
@@ -737,7 +739,11 @@ read with partial parasitics. In idle the clock network takes 16.5 of the
 acquisition). The designed trunk runs in every state up to its taps, with
 206 taps, its pad buffers and 3,815 copied gates whose clock pins toggle
 whether or not their unit works; how the clock power splits among these
-has not been reported. On the routed
+has not been reported. On the final netlist of run r29, with the flow's
+SPEF and every net whole, idle took 29.9% and acquisition 46.4% of the
+sweep's 61.6 mW; how its idle power splits among the trunk, its taps, pads
+and gate copies, on its tree before routing, is given in the physical guide
+(Clocking). On the routed
 netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
 59.1 mW. Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
 estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%
