@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r29). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r30). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -249,3 +249,12 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (router), 0 (decks)
      - 1,523,080
+   * - `r30 <r30_gated_pads.rst>`_
+     - pads after the gates, trim by gate, balanced scan chains; GDS after
+       two post-route repair rounds; whole sign-off run (SIGNOFF FAIL)
+     - -0.300 (sign-off)
+     - -1.78
+     - met
+     - 0
+     - 0 (router), 0 (decks)
+     - 1,523,910
