@@ -98,9 +98,26 @@ Routing, LVS, DRC (main decks) and parasitics fail only on their r27 rows,
 which r29's record removed from ``signoff/pending``. The static IR drop was
 0.07% on VDD (0.82 mV) and 0.05% on VSS (0.56 mV) at 68.9 mW.
 
-The flow's extraction read +0.199 ns of setup before round 2, and
-sign-off -0.300 ns: sign-off's slow corner takes the extraction rules'
-capacitance times 1.12, which the repair does not allow for.
+A run of the checks concerned alone, with the pending rows of r30
+(``signoff run ... --only routing,lvs,drc,parasitics,antenna,slack,clocks,electrical``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   13 of 19 items passed
+   OPEN  slack        38 of 39 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+
+The worst setup path, ``u_fft.table_phase[9]`` to ``u_fft.table_far[1]``,
+has +0.243 ns of slack with the flow's SPEF and the slow Liberty, and
+-0.300 ns at sign-off, whose slow corner takes the extraction rules'
+capacitance times 1.12. A margin that covers 0.54 ns would repair most of
+the block; reading sign-off's own slow and fast SPEF in the post-route
+repair is the next step, and has not been tried.
 
 Own checks on the final netlist and the flow's SPEF
 ---------------------------------------------------
