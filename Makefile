@@ -83,7 +83,7 @@ ECO_ROUNDS = 2
 # ECO_REROUTES times; the stage fails if any is still open.
 ECO_REROUTES = 2
 eco: route
-	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/reroute.tcl flow/eco_final.tcl scripts/spef_opens.py -- bash -c 'set -eo pipefail; \
+	$(STAGE) eco route flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/reroute.tcl flow/eco_final.tcl scripts/spef_opens.py -- bash -c 'set -eo pipefail; \
 		input=5_3_fillcell.odb; \
 		for round in $$(seq $(ECO_ROUNDS)); do \
 			export ECO_INPUT=$$input ECO_NAMED=5_4_named_$$round.odb ECO_SPEF=5_4_eco_$$round.spef ECO_OUTPUT=5_4_eco_$$round.odb ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS); \

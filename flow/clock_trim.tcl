@@ -11,6 +11,16 @@ set trim_light_master sg13g2_buf_1
 set trim_pad_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.12}
 set trim_block [ord::get_db_block]
 
+# A net whose pins change is renamed, so that it keeps the placement
+# estimate when the extracted parasitics are read again (clock_fresh_net in
+# flow/clock_slew.tcl, which the repair sources first). Under its old name a
+# net that lost a pad took back the pad's wire, and its new loads hung on no
+# wire, so that the trim saw the taps early: in run r30 the registers came
+# out about 0.19 ns later once routed than the trim had measured.
+if {[info procs clock_fresh_net] eq ""} {
+  error "clock trim: clock_fresh_net is not defined; source flow/clock_slew.tcl first"
+}
+
 # Collect the clk sinks and their rising arrivals
 proc trim_arrivals {} {
   set arrivals {}
@@ -181,6 +191,7 @@ proc trim_gate_loads {gate} {
 # Take a pad buffer out, moving its loads to its input net
 proc trim_remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
+  clock_fresh_net $input
   set output [[$pad findITerm X] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $pad} {
@@ -197,6 +208,7 @@ proc trim_remove_pad {pad} {
 # (flow/clock_trunk.tcl), but for the one that drives the loads
 # (last_master).
 proc trim_add_pads {net loads count last_master} {
+  clock_fresh_net $net
   set box [[[lindex $loads 0] getInst] getBBox]
   for {set index 0} {$index < $count} {incr index} {
     set name "clock_trim_pad_$::trim_count"
@@ -342,7 +354,7 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
     trim_legalize
   }
   estimate_parasitics -placement
-  if {[info exists ::eco_spef]} {
-    read_spef $::eco_spef
+  if {[info procs eco_read_spef] ne ""} {
+    eco_read_spef
   }
 }

@@ -19,8 +19,15 @@ proc eco_report {label} {
 # They come from a session of their own (flow/extract.tcl), because the
 # extractor reorders the wires in the database, and the detailed router
 # then stops on them as slanted segments (DRT-1010).
+# Each corner reads its own copy (flow/extract.tcl): sign-off's slow corner
+# takes the capacitance times 1.12 and its fast corner times 0.88.
 set eco_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-read_spef $eco_spef
+proc eco_read_spef {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner "[file rootname $::eco_spef]_$corner.spef"
+  }
+}
+eco_read_spef
 eco_report "round $::env(ECO_ROUND), before repair"
 set round $::env(ECO_ROUND)
 set repair [expr {$round == 1 || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0}]
@@ -56,19 +63,26 @@ if {$repair} {
   # (RSZ-0075). Made ahead of the incremental global route, the estimates
   # stop it (EST-0104).
   estimate_parasitics -placement
-  read_spef $eco_spef
+  eco_read_spef
 
+  # Bring the clock nets under the clock slew bound (flow/clock_slew.tcl),
+  # in the first round ahead of the trim, which then balances what it
+  # changed, and in every round ahead of the repairs, for the pads that the
+  # trim put in and the nets that a round's routing changed
+  set eco_dir [file dirname [info script]]
   if {$round == 1} {
-    source [file join [file dirname [info script]] clock_trim.tcl]
-    source [file join [file dirname [info script]] port_buffers.tcl]
+    source [file join $eco_dir clock_slew.tcl]
+    source [file join $eco_dir clock_trim.tcl]
+    source [file join $eco_dir port_buffers.tcl]
 
     # Estimate the new nets, which odb made behind the estimator's back
     # (EST-0104 otherwise)
     estimate_parasitics -placement
-    read_spef $eco_spef
+    eco_read_spef
   }
+  source [file join $eco_dir clock_slew.tcl]
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 
   # Legalize the new and resized cells only

@@ -34,3 +34,20 @@ write_db $::env(RESULTS_DIR)/$::env(ECO_NAMED)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+
+# Give each repair corner its own copy
+# Sign-off's slow corner takes the extraction's capacitance times 1.12 and
+# its fast corner times 0.88 (the C_UNIT of its SPEF files), and in run r30
+# the worst setup path read +0.243 ns with this SPEF against -0.300 ns at
+# sign-off. The repair reads the copies with read_spef -corner.
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set copy "[file rootname $spef]_$corner.spef"
+  exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+  if {[catch {exec grep -m 1 -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+    puts "Error: extract: no *C_UNIT line scaled to $scale in $copy"
+    exit 1
+  }
+  puts "extract: $corner parasitics at $scale times the capacitance in $copy"
+}
+
