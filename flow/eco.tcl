@@ -22,10 +22,15 @@ proc eco_report {label} {
 # Each corner reads its own copy (flow/extract.tcl): sign-off's slow corner
 # takes the capacitance times 1.12 and its fast corner times 0.88.
 set eco_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# The delays are found again at once: without that, the pin slews read
+# next by property kept the values from before the last edits (a gate split
+# or a driver sized up read the same slew after each pass), where a single
+# query of any pin ahead of them brought them up to date.
 proc eco_read_spef {} {
   foreach corner {slow fast} {
     read_spef -corner $corner "[file rootname $::eco_spef]_$corner.spef"
   }
+  sta::find_delays
 }
 eco_read_spef
 eco_report "round $::env(ECO_ROUND), before repair"
