@@ -71,13 +71,14 @@ route: cts
 
 # Repair timing, limits and antennas on the routed database
 # Each round extracts in a session of its own and repairs in the next.
-# Two rounds: the second repairs, with the first round's extracted result,
-# whatever the first left (in run r29, once extracted, setup -0.225 ns on 9
-# endpoints, hold -0.209 ns on 17, and 9 pins over the capacitance limit).
+# Three rounds: each later one repairs, with the last round's extracted
+# result, whatever the one before left. In run r32 the first round's trim
+# moved every gate's arrival, and the second round began at setup -0.548 ns
+# and hold -0.754 ns on 727 endpoints.
 # In run r27 the second round's detailed routing stopped on 26 trunk nets
 # left open (DRT-0206), under the trunk's wide rule, which detailed routing
 # no longer uses (flow/pre_detail_route.tcl).
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 # Then extract the result and check every net whole (scripts/spef_opens.py).
 # Open nets lose their wires and are routed again (flow/reroute.tcl), up to
 # ECO_REROUTES times; the stage fails if any is still open.
@@ -138,10 +139,18 @@ netlist-checks:
 	python3 tests/netlist/scan_flush.py $(CHECK_NETLIST)
 
 # Report both corners, and fail at the end if either missed
+# Extracted parasitics take each corner's capacitance scale, as at sign-off
+# (slow 1.12, fast 0.88), in a copy of the SPEF.
 clock-report:
 	status=0; \
-	for corner in slow fast; do \
-		CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log || status=1; \
+	for entry in slow:1.12 fast:0.88; do \
+		corner=$${entry%%:*}; scale=$${entry#*:}; spef=; \
+		if [ -n "$(CHECK_SPEF)" ]; then \
+			spef=$(WORK)/clock_$$corner.spef; \
+			sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$$scale' PF/' $(CHECK_SPEF) > $$spef; \
+			grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "clock: no C_UNIT line scaled in $$spef" >&2; exit 1; }; \
+		fi; \
+		env CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $${spef:+CLOCK_SPEF=$$spef} $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log || status=1; \
 	done; \
 	exit $$status
 

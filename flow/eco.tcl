@@ -35,7 +35,70 @@ proc eco_read_spef {} {
 eco_read_spef
 eco_report "round $::env(ECO_ROUND), before repair"
 set round $::env(ECO_ROUND)
-set repair [expr {$round == 1 || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0}]
+set repair [expr {$round == 1 || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 ||
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+# Drive the nets that still break the slew or capacitance limit
+# A net that the router took round an SRAM can carry ten times the wire of
+# its placement estimate (u_comb.u_rotator_a.out_i[14]: 253 um apart, 241 fF
+# extracted, 3.09 ns of slew from an sg13g2_xnor2_1). repair_design buffers
+# by the estimate and leaves such a net as it is, so an sg13g2_buf_8 goes
+# beside the driver and takes every load. The net is renamed so that it
+# keeps its estimate when the extracted parasitics are read again.
+# insert_buffer stops with a segmentation fault in odb's name maker on this
+# flat database, so the buffer is made in odb.
+proc eco_drive_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  set missing 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      incr missing
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+      dict set nets $net 1
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach net [dict keys $nets] {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} continue
+    clock_fresh_net $net
+    set name "eco_drive_$count"
+    set output [odb::dbNet_create $::block "${name}_net"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set buffer [odb::dbInst_create $::block $master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "eco: $count nets over the slew or capacitance limit driven by a new buffer, $missing pins not found"
+  if {$count > 0} {
+    estimate_parasitics -placement
+    eco_read_spef
+  }
+}
 
 # Record every cell and every net's pins
 proc eco_snapshot {} {
@@ -54,7 +117,8 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
-# Repair in the first round and wherever setup or hold is missed
+# Repair in the first round and wherever setup, hold, slew or capacitance
+# is missed
 # The first round also trims the clock arrivals and buffers the scan
 # ports. Filler cells are taken out so that new buffers find room, and
 # global routing runs incrementally to give the changed nets their guides.
@@ -87,6 +151,7 @@ if {$repair} {
   }
   source [file join $eco_dir clock_slew.tcl]
   repair_design -slew_margin 0 -cap_margin 0
+  eco_drive_nets
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 
