@@ -150,18 +150,28 @@ if {$repair} {
     eco_read_spef
   }
   source [file join $eco_dir clock_slew.tcl]
+
+  # Record the cells as the clock steps left them
+  # The trim's pads were placed and measured where they stand. Left free in
+  # the legalization after the repairs, they moved up to 200 um, and in
+  # run r34 a register's pads took 4.24 ns where the trim had measured at
+  # most 2.74 ns.
+  set cells_clocked {}
+  foreach inst [$block getInsts] {
+    dict set cells_clocked [$inst getName] [[$inst getMaster] getName]
+  }
   repair_design -slew_margin 0 -cap_margin 0
   eco_drive_nets
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 
-  # Legalize the new and resized cells only
+  # Legalize the repairs' new and resized cells only
   # The other cells are locked, so that their wires stay where they are.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_clocked $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $cells_clocked $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
