@@ -252,6 +252,15 @@ extraction now renames such nets first (``flow/extract.tcl``).
 The lead is short of the planned 0.4 ns, because with 0.4 ns the SRAM pins
 alone would take the skew to its limit.
 
+In r30's idle window the 848 pads ahead of the taps drew 2.6 of the 12.5
+mW that the clock buffers and gates took. Run r32 took every pad out ahead
+of the taps that drive gates alone, and brought each gate's group to the
+target by a chain after the gate, clocked only while the gate is open.
+The trim added 9,155 cells, legalized up to 200 um from their loads, and
+once routed the chains took about twice the delay that it had measured:
+the flops spread from 2.436 to 4.731 ns. The trim was set back to r30's
+steps, and this move of the balancing stays open.
+
 The stock builder builds the root tree, each unit gate's tree and each
 synthesis gate's tree one below the other. The trunk meets both limits. In
 r12 it lost setup, because every enable net of a copied gate was buffered
@@ -545,32 +554,71 @@ cells sit in the channels on both sides of SB1 and WB0, then missed setup
 by 2.2 ns once extracted (run r26), where global routing had reported
 +0.003 ns.
 
-It runs ``ECO_ROUNDS`` rounds (one by default). In each, ``flow/extract.tcl`` gives every net that
+It runs ``ECO_ROUNDS`` rounds (three). In each, ``flow/extract.tcl`` gives every net that
 carries an instance's name a name of its own (the SPEF reader would drop
 such a net's internal nodes), writes that database, and extracts the
-routed wires with the platform's extraction rules in a session of its own;
-``flow/eco.tcl`` then loads the renamed database, reads that SPEF and:
+routed wires with the platform's extraction rules in a session of its own.
+It also writes a copy of the SPEF for each repair corner, with the
+capacitance scaled as sign-off scales it at that corner (1.12 at the slow
+corner, 0.88 at the fast one). On r30's GDS the flow's unscaled SPEF read
++0.243 ns on the worst setup path where sign-off read -0.300 ns; with the
+scaled copies the repair reads -0.290 ns (run r31).
+``flow/eco.tcl`` then loads the renamed database, reads each corner's
+copy with ``read_spef -corner`` and:
 
+#. brings every clock net under the clock slew bound
+   (``flow/clock_slew.tcl``, below);
 #. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
    described under Clocking);
 #. buffers every scan port that meets a flop or logic directly (first
    round only, ``flow/port_buffers.tcl``): the chains are stitched after
    the flow buffers its ports, and sign-off found nine such ports in run
    r27;
-#. repairs slew, capacitance and fanout, then setup, then hold with a
-   margin of 0.05 ns;
+#. repairs slew, capacitance and fanout, gives every net that still breaks
+   the slew or capacitance limit an ``sg13g2_buf_8`` beside its driver,
+   then repairs setup with a margin of 0.02 ns and hold with a margin of
+   0.05 ns;
 #. legalizes the new and resized cells with every other cell locked;
 #. unroutes every net whose pins changed or moved, routes them globally
    and in detail (up to ten passes, which also work on the violations
    that the route stage left), and repairs antennas with a new detailed
    route after each repair, then fills again.
 
-A second round, if asked for, repairs only if setup or hold is still
-missed. In run r27 the second round repaired 35 setup and 389 hold
+A later round repairs only if setup, hold, slew or capacitance is still
+missed.
+
+Sign-off bounds the clock slew at 150 ps at the typical corner, which the
+repair does not load. Over r30's 5,700 clock nets, with sign-off's SPEF of
+each corner, the slow corner's clock slew was 1.51 to 1.64 times the
+typical one, and every net over 150 ps at the typical corner was over
+0.238 ns at the slow one. ``flow/clock_slew.tcl`` therefore repairs every
+clock net over 0.215 ns at the slow corner. A buffer is sized up one step.
+A clock gate (``sg13g2_slgcp_1`` has no larger size) is split in two, the
+copy on the same clock, enable and test enable nets taking the half of the
+loads further from it, or, where its clock net already has eight loads, is
+followed by an ``sg13g2_buf_4``. Up to three passes measure again after
+legalizing the new and resized cells. In r30 the nets over the bound were
+10 unit gate copies with six registers, six tap buffers and one pad.
+
+A net that the router took round an SRAM can carry ten times the wire of
+its placement estimate, and ``repair_design``, which buffers by the
+estimate, leaves it as it is. In run r32, ``u_comb.u_rotator_a.out_i[14]``
+lay 253 um from its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 3.09
+ns of slew against the limit of 2.507 ns. Such nets now get the buffer
+beside the driver.
+
+Whenever the repair changes a net's pins, it renames the net, so that the
+net keeps its placement estimate when the SPEF is read again. Under its
+old name the net would take back its whole extracted wire, and a new load
+would hang on no wire at all. After each read, ``sta::find_delays`` runs:
+without it, pin slews read by property kept their values from before the
+last edits, and the slew repair sized the same drivers up pass after pass
+(run r31).
+
+In run r27 the second round repaired 35 setup and 389 hold
 endpoints, and its detailed routing then stopped after four passes on 26
 nets of the trunk (spine and ribs) with pins that it had left open
-(DRT-0206, checkConnectivity). The default is therefore one round, and what the second round would have repaired is
-left as a miss. The first round itself leaves those 30 trunk nets open, in
+(DRT-0206, checkConnectivity). The first round itself left 30 trunk nets open, in
 two to four pieces each, although its router reports no violation and no
 open: sign-off finds them in the routing, LVS and parasitic checks of r27.
 Detailed routing alone on the route stage's database, with no repair,

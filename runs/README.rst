@@ -258,3 +258,41 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (router), 0 (decks)
      - 1,523,910
+   * - `r31 <r31_corner_parasitics.rst>`_
+     - r30's routed database repaired against each corner's scaled SPEF,
+       with clock slew repair; stopped in the second repair round
+     - -0.367 (second round, before repair)
+     - -5.77
+     - -0.888
+     - \-
+     - \-
+     - \-
+   * - `r32 <r32_gate_only_tap_pads.rst>`_
+     - every pad ahead of the gate-only taps moved after the gates; flops
+       from 2.436 to 4.731 ns once routed; stopped at the end of the second
+       round
+     - -0.548 (second round, before repair)
+     - -5.67
+     - -0.754
+     - \-
+     - \-
+     - \-
+   * - r33
+     - r32's flow with three rounds and the buffers beside the drivers of
+       long nets; stopped in its first round once r32's tree was measured
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `r34 <r34_trim_pads_moved.rst>`_
+     - r30's trim with the corner SPEF, slew repair and three rounds; the
+       trim's pads moved in the legalization after the repairs (flops to
+       4.241 ns); stopped in the second round
+     - -0.617 (second round, before repair)
+     - -6.18
+     - -0.844
+     - \-
+     - \-
+     - \-
