@@ -79,7 +79,7 @@ proc eco_drive_nets {} {
     }
     if {$driver eq "NULL" || [llength $loads] == 0} continue
     clock_fresh_net $net
-    set name "eco_drive_$count"
+    set name [clock_slew_name eco_drive]
     set output [odb::dbNet_create $::block "${name}_net"]
     foreach iterm $loads {
       $iterm disconnect
