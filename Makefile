@@ -71,14 +71,13 @@ route: cts
 
 # Repair timing, limits and antennas on the routed database
 # Each round extracts in a session of its own and repairs in the next.
-# Three rounds: each later one repairs, with the last round's extracted
-# result, whatever the one before left. In run r32 the first round's trim
-# moved every gate's arrival, and the second round began at setup -0.548 ns
-# and hold -0.754 ns on 727 endpoints.
+# Two rounds: the second repairs, with the first round's extracted result,
+# whatever the first left (in run r29, once extracted, setup -0.225 ns on 9
+# endpoints, hold -0.209 ns on 17, and 9 pins over the capacitance limit).
 # In run r27 the second round's detailed routing stopped on 26 trunk nets
 # left open (DRT-0206), under the trunk's wide rule, which detailed routing
 # no longer uses (flow/pre_detail_route.tcl).
-ECO_ROUNDS = 3
+ECO_ROUNDS = 2
 # Then extract the result and check every net whole (scripts/spef_opens.py).
 # Open nets lose their wires and are routed again (flow/reroute.tcl), up to
 # ECO_REROUTES times; the stage fails if any is still open.

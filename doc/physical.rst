@@ -252,15 +252,6 @@ extraction now renames such nets first (``flow/extract.tcl``).
 The lead is short of the planned 0.4 ns, because with 0.4 ns the SRAM pins
 alone would take the skew to its limit.
 
-In r30's idle window the 848 pads ahead of the taps drew 2.6 of the 12.5
-mW that the clock buffers and gates took. Run r32 took every pad out ahead
-of the taps that drive gates alone, and brought each gate's group to the
-target by a chain after the gate, clocked only while the gate is open.
-The trim added 9,155 cells, legalized up to 200 um from their loads, and
-once routed the chains took about twice the delay that it had measured:
-the flops spread from 2.436 to 4.731 ns. The trim was set back to r30's
-steps, and this move of the balancing stays open.
-
 The stock builder builds the root tree, each unit gate's tree and each
 synthesis gate's tree one below the other. The trunk meets both limits. In
 r12 it lost setup, because every enable net of a copied gate was buffered
@@ -554,38 +545,35 @@ cells sit in the channels on both sides of SB1 and WB0, then missed setup
 by 2.2 ns once extracted (run r26), where global routing had reported
 +0.003 ns.
 
-It runs ``ECO_ROUNDS`` rounds (three). In each, ``flow/extract.tcl`` gives every net that
+It runs ``ECO_ROUNDS`` rounds (two). In each, ``flow/extract.tcl`` gives every net that
 carries an instance's name a name of its own (the SPEF reader would drop
 such a net's internal nodes), writes that database, and extracts the
 routed wires with the platform's extraction rules in a session of its own.
 It also writes a copy of the SPEF for each repair corner, with the
-capacitance scaled as sign-off scales it at that corner (1.12 at the slow
-corner, 0.88 at the fast one). On r30's GDS the flow's unscaled SPEF read
-+0.243 ns on the worst setup path where sign-off read -0.300 ns; with the
-scaled copies the repair reads -0.290 ns (run r31).
-``flow/eco.tcl`` then loads the renamed database, reads each corner's
-copy with ``read_spef -corner`` and:
+capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
+the fast one). On r30's GDS the flow's unscaled SPEF read +0.243 ns on the
+worst setup path where sign-off read -0.300 ns; with the scaled copies the
+repair reads -0.290 ns (run r31). ``flow/eco.tcl`` then loads the renamed
+database, reads each corner's copy with ``read_spef -corner`` and:
 
-#. brings every clock net under the clock slew bound
-   (``flow/clock_slew.tcl``, below);
+#. brings the clock nets under the clock slew bound
+   (``flow/clock_slew.tcl``, below), ahead of the trim and again before the
+   repairs;
 #. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
    described under Clocking);
 #. buffers every scan port that meets a flop or logic directly (first
    round only, ``flow/port_buffers.tcl``): the chains are stitched after
    the flow buffers its ports, and sign-off found nine such ports in run
    r27;
-#. repairs slew, capacitance and fanout, gives every net that still breaks
-   the slew or capacitance limit an ``sg13g2_buf_8`` beside its driver,
-   then repairs setup with a margin of 0.02 ns and hold with a margin of
-   0.05 ns;
+#. repairs slew, capacitance and fanout, then setup, then hold with a
+   margin of 0.05 ns;
 #. legalizes the new and resized cells with every other cell locked;
 #. unroutes every net whose pins changed or moved, routes them globally
    and in detail (up to ten passes, which also work on the violations
    that the route stage left), and repairs antennas with a new detailed
    route after each repair, then fills again.
 
-A later round repairs only if setup, hold, slew or capacitance is still
-missed.
+The second round repairs only if setup or hold is still missed.
 
 Sign-off bounds the clock slew at 150 ps at the typical corner, which the
 repair does not load. Over r30's 5,700 clock nets, with sign-off's SPEF of
@@ -596,24 +584,10 @@ clock net over 0.215 ns at the slow corner. A buffer is sized up one step.
 A clock gate (``sg13g2_slgcp_1`` has no larger size) is split in two, the
 copy on the same clock, enable and test enable nets taking the half of the
 loads further from it, or, where its clock net already has eight loads, is
-followed by an ``sg13g2_buf_4``. Up to three passes measure again after
-legalizing the new and resized cells. In r30 the nets over the bound were
-10 unit gate copies with six registers, six tap buffers and one pad.
-
-A net that the router took round an SRAM can carry ten times the wire of
-its placement estimate, and ``repair_design``, which buffers by the
-estimate, leaves it as it is. In run r32, ``u_comb.u_rotator_a.out_i[14]``
-lay 253 um from its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 3.09
-ns of slew against the limit of 2.507 ns. Such nets now get the buffer
-beside the driver.
-
-Whenever the repair changes a net's pins, it renames the net, so that the
-net keeps its placement estimate when the SPEF is read again. Under its
-old name the net would take back its whole extracted wire, and a new load
-would hang on no wire at all. After each read, ``sta::find_delays`` runs:
-without it, pin slews read by property kept their values from before the
-last edits, and the slew repair sized the same drivers up pass after pass
-(run r31).
+followed by an ``sg13g2_buf_4``. Whenever the repair or the trim changes a
+net's pins, it renames the net, so that the extracted parasitics read
+again do not bring back the net's old wire. With these steps sign-off
+found no clock pin over the bound in run r31, where r30 had 60.
 
 In run r27 the second round repaired 35 setup and 389 hold
 endpoints, and its detailed routing then stopped after four passes on 26
@@ -666,6 +640,40 @@ halos ahead of the scan stitching, and ``scripts/fence_place.sh`` runs the
 place stage that way. The fences are not part of the flow, because with the
 chains in band order the stock placement has no overflow, and the fences
 cost 0.78 ns of setup slack and 18% of the wire length.
+
+Known faults of the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair of run r31 closes setup and hold at sign-off, but its clock tree
+does not keep the trim's balance: at the slow corner the routed flops
+spread from 2.405 to 4.204 ns with sign-off's capacitance scale, where r30,
+whose repair read the flow's SPEF unscaled, spread from 2.342 to 2.936 ns.
+Runs r32 to r35 found three causes.
+
+- In a session with two corners, ``read_spef -corner`` clears the placement
+  estimates of every net that the SPEF does not hold, so each pad's net
+  that the trim makes, and each net that it renames, carries no wire at
+  all after the next read. With the estimates made again, one register of
+  run r35 read 4.19 ns where the trim had read 2.65 ns, and 4.24 ns once
+  routed.
+- Pin slews read by property keep their values from before the last edits
+  until ``sta::find_delays`` runs, so the slew repair of r31's second round
+  sized the same drivers up pass after pass (to ``sg13g2_buf_8``).
+- A net that routing takes round an SRAM can carry ten times the wire of
+  its placement estimate, and ``repair_design``, which buffers by the
+  estimate, leaves it as it is: ``u_comb.u_rotator_a.out_i[14]`` lies 253
+  um from its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 2.9 ns of
+  slew against 2.507 ns. A buffer beside the driver mended such nets in a
+  separate session.
+
+Fixes for the last two (commits ``72756a8`` and ``560c489``) ran only in
+runs that stopped early, the latter with a second round that ended in
+incremental global routing (GRT-0703), so the flow keeps r31's repair.
+Run r32 also moved every pad ahead of a tap that drives gates alone to
+chains after each gate, where they are clocked only while the gate is
+open (in r30's idle window those 848 pads drew 2.6 of the 12.5 mW that the
+clock buffers and gates took); its 9,155 new pads met the missing
+estimates, and its tree reached 4.73 ns.
 
 Running the flow
 ----------------

@@ -522,7 +522,9 @@ patterns. On that of run r29 the gate and reset checks pass (5,346 gates)
 and every chain returns its pattern, but the scan check fails on the
 chains' lengths, 1,376 to 1,419 flops, a spread of 43 against 28. On that
 of run r30, whose chains end at the run boundary nearest their share, all
-three pass: 5,364 gates, and chains of 1,397 to 1,407 flops. They passed on the routed netlists of r21 and r25 as well, whose
+three pass: 5,364 gates, and chains of 1,397 to 1,407 flops. On that of
+run r31, whose repair split clock gates for the clock slew, they pass with
+5,461 gates and the same chains. They passed on the routed netlists of r21 and r25 as well, whose
 trees were the stock one.
 
 Each script writes to its own folder under
@@ -746,7 +748,8 @@ SPEF and every net whole, idle took 29.9% and acquisition 46.4% of the
 sweep's 61.6 mW; how its idle power splits among the trunk, its taps, pads
 and gate copies, on its tree before routing, is given in the physical guide
 (Clocking). Run r30, whose sinks' pad chains lie after their gates, gave
-21.4% and 40.8% of 60.3 mW. On the routed
+21.4% and 40.8% of 60.3 mW, and run r31, whose repair added about 3,000
+pads after the gates, 20.2% and 42.3% of 64.5 mW. On the routed
 netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
 59.1 mW. Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
 estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%

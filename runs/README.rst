@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r30). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r31). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -260,13 +260,14 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 1,523,910
    * - `r31 <r31_corner_parasitics.rst>`_
      - r30's routed database repaired against each corner's scaled SPEF,
-       with clock slew repair; stopped in the second repair round
-     - -0.367 (second round, before repair)
-     - -5.77
-     - -0.888
-     - \-
-     - \-
-     - \-
+       with clock slew repair; GDS after two rounds; whole sign-off run
+       (setup, hold and clock slew met; electrical open); tree 4.204 ns
+     - +0.003 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (router), 0 (decks)
+     - 1,548,100
    * - `r32 <r32_gate_only_tap_pads.rst>`_
      - every pad ahead of the gate-only taps moved after the gates; flops
        from 2.436 to 4.731 ns once routed; stopped at the end of the second
@@ -287,12 +288,20 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
      - \-
    * - `r34 <r34_trim_pads_moved.rst>`_
-     - r30's trim with the corner SPEF, slew repair and three rounds; the
-       trim's pads moved in the legalization after the repairs (flops to
-       4.241 ns); stopped in the second round
+     - r30's trim with the corner SPEF, slew repair and three rounds;
+       flops to 4.241 ns once routed; stopped in the second round
      - -0.617 (second round, before repair)
      - -6.18
      - -0.844
+     - \-
+     - \-
+     - \-
+   * - `r35 <r35_estimates_cleared.rst>`_
+     - r34 with the trim's cells locked; same tree; the corner SPEF found to
+       clear new nets' estimates; stopped at the second round (ODB-0440)
+     - -0.600 (second round, before repair)
+     - -6.03
+     - -0.856
      - \-
      - \-
      - \-

@@ -1,5 +1,5 @@
-r34: the trim's pads moved after it measured them
-=================================================
+r34: the trim's pads slower than it measured
+============================================
 
 This run took r30's routed database through the post-route repair of
 commit ``f015ec3``: r30's trim, each corner's scaled SPEF, the clock slew
@@ -38,19 +38,14 @@ The latest register, ``u_pss.slot_energy[182]``, sits below six
 ``sg13g2_buf_1`` pads after its unit gate, and four of them stand 100 to
 200 um apart, at 0.20 to 0.43 ns each. With the database on placement
 estimates in a separate session the register reads 4.19 ns, close to the
-extracted 4.24 ns, so the wires follow the cells' places. The trim's own
-view is sound: the same trim run alone on r30's routed database, its
-arrivals written out and the database measured again in a fresh session
-(placement estimates for the changed nets, the SPEF for the rest), gave
-the same arrival at every one of 16,642 clock pins (0.362 to 2.737 ns).
-The pads therefore moved after the trim. The legalization after the
-repairs locked only the cells that existed before the round, so that
-every pad of the trim was free to move, and in r32 it reported moves of
-up to 197 um.
+extracted 4.24 ns, so the wires follow the cells' places. The pads therefore either moved after the trim or were measured without
+their wires. The legalization after the repairs locked only the cells that
+existed before the round, so every pad was free to move, and in r32 it
+reported moves of up to 197 um.
 
 Fix
 ---
 
-The repair now records the cells once the clock steps are done, and its
-legalization locks all of them, so that only the repairs' own buffers and
-resized cells move (commit ``108f874``).
+Run r35 locked every cell that the clock steps had left (commit
+``108f874``) and gave the same tree, so the pads had not moved. It found
+the cause in the measurement instead (see its record).
