@@ -74,7 +74,17 @@ pending rows:
 Setup (+0.0025 ns) and hold (+0.0062 ns) are met at every corner in both
 modes, and no clock pin exceeds the typical clock slew. The two rows were
 removed from ``signoff/pending``, and the slack, clocks and electrical
-checks were run again under the new rows. The long net at
+checks were run again under the new rows
+(``signoff run ... --only slack,clocks,electrical``):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PARTIAL iddingsite_ssb (not signed off): 2 passed; open: electrical
+
+ The long net at
 ``u_comb.u_rotator_a.out_i[14]`` is routed round an SRAM: 253 um from its
 ``sg13g2_xnor2_1`` driver on 241 fF of wire, which ``repair_design`` does
 not see, since it buffers by the placement estimate.
