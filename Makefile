@@ -71,13 +71,17 @@ route: cts
 
 # Repair timing, limits and antennas on the routed database
 # Each round extracts in a session of its own and repairs in the next.
-# Two rounds: the second repairs, with the first round's extracted result,
-# whatever the first left (in run r29, once extracted, setup -0.225 ns on 9
-# endpoints, hold -0.209 ns on 17, and 9 pins over the capacitance limit).
+# Three rounds: each but the last trims the clock tree again, the second on
+# the first round's extracted wires, where the first measured its new pads
+# by placement estimates (in run r36 the routed flops came out from 2.005 to
+# 2.780 ns where the trim had read 2.304 to 2.876 ns); the last repairs,
+# with the round before's extracted result, whatever that left (in run r29,
+# once extracted, setup -0.225 ns on 9 endpoints, hold -0.209 ns on 17, and
+# 9 pins over the capacitance limit).
 # In run r27 the second round's detailed routing stopped on 26 trunk nets
 # left open (DRT-0206), under the trunk's wide rule, which detailed routing
 # no longer uses (flow/pre_detail_route.tcl).
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 # Then extract the result and check every net whole (scripts/spef_opens.py).
 # Open nets lose their wires and are routed again (flow/reroute.tcl), up to
 # ECO_REROUTES times; the stage fails if any is still open.

@@ -211,7 +211,8 @@ proc trim_add_pads {net loads count last_master} {
   clock_fresh_net $net
   set box [[[lindex $loads 0] getInst] getBBox]
   for {set index 0} {$index < $count} {incr index} {
-    set name "clock_trim_pad_$::trim_count"
+    set name [clock_slew_name clock_trim_pad]
+    dict set ::trim_new $name 1
     incr ::trim_count
     set output [odb::dbNet_create $::trim_block "${name}_net"]
     $output setSigType CLOCK
@@ -230,14 +231,14 @@ proc trim_add_pads {net loads count last_master} {
   }
 }
 
-# Legalize the new pads, and nothing else
+# Legalize the pads that this session made, and nothing else
 # Measured where they were put, before legalization, the pads of run r29
 # looked 0.12 ns each; legalized up to 100 um apart in the crowd round
 # their tap, they came out at 0.23 to 0.28 ns once routed.
 proc trim_legalize {} {
   set locked {}
   foreach inst [$::trim_block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_trim_pad_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::trim_new [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -258,6 +259,7 @@ proc trim_legalize {} {
 # Once no tap moves, a round centres the registers of each gate below a tap
 # on the target, and pads the SRAM gates.
 set trim_count 0
+set trim_new {}
 set trim_tap_tolerance 0.06
 for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   set arrivals [trim_arrivals]
@@ -304,15 +306,22 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
     # Group the registers by the gate below their tap
     set groups {}
     set srams {}
+    set direct {}
     foreach entry $arrivals {
       lassign $entry arrival pin kind
       if {$kind eq "sram"} {
         lappend srams $entry
         continue
       }
-      set sink [trim_sink_above [trim_iterm $pin]]
+      set iterm [trim_iterm $pin]
+      set sink [trim_sink_above $iterm]
       if {$sink ne "NULL" && [string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
         dict lappend groups [$sink getName] $arrival
+      } elseif {$sink ne "NULL" && $sink eq [$iterm getInst]} {
+        set driver [trim_driver [$iterm getNet]]
+        if {$driver ne "NULL" && [trim_is_tap [$driver getInst]]} {
+          dict lappend direct [[$driver getInst] getName] [list $arrival $iterm]
+        }
       }
     }
 
@@ -331,6 +340,21 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
           trim_add_pads [[$gate findITerm GCLK] getNet] [trim_gate_loads $gate] $steps $trim_light_master
           incr ::trim_added $steps
         }
+      }
+    }
+
+    # Pad the registers that hang on a tap buffer with no gate, where they
+    # lead: the four of run r36's tap 81 sat at 2.005 ns, 0.6 ns ahead of the
+    # target, since only gates' groups were padded
+    dict for {name entries} $direct {
+      set values [lmap entry $entries {lindex $entry 0}]
+      set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+      set steps [expr {int(round(($target - $centre) / $trim_pad_delay))}]
+      if {$steps > 0} {
+        set loads [lmap entry $entries {lindex $entry 1}]
+        set tap [$trim_block findInst $name]
+        trim_add_pads [[$tap findITerm X] getNet] $loads $steps [expr {[llength $loads] > 2 ? "sg13g2_buf_2" : $trim_light_master}]
+        incr ::trim_added $steps
       }
     }
 

@@ -79,7 +79,9 @@ proc eco_read_spef {{estimate 1}} {
 eco_read_spef 0
 eco_report "round $::env(ECO_ROUND), before repair"
 set round $::env(ECO_ROUND)
-set repair [expr {$round == 1 || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 ||
+# Every round but the last trims the clock arrivals
+set trim [expr {$round < $::env(ECO_ROUNDS)}]
+set repair [expr {$trim || [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 ||
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 
 # Drive the nets that still break the slew or capacitance limit
@@ -161,11 +163,12 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
-# Repair in the first round and wherever setup, hold, slew or capacitance
-# is missed
-# The first round also trims the clock arrivals and buffers the scan
-# ports. Filler cells are taken out so that new buffers find room, and
-# global routing runs incrementally to give the changed nets their guides.
+# Repair in the rounds that trim and wherever setup, hold, slew or
+# capacitance is missed
+# The rounds that trim the clock arrivals also bring the clock nets under
+# the slew bound first, and the first one buffers the scan ports. Filler
+# cells are taken out so that new buffers find room, and global routing
+# runs incrementally to give the changed nets their guides.
 if {$repair} {
   remove_fillers
   lassign [eco_snapshot] cells_before nets_before
@@ -179,14 +182,16 @@ if {$repair} {
   eco_read_spef
 
   # Bring the clock nets under the clock slew bound (flow/clock_slew.tcl),
-  # in the first round ahead of the trim, which then balances what it
+  # in a round that trims ahead of the trim, which then balances what it
   # changed, and in every round ahead of the repairs, for the pads that the
   # trim put in and the nets that a round's routing changed
   set eco_dir [file dirname [info script]]
-  if {$round == 1} {
+  if {$trim} {
     source [file join $eco_dir clock_slew.tcl]
     source [file join $eco_dir clock_trim.tcl]
-    source [file join $eco_dir port_buffers.tcl]
+    if {$round == 1} {
+      source [file join $eco_dir port_buffers.tcl]
+    }
 
     # Estimate the new nets, which odb made behind the estimator's back
     # (EST-0104 otherwise)
