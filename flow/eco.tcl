@@ -166,7 +166,7 @@ proc eco_snapshot {} {
 # Repair in the rounds that trim and wherever setup, hold, slew or
 # capacitance is missed
 # The rounds that trim the clock arrivals also bring the clock nets under
-# the slew bound first, and the first one buffers the scan ports. Filler
+# the slew bound first, and the first round buffers the scan ports. Filler
 # cells are taken out so that new buffers find room, and global routing
 # runs incrementally to give the changed nets their guides.
 if {$repair} {
@@ -189,9 +189,6 @@ if {$repair} {
   if {$trim} {
     source [file join $eco_dir clock_slew.tcl]
     source [file join $eco_dir clock_trim.tcl]
-    if {$round == 1} {
-      source [file join $eco_dir port_buffers.tcl]
-    }
 
     # Estimate the new nets, which odb made behind the estimator's back
     # (EST-0104 otherwise)
@@ -208,6 +205,16 @@ if {$repair} {
   set cells_clocked {}
   foreach inst [$block getInsts] {
     dict set cells_clocked [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Buffer the scan ports in the first round
+  # After the record, so that the legalization takes the new buffers off
+  # the ports at the die's edge: locked there in run r36, they stood below
+  # the first row, off the supply rails (PSM-0069 in the final report).
+  if {$round == 1} {
+    source [file join $eco_dir port_buffers.tcl]
+    estimate_parasitics -placement
+    eco_read_spef
   }
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
