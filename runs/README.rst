@@ -305,3 +305,33 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
      - \-
      - \-
+   * - `r36 <r36_estimates_restored.rst>`_
+     - r31's repair with new nets estimated after each corner SPEF and
+       buffers beside long nets' drivers; tree 2.781 ns, skew 0.776 ns;
+       finish stopped (PSM-0069, scan port buffers off the rows); slack
+       and electrical pass, port skew 0.542 ns against 0.5
+     - +0.123 (sign-off)
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,562,987
+   * - `r37 <r37_gate_only_taps_again.rst>`_
+     - r36 with the pads of gate-only taps moved after the gates; first
+       round's tree 1.874 to 2.866 ns; stopped in the second round
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r38 <r38_unit_gate_drives.rst>`_
+     - r37's trim with unit gate copies of up to 8 gates in 100 um, each
+       driving them through an sg13g2_buf_4 (719 copies, 174 taps); routed,
+       stopped in the repair's first round
+     - +0.01 (tree)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
