@@ -188,6 +188,22 @@ proc trim_gate_loads {gate} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
+# Tell whether a tap buffer drives clock gates alone
+# Such a tap loses every pad ahead of it in the first round, and its gates'
+# groups are brought to the target by pads after each gate, which are
+# clocked only while the gate is open. In run r30 the 848 pads ahead of the
+# taps drew 2.6 of the 12.5 mW that the clock buffers and gates took in
+# idle.
+proc trim_gates_only {tap} {
+  set loads [lmap iterm [[[$tap findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    if {![string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return [expr {[llength $loads] > 0}]
+}
+
 # Take a pad buffer out, moving its loads to its input net
 proc trim_remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
@@ -203,14 +219,15 @@ proc trim_remove_pad {pad} {
   odb::dbNet_destroy $output
 }
 
-# Put pad buffers in series between a net and some of its loads
-# The pads are sg13g2_buf_1, which costs a third of an sg13g2_buf_4's power
-# (flow/clock_trunk.tcl), but for the one that drives the loads
-# (last_master).
-proc trim_add_pads {net loads count last_master} {
+# Put pads in series between a net and some of its loads
+# The masters run from the net to the loads, and the last one drives them.
+proc trim_add_pads {net loads masters} {
+  if {[llength $masters] == 0} {
+    return 0
+  }
   clock_fresh_net $net
-  set box [[[lindex $loads 0] getInst] getBBox]
-  for {set index 0} {$index < $count} {incr index} {
+  set box [[lindex $loads 0] getBBox]
+  foreach master [lreverse $masters] {
     set name "clock_trim_pad_$::trim_count"
     incr ::trim_count
     set output [odb::dbNet_create $::trim_block "${name}_net"]
@@ -219,15 +236,38 @@ proc trim_add_pads {net loads count last_master} {
       $iterm disconnect
       $iterm connect $output
     }
-    set master [expr {$index == $count - 1 ? $last_master : $::trim_light_master}]
     set pad [odb::dbInst_create $::trim_block [[ord::get_db] findMaster $master] $name]
     $pad setLocation [$box xMin] [$box yMin]
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
     [$pad findITerm X] connect $output
-    set net $output
-    set loads [lmap iterm [$output getITerms] {expr {$iterm eq [$pad findITerm X] ? [continue] : $iterm}}]
+    set loads [list [$pad findITerm A]]
   }
+  return [llength $masters]
+}
+
+# Choose the pads for a delay: an sg13g2_buf_1 (sg13g2_buf_2 for more than
+# two loads) to drive the loads, and ahead of it delay cells, the longest
+# first, and sg13g2_buf_1 for the rest. By typical power at 117.5 MHz a
+# delay cell costs 8.7 uW a nanosecond (sg13g2_dlygate4sd3_1) and an
+# sg13g2_buf_1 14 (flow/clock_trunk.tcl).
+proc trim_pad_plan {delay loads} {
+  if {$delay < 0.5 * $::trim_pad_delay} {
+    return {}
+  }
+  set plan {}
+  set need [expr {$delay - $::trim_pad_delay}]
+  foreach {master step} {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.24} {
+    while {$need >= $step} {
+      lappend plan $master
+      set need [expr {$need - $step}]
+    }
+  }
+  for {set index 0} {$index < int(round($need / $::trim_pad_delay))} {incr index} {
+    lappend plan $::trim_light_master
+  }
+  lappend plan [expr {$loads > 2 ? "sg13g2_buf_2" : $::trim_light_master}]
+  return $plan
 }
 
 # Legalize the new pads, and nothing else
@@ -291,10 +331,18 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   set ::trim_removed 0
   set ::trim_added 0
   dict for {name values} $taps {
+    set tap [$trim_block findInst $name]
+    if {$trim_round == 0 && [trim_gates_only $tap]} {
+      foreach pad [trim_tap_chain $tap] {
+        trim_remove_pad $pad
+        incr ::trim_removed
+      }
+      continue
+    }
     set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
     set late [expr {$centre - $target}]
     if {$late > $trim_tap_tolerance} {
-      trim_remove_chain [trim_tap_chain [$trim_block findInst $name]] $late
+      trim_remove_chain [trim_tap_chain $tap] $late
     }
   }
   set step taps
@@ -326,24 +374,16 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
       if {$late > 0} {
         trim_remove_chain [trim_gate_pads $gate] $late
       } else {
-        set steps [expr {int(round(-$late / $trim_pad_delay))}]
-        if {$steps > 0} {
-          trim_add_pads [[$gate findITerm GCLK] getNet] [trim_gate_loads $gate] $steps $trim_light_master
-          incr ::trim_added $steps
-        }
+        set loads [trim_gate_loads $gate]
+        incr ::trim_added [trim_add_pads [[$gate findITerm GCLK] getNet] $loads [trim_pad_plan [expr {-$late}] [llength $loads]]]
       }
     }
 
-    # Pad each SRAM gate that leads by more than the planned lead
+    # Pad each SRAM that leads by more than the planned lead, after its gate
     foreach entry $srams {
       lassign $entry arrival pin
-      set steps [expr {int(floor(($target - $trim_sram_lead - $arrival) / $trim_pad_delay + 0.5))}]
-      if {$steps > 0} {
-        set gate [[trim_driver [[trim_iterm $pin] getNet]] getInst]
-        set clock_pin [$gate findITerm CLK]
-        trim_add_pads [$clock_pin getNet] [list $clock_pin] $steps $trim_light_master
-        incr ::trim_added $steps
-      }
+      set clock_pin [trim_iterm $pin]
+      incr ::trim_added [trim_add_pads [$clock_pin getNet] [list $clock_pin] [trim_pad_plan [expr {$target - $trim_sram_lead - $arrival}] 1]]
     }
   }
   puts "clock trim: round $trim_round, $step, $::trim_removed pads removed, $::trim_added added"
