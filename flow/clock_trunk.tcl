@@ -31,6 +31,12 @@ proc trunk_is_gate {inst} {
   return [string match *lgcp* [[$inst getMaster] getName]]
 }
 
+# A buffer that drives a unit gate copy's loads (trunk_clone_gate); the
+# walks below pass through it as if it were part of the gate
+proc trunk_is_drive {inst} {
+  return [string match *_drive [$inst getName]]
+}
+
 proc trunk_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -57,6 +63,13 @@ proc trunk_gated_nets {net} {
 
 # Count the clock gates between a sink and its registers
 proc trunk_depth {inst} {
+  if {[trunk_is_drive $inst]} {
+    set depth 0
+    foreach iterm [trunk_loads [[trunk_output $inst] getNet]] {
+      set depth [expr {max($depth, [trunk_depth [$iterm getInst]])}]
+    }
+    return $depth
+  }
   if {![trunk_is_gate $inst]} {
     return 0
   }
@@ -71,7 +84,7 @@ proc trunk_depth {inst} {
 # Collect the register and SRAM clock pins behind a sink
 proc trunk_registers {iterm} {
   set inst [$iterm getInst]
-  if {![trunk_is_gate $inst]} {
+  if {![trunk_is_gate $inst] && ![trunk_is_drive $inst]} {
     return [list $iterm]
   }
   set registers {}
@@ -85,7 +98,7 @@ proc trunk_has_macro {inst} {
   if {[[$inst getMaster] isBlock]} {
     return 1
   }
-  if {![trunk_is_gate $inst]} {
+  if {![trunk_is_gate $inst] && ![trunk_is_drive $inst]} {
     return 0
   }
   foreach iterm [trunk_loads [[trunk_output $inst] getNet]] {
@@ -221,28 +234,41 @@ proc trunk_move_loads {iterms net} {
 }
 
 # Give every group of loads its own copy of the gate, placed among them
-proc trunk_clone_gate {gate size span} {
+# A copy whose group has more than buffer_above loads drives them through an
+# sg13g2_buf_4 beside it, which is clocked only while the gate is open.
+proc trunk_clone_gate {gate size span {buffer_above 0}} {
   set block [ord::get_db_block]
   set output [trunk_output $gate]
   set output_net [$output getNet]
   set groups [lmap entry [trunk_split_classes [trunk_loads $output_net] $size $span] {lindex $entry 1}]
   trunk_place $gate [trunk_center [lindex $groups 0]]
   set copy 0
-  foreach group [lrange $groups 1 end] {
-    set name "[$gate getName]_copy_$copy"
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  foreach group $groups {
+    if {$copy == 0} {
+      set clone $gate
+      set net $output_net
+    } else {
+      set name "[$gate getName]_copy_[expr {$copy - 1}]"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
       }
+      set net [trunk_net "[$output_net getName]_copy_[expr {$copy - 1}]"]
+      [$clone findITerm [[$output getMTerm] getName]] connect $net
+      trunk_move_loads $group $net
+      trunk_place $clone [trunk_center $group]
     }
-    set net [trunk_net "[$output_net getName]_copy_$copy"]
-    [$clone findITerm [[$output getMTerm] getName]] connect $net
-    trunk_move_loads $group $net
-    trunk_place $clone [trunk_center $group]
+    if {$buffer_above > 0 && [llength $group] > $buffer_above} {
+      set gated [trunk_net "[$net getName]_gated"]
+      trunk_move_loads $group $gated
+      trunk_buffer "[$clone getName]_drive" sg13g2_buf_4 [trunk_center $group] $net $gated
+      incr ::trunk_gate_drives
+    }
     incr copy
   }
-  return $copy
+  return [expr {$copy - 1}]
 }
 
 # Enable trees
@@ -474,8 +500,10 @@ set clock_nets [list $root_net {*}[trunk_gated_nets $root_net]]
 # the enable trees (5 registers within 40 um: WNS -0.50 ns after the tree).
 set trunk_cluster 6
 set trunk_fine_span 40.0
-set trunk_unit_cluster 3
-set trunk_unit_span 50.0
+set trunk_unit_cluster 8
+set trunk_unit_span 100.0
+set trunk_unit_buffer_above 3
+set ::trunk_gate_drives 0
 set fine_copies 0
 set unit_copies 0
 set enable_nets {}
@@ -498,7 +526,7 @@ foreach net [lreverse [lrange $clock_nets 1 end]] {
   if {$depth == 1} {
     incr fine_copies [trunk_clone_gate $gate $trunk_cluster [expr {int($trunk_fine_span * $dbu)}]]
   } else {
-    incr unit_copies [trunk_clone_gate $gate $trunk_unit_cluster [expr {int($trunk_unit_span * $dbu)}]]
+    incr unit_copies [trunk_clone_gate $gate $trunk_unit_cluster [expr {int($trunk_unit_span * $dbu)}] $trunk_unit_buffer_above]
   }
 }
 
@@ -516,7 +544,7 @@ foreach root $enable_roots {
   incr enable_buffers [trunk_enable_tree $root [trunk_enable_pins $root]]
 }
 set pruned [trunk_prune $::trunk_passed_nets]
-puts "clock trunk: $fine_copies register gate copies, $unit_copies unit gate copies, $enable_buffers enable buffers, $pruned old buffers removed"
+puts "clock trunk: $fine_copies register gate copies, $unit_copies unit gate copies, $::trunk_gate_drives buffers after unit gate copies, $enable_buffers enable buffers, $pruned old buffers removed"
 
 # Group the sinks of the port into taps
 # SRAM taps aim 0.35 ns early, since the SRAM read path is the longest.
