@@ -155,12 +155,18 @@ most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock pins.
 tree builder, which then builds only ``pclk``. A gate that drives a tree of
 its own at the far side of the block is what makes a cascade slow, so the
 script first copies every synthesized gate next to each group of up to
-six of its registers (within 40 um), and every unit gate next to each
-group of up to three of its loads (within 50 um), so that no copy of the
-weak ``sg13g2_slgcp_1`` drives more than about 35 fF, where its output
-reaches the 150 ps clock slew limit at the typical corner. With groups of
-eight within 50 um and four within 60 um, sign-off counted 2,280 clock pins
-over that limit (run r27). The copies share the
+six of its registers (within 40 um), so that no copy of the weak
+``sg13g2_slgcp_1`` drives more than about 35 fF, where its output reaches
+the 150 ps clock slew limit at the typical corner (with eight within 50 um,
+sign-off counted 2,280 clock pins over that limit in run r27). Every unit
+gate is copied next to each group of up to eight of its loads (within 100
+um), and a copy with more than three loads drives them through an
+``sg13g2_buf_4`` beside it, which is clocked only while the gate is open.
+Each copy's clock pin switches in every load state: with copies of up to
+three loads within 50 um, run r30's 1,592 copies drew 2.74 mW inside the
+cells in idle, and their clock pins loaded the 274 taps, which drew 4.75
+mW, of the 12.5 mW that the clock buffers and gates took. With groups of
+eight, run r38 made 719 copies, 533 buffers after them and 174 taps. The copies share the
 original gate's enable and SCE nets, which are buffered back to the fanout
 limit of 8. The clock port's sinks (gate copies, ungated flops and SRAM
 gates) are then grouped into taps of at most eight sinks of one gate depth
@@ -228,11 +234,25 @@ can reach by losing the pads ahead of its buffer, or the median flop where
 that is lower. A round first brings each tap's registers, and its SRAM
 clock pins less a lead of 0.25 ns, to the target by taking out pads ahead
 of the tap buffer, the longest first while each brings the tap nearer.
-Once no tap moves, a round centres the registers of every gate below a
-tap on the target, taking out pads ahead of that gate or after it, or
-adding ``sg13g2_buf_1`` pads after it, and pads every SRAM gate until its
-SRAM clock pin leads the target by about 0.25 ns. New pads are put by
-their loads and legalized before the next round measures. In run r29,
+A tap that drives gates alone loses every pad ahead of it in the first
+round, since those pads are clocked in every load state (in r30's idle
+window its 848 tap pads drew 2.6 of the 12.5 mW that the clock buffers and
+gates took). Once no tap moves, a round centres the registers of every
+gate below a tap on the target, taking out pads ahead of that gate or
+after it, or adding a chain after it, where it is clocked only while the
+gate is open: delay cells, the longest first (``sg13g2_dlygate4sd3_1`` for
+0.60 ns, ``sg13g2_dlygate4sd1_1`` for 0.24 ns), ``sg13g2_buf_1`` for the
+rest, and an ``sg13g2_buf_1`` (``sg13g2_buf_2`` for more than two loads)
+to drive the loads. Every SRAM that leads the target by more than about
+0.25 ns gets such a chain after its gate. The registers that hang
+on a tap buffer with no gate between are padded together ahead of them
+when they lead: in run r36 the four on ``clock_tap_81`` sat at 2.005 ns,
+0.6 ns ahead of the target, and broke sign-off's port skew. New pads are
+put by their loads and legalized before the next round measures. The trim
+runs in the first two rounds of the post-route repair: the first measures
+its new pads by their placement estimates, which left the routed flops of
+run r36 up to 0.3 ns from what it had read, and the second measures them
+on the first round's extracted wires. In run r29,
 whose trim grouped registers below the nearest pad, put new pads at the
 driver and measured them before legalization, the pads came out 0.23 to
 0.28 ns each once routed, against the 0.12 ns measured, and the routed
@@ -545,7 +565,7 @@ cells sit in the channels on both sides of SB1 and WB0, then missed setup
 by 2.2 ns once extracted (run r26), where global routing had reported
 +0.003 ns.
 
-It runs ``ECO_ROUNDS`` rounds (two). In each, ``flow/extract.tcl`` gives every net that
+It runs ``ECO_ROUNDS`` rounds (three). In each, ``flow/extract.tcl`` gives every net that
 carries an instance's name a name of its own (the SPEF reader would drop
 such a net's internal nodes), writes that database, and extracts the
 routed wires with the platform's extraction rules in a session of its own.
@@ -559,21 +579,55 @@ database, reads each corner's copy with ``read_spef -corner`` and:
 #. brings the clock nets under the clock slew bound
    (``flow/clock_slew.tcl``, below), ahead of the trim and again before the
    repairs;
-#. trims the clock arrivals (first round only, ``flow/clock_trim.tcl``,
-   described under Clocking);
+#. trims the clock arrivals (every round but the last,
+   ``flow/clock_trim.tcl``, described under Clocking): the first round
+   measures its new pads by their placement estimates, the second by the
+   first round's extracted wires;
+#. records every cell as the clock steps left it, so that the legalization
+   below moves none of them;
 #. buffers every scan port that meets a flop or logic directly (first
    round only, ``flow/port_buffers.tcl``): the chains are stitched after
    the flow buffers its ports, and sign-off found nine such ports in run
-   r27;
+   r27. The buffers are made after the record, so that the legalization
+   takes them off the ports at the die's edge (in run r36 they stayed
+   below the first row, and the final report's supply check stopped on
+   them);
 #. repairs slew, capacitance and fanout, then setup, then hold with a
    margin of 0.05 ns;
+#. drives every net still over the slew or capacitance limit by an
+   ``sg13g2_buf_8`` beside its driver (below);
 #. legalizes the new and resized cells with every other cell locked;
 #. unroutes every net whose pins changed or moved, routes them globally
    and in detail (up to ten passes, which also work on the violations
    that the route stage left), and repairs antennas with a new detailed
    route after each repair, then fills again.
 
-The second round repairs only if setup or hold is still missed.
+The last round repairs only if setup, hold, slew or capacitance is still
+missed.
+
+After each read of the SPEF, every net that it lacks or covers only in
+part (``report_parasitic_annotation -report_unannotated``) gets a
+placement estimate at both corners (``est::estimate_parasitic_net``), and
+the delays are found again. With two corners loaded, ``read_spef -corner``
+keeps a store of parasitics for each corner and drops every estimate made
+before the first such read, so the trim's pads and every renamed net had
+carried no wire at all: in run r35 a register behind its pads read 2.65 ns
+in the trim and 4.24 ns once routed, and r31's tree reached 4.204 ns. Pin
+slews read by property also kept their values from before the last edits
+until the delays were found again, so the slew repair of r31's second
+round had sized the same drivers up pass after pass.
+
+A net that routing takes round an SRAM can carry ten times the wire of its
+placement estimate (in r31 ``u_comb.u_rotator_a.out_i[14]`` lay 253 um from
+its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 2.9 ns of slew
+against 2.507 ns), and ``repair_design``, which buffers by the estimate,
+leaves it as it is. After the timing repairs, each net that still breaks
+the slew or capacitance limit therefore gets an ``sg13g2_buf_8`` beside its
+driver, which takes every load; it is made in odb, because
+``insert_buffer`` stops with a segmentation fault on this flat database.
+Made ahead of the timing repairs, such buffers stopped the incremental
+global route inside ``repair_timing`` (GRT-0703, run r35). In run r36 ten
+nets got one, and sign-off found no pin over either limit.
 
 Sign-off bounds the clock slew at 150 ps at the typical corner, which the
 repair does not load. Over r30's 5,700 clock nets, with sign-off's SPEF of
@@ -644,36 +698,20 @@ cost 0.78 ns of setup slack and 18% of the wire length.
 Known faults of the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair of run r31 closes setup and hold at sign-off, but its clock tree
-does not keep the trim's balance: at the slow corner the routed flops
-spread from 2.405 to 4.204 ns with sign-off's capacitance scale, where r30,
-whose repair read the flow's SPEF unscaled, spread from 2.342 to 2.936 ns.
-Runs r32 to r35 found three causes.
-
-- In a session with two corners, ``read_spef -corner`` clears the placement
-  estimates of every net that the SPEF does not hold, so each pad's net
-  that the trim makes, and each net that it renames, carries no wire at
-  all after the next read. With the estimates made again, one register of
-  run r35 read 4.19 ns where the trim had read 2.65 ns, and 4.24 ns once
-  routed.
-- Pin slews read by property keep their values from before the last edits
-  until ``sta::find_delays`` runs, so the slew repair of r31's second round
-  sized the same drivers up pass after pass (to ``sg13g2_buf_8``).
-- A net that routing takes round an SRAM can carry ten times the wire of
-  its placement estimate, and ``repair_design``, which buffers by the
-  estimate, leaves it as it is: ``u_comb.u_rotator_a.out_i[14]`` lies 253
-  um from its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 2.9 ns of
-  slew against 2.507 ns. A buffer beside the driver mended such nets in a
-  separate session.
-
-Fixes for the last two (commits ``72756a8`` and ``560c489``) ran only in
-runs that stopped early, the latter with a second round that ended in
-incremental global routing (GRT-0703), so the flow keeps r31's repair.
-Run r32 also moved every pad ahead of a tap that drives gates alone to
-chains after each gate, where they are clocked only while the gate is
-open (in r30's idle window those 848 pads drew 2.6 of the 12.5 mW that the
-clock buffers and gates took); its 9,155 new pads met the missing
-estimates, and its tree reached 4.73 ns.
+- The trim measures its new pads, and every net whose pins it changes, by
+  placement estimates. In run r36 the routed flops came out up to 0.3 ns
+  from what the trim had read; the second trim, on the first round's
+  extracted wires, narrowed r40's tree from 1.741 to 2.631 ns to 1.847 to
+  2.495 ns, but on r31's tree, whose taps each carry up to eight unit gate
+  copies, it widened it (run r39: 2.003 to 3.014 ns).
+- The second trim pads only the registers whose clock net the tap buffer
+  drives, so two registers that the first round had padded
+  (``u_ctrl.lanes_start`` and ``u_ctrl.gate_lanes``) stayed 0.37 ns ahead
+  of its target in r40, and set the tree's skew at 0.648 ns against 0.6 ns.
+- The SRAM clock pins lead the mean flop by 0.16 ns at the slow corner in
+  r40, where the plan asks for about 0.4 ns; the trim aims them 0.25 ns
+  ahead of its target, and the skew limit, which counts them with the
+  flops, leaves no room for more.
 
 Running the flow
 ----------------

@@ -524,7 +524,9 @@ chains' lengths, 1,376 to 1,419 flops, a spread of 43 against 28. On that
 of run r30, whose chains end at the run boundary nearest their share, all
 three pass: 5,364 gates, and chains of 1,397 to 1,407 flops. On that of
 run r31, whose repair split clock gates for the clock slew, they pass with
-5,461 gates and the same chains. They passed on the routed netlists of r21 and r25 as well, whose
+5,461 gates and the same chains, and on that of run r40, whose unit gates
+are copied once for up to eight register gates, with 4,502 gates and the
+same chains. They passed on the routed netlists of r21 and r25 as well, whose
 trees were the stock one.
 
 Each script writes to its own folder under
@@ -749,7 +751,13 @@ sweep's 61.6 mW; how its idle power splits among the trunk, its taps, pads
 and gate copies, on its tree before routing, is given in the physical guide
 (Clocking). Run r30, whose sinks' pad chains lie after their gates, gave
 21.4% and 40.8% of 60.3 mW, and run r31, whose repair added about 3,000
-pads after the gates, 20.2% and 42.3% of 64.5 mW. On the routed
+pads after the gates, 20.2% and 42.3% of 64.5 mW. Run r36, r31's tree
+with the trim's pads measured with their wires, gave 21.2% and 40.5% of
+60.1 mW, and run r40, whose unit gate copies take up to eight register
+gates each behind a buffer that is clocked only while the gate is open
+(719 copies and 174 taps, against 1,592 and 274), and whose gate-only
+taps' pads lie after the gates, 12.6% and 33.8% of 55.1 mW: both ratios
+are met. On the routed
 netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
 59.1 mW. Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
 estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%

@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r31). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r40). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -315,7 +315,7 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - +0.029 (sign-off)
      - 0
      - 0 (router)
-     - 1,562,987
+     - \-
    * - `r37 <r37_gate_only_taps_again.rst>`_
      - r36 with the pads of gate-only taps moved after the gates; first
        round's tree 1.874 to 2.866 ns; stopped in the second round
@@ -335,3 +335,23 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
      - \-
      - \-
+   * - `r39 <r39_second_trim.rst>`_
+     - r36 in three rounds with a second trim on extracted wires and pads
+       for registers on a gateless tap; the second trim widened the tree
+       to 2.003 to 3.014 ns; stopped in the third round
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r40 <r40_unit_gate_drives_repaired.rst>`_
+     - r38's routed tree repaired in three rounds as r39; GDS and whole
+       sign-off run (every design check passes); tree 2.495 ns, skew
+       0.648 ns; idle 12.6%, PSS-only 33.8%
+     - +0.112 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router), 0 (decks)
+     - 1,503,600
