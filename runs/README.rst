@@ -347,8 +347,8 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
    * - `r40 <r40_unit_gate_drives_repaired.rst>`_
      - r38's routed tree repaired in three rounds as r39; GDS and whole
-       sign-off run (every design check passes); tree 2.495 ns, skew
-       0.648 ns; idle 12.6%, PSS-only 33.8%
+       sign-off run: SIGNOFF PASS; tree 2.495 ns, skew 0.648 ns; idle
+       12.6%, PSS-only 33.8%
      - +0.112 (sign-off)
      - 0
      - +0.051 (sign-off)

@@ -71,6 +71,22 @@ antennas and IR drop. The two failures are bookkeeping: the electrical row
 was stale, and the recorded figures were r31's. The row was removed and
 the run repeated with ``--record`` (below).
 
+With the electrical row removed, ``signoff run signoff/iddingsite_ssb.toml
+--record -j 8`` on the same GDS:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing, lvs, drc, equiv, power, gatesim, ir, mutants, rtl, goals, ...
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iddingsite_ssb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.11188 hold_slack_ns=0.050704 power_mw=63.763
+            cell_area_um2=1.5036e+06 wire_length_um=4.3545e+06
+
+IR drop was 0.077% on VDD (0.929 mV) and 0.048% on VSS (0.581 mV).
+
 Own checks (``make signoff``):
 
 .. code-block:: text
