@@ -708,6 +708,11 @@ Known faults of the repair
   drives, so two registers that the first round had padded
   (``u_ctrl.lanes_start`` and ``u_ctrl.gate_lanes``) stayed 0.37 ns ahead
   of its target in r40, and set the tree's skew at 0.648 ns against 0.6 ns.
+  Grouped by their own net instead (run r41, not in the flow), they joined
+  the rest, and the skew of the second round's routed tree fell to 0.623
+  ns, set then by the first registers of unit gate copies whose groups
+  span about 0.6 ns; the trim centres each unit copy's group on the
+  target, and balancing the register gates inside a group is not built.
 - The SRAM clock pins lead the mean flop by 0.16 ns at the slow corner in
   r40, where the plan asks for about 0.4 ns; the trim aims them 0.25 ns
   ahead of its target, and the skew limit, which counts them with the

@@ -355,3 +355,13 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (router), 0 (decks)
      - 1,503,600
+   * - `r41 <r41_trim_by_net.rst>`_
+     - r40 with the registers on a gateless tap trimmed by their own net
+       (not in the flow); GDS and own checks; skew 0.624 ns; sign-off run
+       stopped unfinished
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
