@@ -62,3 +62,8 @@ output_ns = [0.0, 12.5]
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 2050
+
+# outline at RTL freeze: 2471.04 x 1651.86 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4081813
