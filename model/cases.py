@@ -31,8 +31,9 @@ def snr_noise(snr_db):
 def choose_pss_shift(packets):
     """Pick the shift that brings the rms lag product of the first window near 6.
 
-    An rms of 6 clamps the larger products at 7, which gave a smaller coarse
-    frequency error than an rms of 3 at 10 dB SNR.
+    An rms of 6 keeps all but the largest products under the clamp at 31, and
+    the noise-free coarse frequency error is smallest there (3.5 kHz against
+    5.3 kHz at an rms of 4 and 5.4 kHz at 12).
     """
     samples = packets[0][0] + 1j * packets[0][1]
     pairs = samples[0::2] + samples[1::2]

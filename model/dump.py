@@ -12,9 +12,9 @@ Complex values are packed with Q in the upper half and I in the lower half.
 File                                   Lines  Line content
 =====================================  =====  ===========================================
 burstK_window.hex                      2048   derotated sample s, {Q[15:0], I[15:0]}
-burstK_pss_energy_uU.hex               1024   E_u[n], 23 bits (root U only where correlated)
-burstK_candidates.hex                  16     slot: {valid, T[10:0], u[1:0], E[22:0],
-                                              phi_c[15:0]}, 53 bits; one line with the
+burstK_pss_energy_uU.hex               1024   E_u[n], 28 bits (root U only where correlated)
+burstK_candidates.hex                  16     slot: {valid, T[10:0], u[1:0], E[27:0],
+                                              phi_c[15:0]}, 58 bits; one line with the
                                               locked candidate in a track burst
 burstK_LABEL_KIND_bins.hex             256    bin k, {Q[15:0], I[15:0]}
 burstK_LABEL_KIND_res.hex              127,   RE in RE order, {Q[15:0], I[15:0]}
@@ -30,8 +30,10 @@ results.hex                            2 per  result beats, as in expected.hex
 =====================================  =====  ===========================================
 
 LABEL is detect_slotNN (one per valid slot), seed or track for the SSS
-sweeps and dmrs for the DMRS pass. KIND is sss, dmrs1, dmrs2 or dmrs3. The
-transform start and phi_c of every transform are listed in transforms.txt.
+sweeps, stepS for the DMRS pass at trial phase step S (0 to 7) and dmrs for
+the DMRS pass at the chosen step. KIND is sss, dmrs1, dmrs2 or dmrs3. The
+transform start, phi_c and input phase offset of every transform are listed
+in transforms.txt, and the value of every trial step in steps.txt.
 """
 
 import os
@@ -90,7 +92,7 @@ def write(folder, name, words, digits):
 def candidate_word(candidate):
     if candidate is None:
         return 0
-    return (1 << 52 | candidate["timing"] << 41 | candidate["root"] << 39
+    return (1 << 57 | candidate["timing"] << 46 | candidate["root"] << 44
             | candidate["energy"] << 16 | candidate["freq"])
 
 
@@ -115,17 +117,22 @@ def main():
     for burst, (window_i, window_q) in enumerate(trace.windows):
         write(folder, f"burst{burst}_window.hex", complex_words(window_i, window_q, 16), 8)
         for root, (_, _, energy) in trace.correlations[burst].items():
-            write(folder, f"burst{burst}_pss_energy_u{root}.hex", energy, 6)
-        write(folder, f"burst{burst}_candidates.hex", [candidate_word(c) for c in trace.candidates[burst]], 14)
+            write(folder, f"burst{burst}_pss_energy_u{root}.hex", energy, 7)
+        write(folder, f"burst{burst}_candidates.hex", [candidate_word(c) for c in trace.candidates[burst]], 15)
 
     listing = []
     for transform in trace.transforms:
         stem = f"{transform['label']}_{transform['kind']}"
         write(folder, f"{stem}_bins.hex", complex_words(*transform["bins"], 16), 8)
         write(folder, f"{stem}_res.hex", complex_words(*transform["res"], 16), 8)
-        listing.append(f"{stem} start {transform['start']} phi_c {transform['phi_c']}")
+        listing.append(f"{stem} start {transform['start']} phi_c {transform['phi_c']} "
+                       f"offset {transform.get('offset', 0)}")
     with open(os.path.join(folder, "transforms.txt"), "w") as handle:
         handle.write("\n".join(listing) + "\n")
+
+    with open(os.path.join(folder, "steps.txt"), "w") as handle:
+        handle.write("".join(f"{entry['label']} step {entry['step']} value {entry['value']}\n"
+                             for entry in trace.steps))
 
     for lanes in trace.lane_results:
         write(folder, f"{lanes['label']}_lanes.hex", complex_words(lanes["i"], lanes["q"], 25), 13)

@@ -18,6 +18,9 @@ SYMBOL_SPACING = 274
 DRIFT_PHASE = (0, 10923, 21845, 32768, 43691, 54613)
 DRIFT_BINS = 6
 HYPOTHESES = 336
+PRODUCT_LIMIT = 31
+DMRS_STEPS = 8
+DMRS_STEP_PHASE = 8192
 
 PSS_SIGNS = [differential_signs(root) for root in range(3)]
 
@@ -54,6 +57,7 @@ class Trace:
     leaders: list = field(default_factory=list)
     beats: list = field(default_factory=list)
     correlations: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
 
 
 # NCO
@@ -125,8 +129,8 @@ def pss_correlate(window_i, window_q, pss_shift, roots):
     previous_q = np.concatenate(([0], d_q[:-1]))
     p_i = d_i * previous_i + d_q * previous_q
     p_q = d_q * previous_i - d_i * previous_q
-    q_i = np.clip(rnd(p_i, pss_shift), -7, 7)
-    q_q = np.clip(rnd(p_q, pss_shift), -7, 7)
+    q_i = np.clip(rnd(p_i, pss_shift), -PRODUCT_LIMIT, PRODUCT_LIMIT)
+    q_q = np.clip(rnd(p_q, pss_shift), -PRODUCT_LIMIT, PRODUCT_LIMIT)
 
     # Line up q[n - 126 + i] for every n, with the cleared delay line before n = 0
     padded_i = np.concatenate((np.zeros(126, dtype=np.int64), q_i))
@@ -139,11 +143,21 @@ def pss_correlate(window_i, window_q, pss_shift, roots):
         sign_i, sign_q = PSS_SIGNS[root]
         c_i = lines_i @ sign_i + lines_q @ sign_q
         c_q = lines_q @ sign_i - lines_i @ sign_q
-        check_range(np.concatenate([c_i, c_q]), 12, "PSS correlation")
+        check_range(np.concatenate([c_i, c_q]), 14, "PSS correlation")
         energy = c_i * c_i + c_q * c_q
-        check_range(energy, 24, "PSS energy")
+        check_range(energy, 28, "PSS energy")
         result[root] = (c_i, c_q, energy)
     return result
+
+
+def pairing(energy, n):
+    """Return the pairing of the PSS body against the sample pairs at peak n (0 even, -1 early, 1 late)."""
+    timing = 2 * (n - 127)
+    if energy[n + 1] >= energy[n - 1] and 4 * energy[n + 1] >= energy[n] and timing + 1 <= LAST_TIMING:
+        return -1
+    if energy[n - 1] > energy[n + 1] and 4 * energy[n - 1] >= energy[n] and timing >= 1:
+        return 1
+    return 0
 
 
 def detect_candidates(correlation):
@@ -156,8 +170,10 @@ def detect_candidates(correlation):
             c_i, c_q, energy = correlation[root]
             if not (energy[n] > energy[n - 1] and energy[n] >= energy[n + 1]):
                 continue
-            candidate = {"timing": 2 * (n - 127), "root": root, "energy": int(energy[n]),
-                         "freq": (numerics.cordic_phase(c_i[n], c_q[n]) - pss_reference.phase_bias(root)) % 65536,
+            alignment = pairing(energy, n)
+            bias = pss_reference.phase_bias(root, alignment)
+            candidate = {"timing": 2 * (n - 127) - alignment, "root": root, "energy": int(energy[n]),
+                         "freq": (numerics.cordic_phase(c_i[n], c_q[n]) - bias) % 65536,
                          "c_i": int(c_i[n]), "c_q": int(c_q[n])}
             empty = [slot for slot in range(SLOTS) if slots[slot] is None]
             if empty:
@@ -178,7 +194,7 @@ def track_timing(correlation, root, previous):
         value = energy[timing // 2 + 127]
         if best is None or value > best[1]:
             best = (timing, value)
-    return best[0]
+    return best[0] - pairing(energy, best[0] // 2 + 127)
 
 
 # Lanes and combiner
@@ -232,23 +248,45 @@ def sss_sweep(window_i, window_q, timing, root, phi_c, burst, metrics, add, trac
     return metric_i, metric_q
 
 
-def dmrs_pass(window_i, window_q, timing, phi_c, cell_id, lmax8, trace, label):
+def step_offset(symbol, step):
+    """Return the phase that derotates DMRS symbol 1, 2 or 3 for a trial step, symbol 2 held."""
+    return ((symbol - 2) * step * DMRS_STEP_PHASE) & 0xFFFF
+
+
+def dmrs_pass(window_i, window_q, timing, phi_c, cell_id, lmax8, trace, label, step=0):
     nu = cell_id % 4
     parts_i = []
     parts_q = []
     for symbol in (1, 2, 3):
         start = timing + symbol * SYMBOL_SPACING
-        bins_i, bins_q = numerics.fft_transform(window_i, window_q, start, phi_c)
+        bins_i, bins_q = numerics.fft_transform(window_i, window_q, start, phi_c, step_offset(symbol, step))
         re_i, re_q = numerics.dmrs_res(bins_i, bins_q, symbol, nu)
         parts_i.append(re_i)
         parts_q.append(re_q)
         if trace is not None:
             trace.transforms.append({"label": label, "kind": f"dmrs{symbol}", "start": start,
-                                     "phi_c": phi_c, "bins": (bins_i, bins_q), "res": (re_i, re_q)})
+                                     "phi_c": phi_c, "offset": step_offset(symbol, step),
+                                     "bins": (bins_i, bins_q), "res": (re_i, re_q)})
     acc_i, acc_q = dmrs_lanes(np.concatenate(parts_i), np.concatenate(parts_q), cell_id, lmax8)
     if trace is not None:
         trace.lane_results.append({"label": label, "i": acc_i, "q": acc_q})
     return acc_i, acc_q
+
+
+def search_step(window_i, window_q, timing, phi_c, cell_id, lmax8, phase, trace, label):
+    """Return the trial phase step whose strongest valid DMRS hypothesis is largest."""
+    valid_j = [j for j in range(16) if lmax8 or j % 8 < 4]
+    best = None
+    for step in range(DMRS_STEPS):
+        acc_i, acc_q = dmrs_pass(window_i, window_q, timing, phi_c, cell_id, lmax8, trace,
+                                 f"{label}{step}", step)
+        mags = numerics.magnitude(*drift_rotate(acc_i, acc_q, phase))
+        value = int(max(mags[j] for j in valid_j))
+        if trace is not None:
+            trace.steps.append({"label": f"{label}{step}", "step": step, "value": value})
+        if best is None or value > best[1]:
+            best = (step, value)
+    return best[0]
 
 
 def first_maximum(values):
@@ -269,6 +307,7 @@ def pack_result(found, burst, final, lead=None):
         beat0 |= (lead["root"] & 3) << 19
         beat0 |= (lead["timing"] & 0x7FF) << 21
         beat0 |= (lead["phi_c"] & 0xFFFF) << 32
+        beat0 |= (lead["step"] & 7) << 51
         beat1 = (lead["sss_mag"] & 0xFFFFFFFF) | (lead["dmrs_mag"] & 0xFFFFFFFF) << 32
     return [beat0, beat1]
 
@@ -277,7 +316,7 @@ def unpack_result(beat0, beat1):
     return {"cell_id": beat0 & 0x3FF, "ssb_index": beat0 >> 10 & 7, "half_frame": beat0 >> 13 & 1,
             "hf_unresolved": beat0 >> 14 & 1, "found": beat0 >> 15 & 1, "drift": beat0 >> 16 & 7,
             "root": beat0 >> 19 & 3, "timing": beat0 >> 21 & 0x7FF, "phi_c": beat0 >> 32 & 0xFFFF,
-            "burst": beat0 >> 48 & 3, "final": beat0 >> 50 & 1,
+            "burst": beat0 >> 48 & 3, "final": beat0 >> 50 & 1, "step": beat0 >> 51 & 7,
             "sss_mag": beat1 & 0xFFFFFFFF, "dmrs_mag": beat1 >> 32}
 
 
@@ -366,12 +405,14 @@ def run_search(config, packets, trace=None):
         lead_h, lead_d = divmod(lead_m, DRIFT_BINS)
         cell_id = 3 * lead_h + locked["root"]
 
-        # DMRS pass
+        # Search the DMRS phase step, then run the DMRS pass at the best step
+        phase = DRIFT_PHASE[burst * lead_d % 6]
+        step = search_step(window_i, window_q, locked["timing"], locked["freq"], cell_id, config.lmax8,
+                           phase, trace, f"burst{burst}_step")
         acc_i, acc_q = dmrs_pass(window_i, window_q, locked["timing"], locked["freq"], cell_id,
-                                 config.lmax8, trace, f"burst{burst}_dmrs")
+                                 config.lmax8, trace, f"burst{burst}_dmrs", step)
         add = previous_leader == (lead_h, lead_d)
-        dmrs_metrics = combine(dmrs_metrics[0], dmrs_metrics[1], acc_i, acc_q,
-                               DRIFT_PHASE[burst * lead_d % 6], add)
+        dmrs_metrics = combine(dmrs_metrics[0], dmrs_metrics[1], acc_i, acc_q, phase, add)
         previous_leader = (lead_h, lead_d)
         dmrs_mags = numerics.magnitude(*dmrs_metrics)
         valid_j = [j for j in range(16) if config.lmax8 or j % 8 < 4]
@@ -380,7 +421,7 @@ def run_search(config, packets, trace=None):
         lead = {"cell_id": cell_id, "ssb_index": lead_j % 8,
                 "half_frame": 0 if config.lmax8 else lead_j // 8,
                 "hf_unresolved": config.lmax8, "drift": lead_d, "root": locked["root"],
-                "timing": locked["timing"], "phi_c": locked["freq"],
+                "timing": locked["timing"], "phi_c": locked["freq"], "step": step,
                 "sss_mag": lead_mag, "dmrs_mag": int(dmrs_mags[lead_j])}
         result_beats += pack_result(True, burst, final, lead)
         summaries.append(dict(lead, found=1, burst=burst, slot=locked["slot"], h=lead_h, j=lead_j))

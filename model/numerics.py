@@ -116,11 +116,11 @@ def bitrev8(value):
 BIT_REVERSE = np.array([bitrev8(p) for p in range(256)], dtype=np.int64)
 
 
-def input_rotator(window_i, window_q, start, phi_c):
-    """Derotate window samples start..start+255 by the candidate frequency."""
+def input_rotator(window_i, window_q, start, phi_c, offset=0):
+    """Derotate window samples start..start+255 by the candidate frequency and a fixed phase."""
     step = to_signed(phi_c, 16) >> 1
     positions = np.arange(start, start + 256, dtype=np.int64)
-    phase = (step * positions) & 0xFFFF
+    phase = (step * positions + offset) & 0xFFFF
     return rotate(window_i[start:start + 256], window_q[start:start + 256], phase)
 
 
@@ -147,13 +147,13 @@ def fft_stages(data_i, data_q):
     return data_i, data_q
 
 
-def fft_transform(window_i, window_q, start, phi_c):
+def fft_transform(window_i, window_q, start, phi_c, offset=0):
     """Transform 256 samples of the 2,048-sample window from start.
 
     Returns (bins_i, bins_q) in bin order, bin k at index k.
     """
     rotated_i, rotated_q = input_rotator(np.asarray(window_i, dtype=np.int64),
-                                         np.asarray(window_q, dtype=np.int64), start, phi_c)
+                                         np.asarray(window_q, dtype=np.int64), start, phi_c, offset)
     position_i, position_q = fft_stages(rotated_i, rotated_q)
     bins_i = np.empty(256, dtype=np.int64)
     bins_q = np.empty(256, dtype=np.int64)

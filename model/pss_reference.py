@@ -27,13 +27,20 @@ def pss_sequence(root):
     return np.array([1 - 2 * x[(n + 43 * root) % 127] for n in range(127)], dtype=np.int64)
 
 
-def pss_time(root):
-    """Return the PSS body as the correlator sees it: 3.84 Msps, summed in pairs."""
+def pss_time(root, alignment=0):
+    """Return the PSS body as the correlator sees it: 3.84 Msps, summed in pairs.
+
+    Alignment -1 pairs each sample with the one before it (a body on an odd
+    sample seen from the earlier peak), 1 with the one after and past the pair
+    (seen from the later peak). The body repeats cyclically, as the cyclic
+    prefix makes it do before the body.
+    """
     spectrum = np.zeros(256, dtype=complex)
     for n, value in enumerate(pss_sequence(root)):
         spectrum[(n + FIRST_SUBCARRIER) % 256] = value
     full_rate = np.fft.ifft(spectrum) * 256
-    return full_rate[0::2] + full_rate[1::2]
+    first = 2 * np.arange(128) + alignment
+    return full_rate[first % 256] + full_rate[(first + 1) % 256]
 
 
 def differential_signs(root):
@@ -46,9 +53,9 @@ def differential_signs(root):
 
 
 @functools.lru_cache(maxsize=None)
-def phase_bias(root):
+def phase_bias(root, alignment=0):
     """Return the phase that the sign reference adds to C_u, in 16-bit phase units."""
-    s = pss_time(root)
+    s = pss_time(root, alignment)
     z = s[1:128] * np.conj(s[0:127])
     real, imag = differential_signs(root)
     total = np.sum(z * (real - 1j * imag))
@@ -93,9 +100,14 @@ def rtl_text():
         for part in ("I", "Q"):
             bits = table[(root, part)][0]
             lines.append(f"  localparam logic [126:0] PSS_REF_{part}{root} = 127'h{bits:032x};")
-    lines += ["", "  // Phase that the sign reference adds to C_u, removed from the coarse frequency"]
+    lines += ["", "  // Phase that the sign reference adds to C_u, removed from the coarse frequency",
+              "  // (EARLY and LATE for a body on an odd sample, seen from the earlier or later peak)"]
     for root in range(3):
         lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS{root} = 16'd{phase_bias(root)};")
+    for root in range(3):
+        lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS_EARLY{root} = 16'd{phase_bias(root, -1)};")
+    for root in range(3):
+        lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS_LATE{root} = 16'd{phase_bias(root, 1)};")
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
 
@@ -108,7 +120,8 @@ def main():
     for root in range(3):
         real, imag = differential_signs(root)
         print(f"u={root}: {np.sum(real < 0)} negative I, {np.sum(imag < 0)} negative Q, "
-              f"smallest |component| {smallest_component(root):.3f}, phase bias {phase_bias(root)}")
+              f"smallest |component| {smallest_component(root):.3f}, phase bias {phase_bias(root)}, "
+              f"early {phase_bias(root, -1)}, late {phase_bias(root, 1)}")
 
     if args.write_rtl:
         with open(RTL_PATH, "w") as handle:

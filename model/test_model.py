@@ -17,9 +17,13 @@ try:
 except ImportError:
     pytest = None
 
-from model import numerics, pss_reference  # noqa: E402
+from model import engine, numerics, pss_reference  # noqa: E402
 from model.engine import Config, Nco, Trace, pss_correlate, run_search  # noqa: E402
 from model.signal import Cell, Scenario, generate  # noqa: E402
+
+
+# Noise-free coarse frequency error allowed, well inside the 7 kHz that the SSS search holds
+COARSE_LIMIT = 4000.0
 
 
 def listed_miss(reason):
@@ -177,8 +181,6 @@ def search_noise_free(cell, pss_shift):
     return found
 
 
-@listed_miss("design review S1 (open): an odd PSS start leaves every FFT window one sample off, "
-             "and the DMRS sum of the sent SSB index collapses")
 def test_pss_on_odd_sample():
     # Use PSS_SHIFT 21, the choice of model/cases.py, because at 22 the odd start pulls the
     # coarse frequency about 14 kHz off and the SSS loses the cell. Send 7.5 kHz, where the
@@ -190,8 +192,6 @@ def test_pss_on_odd_sample():
         f"cell {found['cell_id']} SSB index {found['ssb_index']} reported"
 
 
-@listed_miss("design review S3 (open): near 3.95 kHz of residual frequency error "
-             "the three-symbol DMRS sum of the sent SSB index cancels")
 def test_residual_frequency_at_dmrs_null():
     # Send 17,975 Hz, which the coarse estimate at PSS_SHIFT 21 overshoots by 3.94 kHz
     cell = Cell(cell_id=301, ssb_index=5, timing=412, freq_offset=17975.0, phase=0.4)
@@ -200,9 +200,51 @@ def test_residual_frequency_at_dmrs_null():
         f"cell {found['cell_id']} SSB index {found['ssb_index']} reported"
 
 
+def dmrs_decision(cell, residual):
+    """Run the step search and the DMRS pass with the coarse frequency set residual hertz low."""
+    packets = generate(Scenario(cells=[cell], noise_rms=0.0, seed=11))
+    window_i, window_q = packets[0]
+    phi_c = int(round((cell.freq_offset - residual) * 65536 / 1.92e6)) % 65536
+    step = engine.search_step(window_i, window_q, cell.timing, phi_c, cell.cell_id, True, 0, None, "")
+    acc_i, acc_q = engine.dmrs_pass(window_i, window_q, cell.timing, phi_c, cell.cell_id, True, None,
+                                    "", step)
+    mags = numerics.magnitude(*engine.drift_rotate(acc_i, acc_q, 0))
+    return int(np.argmax(mags)) % 8, step
+
+
+def test_dmrs_over_residual_range():
+    # Sweep the residual over the range that the SSS search holds, the DMRS null included
+    cell = Cell(cell_id=301, ssb_index=5, timing=413, freq_offset=2000.0, phase=0.4)
+    for residual in (-7000.0, -5250.0, -3950.0, -1750.0, 0.0, 1750.0, 3950.0, 5250.0, 7000.0):
+        index, step = dmrs_decision(cell, residual)
+        print(f"  residual {residual:7.0f} Hz: SSB index {index}, step {step}")
+        assert index == cell.ssb_index, f"SSB index {index} reported at a residual of {residual:.0f} Hz"
+
+
+def test_coarse_frequency_noise_free():
+    # Check every root, even and odd PSS starts and offsets across +-30 kHz
+    worst = 0.0
+    for root in range(3):
+        for timing in (100, 413, 969):
+            for offset in range(-30000, 30001, 7500):
+                cell = Cell(cell_id=300 + root, ssb_index=5, timing=timing, freq_offset=float(offset), phase=0.4)
+                packets = generate(Scenario(cells=[cell], noise_rms=0.0, seed=11))
+                correlation = pss_correlate(*packets[0], 21, (0, 1, 2))
+                # Take the sent root's candidate, since the SSS sweep, not the PSS energy, tells the roots apart
+                slots = [slot for slot in engine.detect_candidates(correlation)
+                         if slot is not None and (slot["timing"], slot["root"]) == (timing, root)]
+                assert slots, f"root {root} timing {timing} offset {offset}: no candidate at the sent timing"
+                best = slots[0]
+                error = numerics.to_signed(best["freq"], 16) * 1.92e6 / 65536 - offset
+                worst = max(worst, abs(error))
+    print(f"  worst noise-free coarse frequency error {worst:.0f} Hz")
+    assert worst < COARSE_LIMIT, f"coarse frequency error {worst:.0f} Hz"
+
+
 TESTS = [test_rounding, test_sincos_symmetry, test_fft_single_tone, test_pss_reference_against_float,
          test_noise_free_ssb, test_nco_against_loop, test_dropped_and_long_packets, test_overflow_guard,
-         test_pss_on_odd_sample, test_residual_frequency_at_dmrs_null]
+         test_pss_on_odd_sample, test_residual_frequency_at_dmrs_null, test_dmrs_over_residual_range,
+         test_coarse_frequency_noise_free]
 
 
 def main():
