@@ -6,8 +6,8 @@ module ssb_cordic (
   input  logic        abort,
   input  logic        start,
   input  logic        load,
-  input  logic [11:0] in_i,
-  input  logic [11:0] in_q,
+  input  logic [13:0] in_i,
+  input  logic [13:0] in_q,
   input  logic [15:0] offset,
   output logic        busy,
   output logic        done,
@@ -35,8 +35,9 @@ module ssb_cordic (
   (* keep *) logic [9:0] y_low;
   (* keep *) logic [8:0] y_high [2];
 
-  assign start_x = {{4{in_i[11]}}, in_i, 2'b00};
-  assign start_y = {{4{in_q[11]}}, in_q, 2'b00};
+  // The input is at most 7,874 in magnitude, so x and y stay below 2^17 through the gain of 1.65
+  assign start_x = {{2{in_i[13]}}, in_i, 2'b00};
+  assign start_y = {{2{in_q[13]}}, in_q, 2'b00};
 
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;

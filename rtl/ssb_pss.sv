@@ -86,22 +86,22 @@ module ssb_pss
   logic [35:0]        biased;
   logic [35:0]        above_window;
   logic [35:0]        below_shift;
-  logic [3:0]         window;
+  logic [5:0]         window;
   logic               window_fits;
   logic               tie_up;
-  logic signed [4:0]  window_rounded;
+  logic signed [6:0]  window_rounded;
   logic [4:0]         shift;
-  logic signed [3:0]  quant_i;
-  logic signed [3:0]  quant_q;
-  logic signed [3:0]  clamped;
+  logic signed [5:0]  quant_i;
+  logic signed [5:0]  quant_q;
+  logic signed [5:0]  clamped;
   logic               q_pending;
-  logic signed [3:0]  q_new_i;
-  logic signed [3:0]  q_new_q;
+  logic signed [5:0]  q_new_i;
+  logic signed [5:0]  q_new_q;
   logic               q_new_last;
 
   // Delay ring and pass sequencer
-  logic signed [3:0]  ring_i [0:126];
-  logic signed [3:0]  ring_q [0:126];
+  logic signed [5:0]  ring_i [0:126];
+  logic signed [5:0]  ring_q [0:126];
   logic               ring_step;
   logic [10:0]        q_count;
   logic               line_done;
@@ -130,33 +130,33 @@ module ssb_pss
   logic               group_last;
   logic [1:0]         group_root;
   logic [9:0]         group_n;
-  logic signed [7:0]  group_i;
-  logic signed [7:0]  group_q;
-  logic signed [7:0]  lanes_i;
-  logic signed [7:0]  lanes_q;
-  logic [31:0]        tap_i;
-  logic [31:0]        tap_q;
+  logic signed [9:0]  group_i;
+  logic signed [9:0]  group_q;
+  logic signed [9:0]  lanes_i;
+  logic signed [9:0]  lanes_q;
+  logic [47:0]        tap_i;
+  logic [47:0]        tap_q;
   logic [7:0]         ref_i;
   logic [7:0]         ref_q;
   logic [7:0]         lane_on;
-  logic [3:0]         term_i [0:15];
-  logic [3:0]         term_q [0:15];
-  logic [31:0]        look_tap_i;
-  logic [31:0]        look_tap_q;
+  logic [5:0]         term_i [0:15];
+  logic [5:0]         term_q [0:15];
+  logic [47:0]        look_tap_i;
+  logic [47:0]        look_tap_q;
   logic [7:0]         look_ref_i;
   logic [7:0]         look_ref_q;
   logic [15:0]        one_i;
   logic [15:0]        one_q;
-  logic [4:0]         level1_i [0:7];
-  logic [4:0]         level1_q [0:7];
-  logic [5:0]         level2_i [0:3];
-  logic [5:0]         level2_q [0:3];
-  logic [6:0]         level3_i [0:1];
-  logic [6:0]         level3_q [0:1];
-  logic signed [11:0] acc_i [0:2];
-  logic signed [11:0] acc_q [0:2];
-  logic signed [11:0] hold_i [1:2];
-  logic signed [11:0] hold_q [1:2];
+  logic [6:0]         level1_i [0:7];
+  logic [6:0]         level1_q [0:7];
+  logic [7:0]         level2_i [0:3];
+  logic [7:0]         level2_q [0:3];
+  logic [8:0]         level3_i [0:1];
+  logic [8:0]         level3_q [0:1];
+  logic signed [13:0] acc_i [0:2];
+  logic signed [13:0] acc_q [0:2];
+  logic signed [13:0] hold_i [1:2];
+  logic signed [13:0] hold_q [1:2];
   logic               later_valid;
   logic [1:0]         later_root;
   logic [3:0]         later_count;
@@ -167,36 +167,46 @@ module ssb_pss
 
   // Energy
   logic [2:0]         energy_step;
-  logic signed [11:0] energy_c_i;
-  logic signed [11:0] energy_c_q;
+  logic signed [13:0] energy_c_i;
+  logic signed [13:0] energy_c_q;
   logic [1:0]         energy_root;
   logic [9:0]         energy_n;
-  logic [11:0]        square_magnitude;
-  logic [23:0]        square_rows [0:11];
-  logic [22:0]        energy_sum;
+  logic [12:0]        square_magnitude;
+  logic [25:0]        square_rows [0:12];
+  logic [25:0]        energy_sum;
   logic               energy_valid;
-  logic [22:0]        energy;
+  logic [25:0]        energy;
 
-  // Peaks and track window
+  // Peaks, pairing and track window
   logic [2:0]         rising;
   logic               not_above;
   logic               above_scan;
-  logic [22:0]        energy_cur [0:2];
-  logic [11:0]        peak_c_i [0:2];
-  logic [11:0]        peak_c_q [0:2];
+  logic               later_ge;
+  logic               later_quarter;
+  logic               earlier_quarter;
+  logic               early_allowed;
+  logic               late_allowed;
+  logic               early;
+  logic               late;
+  logic [10:0]        pair_timing;
+  logic [25:0]        energy_cur [0:2];
+  logic [25:0]        energy_prev [0:2];
+  logic [13:0]        peak_c_i [0:2];
+  logic [13:0]        peak_c_q [0:2];
   logic               is_peak;
+  logic               track_pick;
   logic               track_valid;
-  logic [22:0]        track_energy;
-  logic [10:0]        timing_now;
+  logic               track_pending;
+  logic [25:0]        track_energy;
 
   // Candidate list
   logic               offer_valid;
-  logic [22:0]        offer_energy;
+  logic [25:0]        offer_energy;
   logic               offer_take;
   logic [3:0]         offer_slot;
-  logic [9:0]         slot_timing [0:SLOTS-1];
+  logic [10:0]        slot_timing [0:SLOTS-1];
   logic [1:0]         slot_root [0:SLOTS-1];
-  logic [22:0]        slot_energy [0:SLOTS-1];
+  logic [25:0]        slot_energy [0:SLOTS-1];
   logic [15:0]        slot_freq [0:SLOTS-1];
   logic [3:0]         cordic_slot;
   logic [15:0]        phase_bias;
@@ -208,13 +218,13 @@ module ssb_pss
   logic               select_valid;
   logic               select_first;
   logic [2:0]         select_index;
-  logic [22:0]        select_even;
-  logic [22:0]        select_odd;
+  logic [25:0]        select_even;
+  logic [25:0]        select_odd;
   logic               scan_pair_valid;
   logic               scan_first;
-  logic [22:0]        pair_energy;
+  logic [25:0]        pair_energy;
   logic [3:0]         pair_slot;
-  logic [22:0]        scan_energy;
+  logic [25:0]        scan_energy;
   logic [3:0]         scan_slot;
   logic               list_idle;
   logic               pipe_idle;
@@ -242,6 +252,8 @@ module ssb_pss
   assign busy = running;
 
   // Set the correlated range of n for the burst
+  // A track burst correlates one n past each end of its window, because the pairing of the
+  // chosen n needs the energies on both sides.
   always_ff @(posedge clk or negedge rst_n) begin
     logic [10:0] low_timing;
     logic [10:0] high_timing;
@@ -255,8 +267,8 @@ module ssb_pss
       end else begin
         low_timing  = (prev_timing < 11'd8) ? 11'd0 : prev_timing - 11'd8;
         high_timing = (prev_timing > LAST_TIMING - 11'd8) ? LAST_TIMING : prev_timing + 11'd8;
-        range_low   <= 10'd127 + 10'((low_timing + 11'd1) >> 1);
-        range_high  <= 10'd127 + 10'(high_timing >> 1);
+        range_low   <= 10'd126 + 10'((low_timing + 11'd1) >> 1);
+        range_high  <= 10'd128 + 10'(high_timing >> 1);
       end
     end
   end
@@ -393,10 +405,10 @@ module ssb_pss
     end
   end
 
-  // Round by PSS_SHIFT and clamp to +-7
+  // Round by PSS_SHIFT and clamp to +-31
   // The sum p arrives with the bias 2^(shift-1) - 1 already added. The further 1 for p >= 0 only
   // reaches the window on a tie, where the low bits are all ones and the sign of p is the sign of
-  // the biased sum, so it is added to the 4-bit window instead of the whole sum.
+  // the biased sum, so it is added to the 6-bit window instead of the whole sum.
   assign shift  = (pss_shift == 5'd0) ? 5'd1 : pss_shift;
   assign biased = {round_in[34], round_in};
 
@@ -408,23 +420,23 @@ module ssb_pss
     end
   end
 
-  // Take the four bits at the shift, and saturate unless every bit above them is a sign bit
-  assign window         = 4'(biased >> shift);
-  assign above_window   = {36{1'b1}} << (6'(shift) + 6'd3);
+  // Take the six bits at the shift, and saturate unless every bit above them is a sign bit
+  assign window         = 6'(biased >> shift);
+  assign above_window   = {36{1'b1}} << (6'(shift) + 6'd5);
   assign below_shift    = ~({36{1'b1}} << shift);
   assign window_fits    = ~|((biased ^ {36{biased[35]}}) & above_window);
   assign tie_up         = ~biased[35] & ((biased & below_shift) == below_shift);
-  assign window_rounded = {window[3], window} + {4'd0, tie_up};
+  assign window_rounded = {window[5], window} + {6'd0, tie_up};
 
   always_comb begin
     if (!window_fits) begin
-      clamped = biased[35] ? -4'sd7 : 4'sd7;
-    end else if (window_rounded == 5'sd8) begin
-      clamped = 4'sd7;
-    end else if (window_rounded == -5'sd8) begin
-      clamped = -4'sd7;
+      clamped = biased[35] ? -6'sd31 : 6'sd31;
+    end else if (window_rounded == 7'sd32) begin
+      clamped = 6'sd31;
+    end else if (window_rounded == -7'sd32) begin
+      clamped = -6'sd31;
     end else begin
-      clamped = window_rounded[3:0];
+      clamped = window_rounded[5:0];
     end
   end
 
@@ -528,8 +540,8 @@ module ssb_pss
 
   // Read the eight taps at fixed entries
   for (genvar lane = 0; lane < 8; lane++) begin : g_tap
-    assign tap_i[4 * lane +: 4] = ring_i[lane];
-    assign tap_q[4 * lane +: 4] = ring_q[lane];
+    assign tap_i[6 * lane +: 6] = ring_i[lane];
+    assign tap_q[6 * lane +: 6] = ring_q[lane];
   end
 
   // Look up the reference signs of the eight taps
@@ -567,8 +579,8 @@ module ssb_pss
         look_lane7 <= lane_on[7];
         look_root  <= seq_root;
         look_n     <= seq_n;
-        look_tap_i <= tap_i & {{4{lane_on[7]}}, 28'hfffffff};
-        look_tap_q <= tap_q & {{4{lane_on[7]}}, 28'hfffffff};
+        look_tap_i <= tap_i & {{6{lane_on[7]}}, 42'h3ffffffffff};
+        look_tap_q <= tap_q & {{6{lane_on[7]}}, 42'h3ffffffffff};
         look_ref_i <= ref_i & lane_on;
         look_ref_q <= ref_q & lane_on;
       end
@@ -577,38 +589,38 @@ module ssb_pss
 
   // Multiply the taps by the conjugate reference signs
   // Re = sum(di*qi + dq*qq) and Im = sum(di*qq - dq*qi) with d = +-1. A negated tap is its inverse
-  // plus one, and a 4-bit signed tap is (tap ^ 8) - 8, so every term enters the sum as four unsigned
-  // bits and a single bit, and the -8 of each tap as a constant (-128, or -112 with lane 7 off).
+  // plus one, and a 6-bit signed tap is (tap ^ 32) - 32, so every term enters the sum as six unsigned
+  // bits and a single bit, and the -32 of each tap as a constant (-512, or -448 with lane 7 off).
   // Lane 7 is off by its zero taps and signs, with the inverted sign bits masked as well.
   for (genvar lane = 0; lane < 8; lane++) begin : g_term
     logic on;
     assign on = (lane != 7) | look_lane7;
-    assign term_i[2 * lane]     = look_tap_i[4 * lane +: 4] ^ ({~look_ref_i[lane], {3{look_ref_i[lane]}}} & {4{on}});
-    assign term_i[2 * lane + 1] = look_tap_q[4 * lane +: 4] ^ ({~look_ref_q[lane], {3{look_ref_q[lane]}}} & {4{on}});
-    assign term_q[2 * lane]     = look_tap_q[4 * lane +: 4] ^ ({~look_ref_i[lane], {3{look_ref_i[lane]}}} & {4{on}});
-    assign term_q[2 * lane + 1] = look_tap_i[4 * lane +: 4] ^ ({look_ref_q[lane], {3{~look_ref_q[lane]}}} & {4{on}});
+    assign term_i[2 * lane]     = look_tap_i[6 * lane +: 6] ^ ({~look_ref_i[lane], {5{look_ref_i[lane]}}} & {6{on}});
+    assign term_i[2 * lane + 1] = look_tap_q[6 * lane +: 6] ^ ({~look_ref_q[lane], {5{look_ref_q[lane]}}} & {6{on}});
+    assign term_q[2 * lane]     = look_tap_q[6 * lane +: 6] ^ ({~look_ref_i[lane], {5{look_ref_i[lane]}}} & {6{on}});
+    assign term_q[2 * lane + 1] = look_tap_i[6 * lane +: 6] ^ ({look_ref_q[lane], {5{~look_ref_q[lane]}}} & {6{on}});
     assign one_i[2 * lane +: 2] = {look_ref_q[lane], look_ref_i[lane]};
     assign one_q[2 * lane +: 2] = {~look_ref_q[lane] & on, look_ref_i[lane]};
   end
 
   // Add pairs level by level, each adder only as wide as its sum
   for (genvar k = 0; k < 8; k++) begin : g_level1
-    assign level1_i[k] = 5'(term_i[2 * k]) + 5'(term_i[2 * k + 1]) + 5'(one_i[k]);
-    assign level1_q[k] = 5'(term_q[2 * k]) + 5'(term_q[2 * k + 1]) + 5'(one_q[k]);
+    assign level1_i[k] = 7'(term_i[2 * k]) + 7'(term_i[2 * k + 1]) + 7'(one_i[k]);
+    assign level1_q[k] = 7'(term_q[2 * k]) + 7'(term_q[2 * k + 1]) + 7'(one_q[k]);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_level2
-    assign level2_i[k] = 6'(level1_i[2 * k]) + 6'(level1_i[2 * k + 1]) + 6'(one_i[8 + k]);
-    assign level2_q[k] = 6'(level1_q[2 * k]) + 6'(level1_q[2 * k + 1]) + 6'(one_q[8 + k]);
+    assign level2_i[k] = 8'(level1_i[2 * k]) + 8'(level1_i[2 * k + 1]) + 8'(one_i[8 + k]);
+    assign level2_q[k] = 8'(level1_q[2 * k]) + 8'(level1_q[2 * k + 1]) + 8'(one_q[8 + k]);
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_level3
-    assign level3_i[k] = 7'(level2_i[2 * k]) + 7'(level2_i[2 * k + 1]) + 7'(one_i[12 + k]);
-    assign level3_q[k] = 7'(level2_q[2 * k]) + 7'(level2_q[2 * k + 1]) + 7'(one_q[12 + k]);
+    assign level3_i[k] = 9'(level2_i[2 * k]) + 9'(level2_i[2 * k + 1]) + 9'(one_i[12 + k]);
+    assign level3_q[k] = 9'(level2_q[2 * k]) + 9'(level2_q[2 * k + 1]) + 9'(one_q[12 + k]);
   end
 
-  assign lanes_i = 8'(level3_i[0]) + 8'(level3_i[1]) + 8'(one_i[14]) + 8'(one_i[15]) + {1'b1, 2'b00, ~look_lane7, 4'b0000};
-  assign lanes_q = 8'(level3_q[0]) + 8'(level3_q[1]) + 8'(one_q[14]) + 8'(one_q[15]) + {1'b1, 2'b00, ~look_lane7, 4'b0000};
+  assign lanes_i = 10'(level3_i[0]) + 10'(level3_i[1]) + 10'(one_i[14]) + 10'(one_i[15]) + {1'b1, 2'b00, ~look_lane7, 6'd0};
+  assign lanes_q = 10'(level3_q[0]) + 10'(level3_q[1]) + 10'(one_q[14]) + 10'(one_q[15]) + {1'b1, 2'b00, ~look_lane7, 6'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -651,8 +663,8 @@ module ssb_pss
       if (group_valid) begin
         corr_root <= track ? locked_root : 2'd0;
         corr_n    <= group_n;
-        acc_i[group_root] <= (group_first ? 12'sd0 : acc_i[group_root]) + {{4{group_i[7]}}, group_i};
-        acc_q[group_root] <= (group_first ? 12'sd0 : acc_q[group_root]) + {{4{group_q[7]}}, group_q};
+        acc_i[group_root] <= (group_first ? 14'sd0 : acc_i[group_root]) + {{4{group_i[9]}}, group_i};
+        acc_q[group_root] <= (group_first ? 14'sd0 : acc_q[group_root]) + {{4{group_q[9]}}, group_q};
       end
     end
   end
@@ -693,24 +705,24 @@ module ssb_pss
   assign later_go = later_valid & (later_count == 4'd15);
 
   // Square I and Q on one multiplier, from a magnitude taken a cycle ahead
-  function automatic logic [11:0] magnitude(input logic signed [11:0] value);
-    magnitude = value[11] ? 12'(-value) : 12'(value);
+  function automatic logic [12:0] magnitude(input logic signed [13:0] value);
+    magnitude = value[13] ? 13'(-value) : 13'(value);
   endfunction
 
   // Add each cross product once, doubled, which needs about half the partial products of a multiplier
   always_comb begin
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
       square_rows[bit_index] = square_magnitude[bit_index]
-                             ? ((24'(square_magnitude) >> (bit_index + 1)) << (2 * bit_index + 2)) | (24'd1 << (2 * bit_index))
-                             : 24'd0;
+                             ? ((26'(square_magnitude) >> (bit_index + 1)) << (2 * bit_index + 2)) | (26'd1 << (2 * bit_index))
+                             : 26'd0;
     end
   end
 
   // Add the rows and the square of I as one sum, so that synthesis builds a single adder tree
-  // C is at most 127 x 14 = 1,778 in magnitude, so a square never reaches bit 22.
-  assign energy_sum = 23'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
+  // |C| is at most 127 x 62 = 7,874, so E stays below 2^26.
+  assign energy_sum = 26'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
                         + square_rows[5] + square_rows[6] + square_rows[7] + square_rows[8] + square_rows[9]
-                        + square_rows[10] + square_rows[11] + (energy_step[1] ? 24'(energy) : 24'd0));
+                        + square_rows[10] + square_rows[11] + square_rows[12] + (energy_step[1] ? energy : 26'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -751,54 +763,77 @@ module ssb_pss
   end
 
   // Decide peaks in detect bursts and follow the timing in track bursts
-  assign timing_now = {energy_n, 1'b0} - 11'd254;
-  assign is_peak    = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[energy_root] & not_above;
+  assign is_peak = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[energy_root] & not_above;
 
-  // Compare the previous energy of the root a cycle before energy_valid, when the energy is final.
-  // Neither it nor the scan result can change in that cycle, because offers are 16 cycles apart and
-  // a scan ends within eleven cycles of one.
+  // Compare the two previous energies of the root a cycle before energy_valid, when the energy is
+  // final. Neither they nor the scan result can change in that cycle, because offers are 16 cycles
+  // apart and a scan ends within eleven cycles of one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      not_above  <= 1'b0;
-      above_scan <= 1'b0;
+      not_above       <= 1'b0;
+      above_scan      <= 1'b0;
+      later_ge        <= 1'b0;
+      later_quarter   <= 1'b0;
+      earlier_quarter <= 1'b0;
     end else if (energy_step[2]) begin
-      not_above  <= (energy_cur[energy_root] >= energy);
-      above_scan <= (energy_cur[energy_root] > scan_energy);
+      not_above       <= (energy_cur[energy_root] >= energy);
+      above_scan      <= (energy_cur[energy_root] > scan_energy);
+      later_ge        <= (energy >= energy_prev[energy_root]);
+      later_quarter   <= ({energy, 2'b00} >= 28'(energy_cur[energy_root]));
+      earlier_quarter <= ({energy_prev[energy_root], 2'b00} >= 28'(energy_cur[energy_root]));
     end
   end
+
+  // Pair the previous n of the root with the neighbour that holds at least a quarter of its energy,
+  // the later one on a tie, unless that moves the body out of the searched range
+  assign early_allowed = (energy_n != DETECT_HIGH);
+  assign late_allowed  = (energy_n != DETECT_LOW + 10'd2);
+  assign early         = later_ge & later_quarter & early_allowed;
+  assign late          = ~later_ge & earlier_quarter & late_allowed;
+  assign pair_timing   = {energy_n - 10'd128 - 10'(late), early | late};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rising <= '0;
       for (int root = 0; root < 3; root++) begin
         energy_cur[root]  <= '0;
+        energy_prev[root] <= '0;
         peak_c_i[root]    <= '0;
         peak_c_q[root]    <= '0;
       end
-      track_valid  <= 1'b0;
-      track_energy <= '0;
-      track_timing <= '0;
+      track_valid   <= 1'b0;
+      track_pending <= 1'b0;
+      track_energy  <= '0;
+      track_timing  <= '0;
     end else if (abort || clear) begin
-      track_valid <= 1'b0;
+      track_valid   <= 1'b0;
+      track_pending <= 1'b0;
       if (clear) begin
         track_timing <= prev_timing;
       end
-    end else begin
-      if (energy_valid && !track) begin
-        rising[energy_root]      <= ~not_above;
-        energy_cur[energy_root]  <= energy;
-        peak_c_i[energy_root]    <= energy_c_i;
-        peak_c_q[energy_root]    <= energy_c_q;
+    end else if (energy_valid) begin
+      energy_prev[energy_root] <= energy_cur[energy_root];
+      energy_cur[energy_root]  <= energy;
+      if (!track) begin
+        rising[energy_root]   <= ~not_above;
+        peak_c_i[energy_root] <= energy_c_i;
+        peak_c_q[energy_root] <= energy_c_q;
       end
 
-      // Keep the first maximum, so the lowest timing wins a tie
-      if (energy_valid && track && (!track_valid || energy > track_energy)) begin
+      // Keep the first maximum, so the lowest timing wins a tie, and time it when the next n is in
+      if (track_pending) begin
+        track_timing <= pair_timing;
+      end
+      track_pending <= track_pick;
+      if (track_pick) begin
         track_valid  <= 1'b1;
         track_energy <= energy;
-        track_timing <= timing_now;
       end
     end
   end
+
+  // The two end values of a track burst's range only serve the pairing
+  assign track_pick = track & (energy_n != range_low) & (energy_n != range_high) & (~track_valid | (energy > track_energy));
 
   // Offer the peak to the list
   // Offer the previous n of the root straight from the peak registers, before they move on
@@ -834,7 +869,7 @@ module ssb_pss
       end
     end else begin
       if (offer_take) begin
-        slot_timing[offer_slot] <= energy_n - 10'd128;
+        slot_timing[offer_slot] <= pair_timing;
         slot_root[offer_slot]   <= energy_root;
         slot_energy[offer_slot] <= offer_energy;
       end
@@ -845,12 +880,12 @@ module ssb_pss
     end
   end
 
-  // Remove the phase that the sign reference of the root adds to C
+  // Remove the phase that the sign reference of the root adds to C for the pairing of the peak
   always_comb begin
     case (energy_root)
-      2'd1:    phase_bias = PSS_PHASE_BIAS1;
-      2'd2:    phase_bias = PSS_PHASE_BIAS2;
-      default: phase_bias = PSS_PHASE_BIAS0;
+      2'd1:    phase_bias = early ? PSS_PHASE_BIAS_EARLY1 : late ? PSS_PHASE_BIAS_LATE1 : PSS_PHASE_BIAS1;
+      2'd2:    phase_bias = early ? PSS_PHASE_BIAS_EARLY2 : late ? PSS_PHASE_BIAS_LATE2 : PSS_PHASE_BIAS2;
+      default: phase_bias = early ? PSS_PHASE_BIAS_EARLY0 : late ? PSS_PHASE_BIAS_LATE0 : PSS_PHASE_BIAS0;
     endcase
   end
 
@@ -872,8 +907,8 @@ module ssb_pss
   // The pair is selected by a one-hot count and registered before the comparison, which keeps the
   // select fanout out of it.
   always_ff @(posedge clk or negedge rst_n) begin
-    logic [22:0] even_energy;
-    logic [22:0] odd_energy;
+    logic [25:0] even_energy;
+    logic [25:0] odd_energy;
     if (!rst_n) begin
       scan_active     <= 1'b0;
       scan_pair       <= '0;
@@ -907,8 +942,8 @@ module ssb_pss
       even_energy = '0;
       odd_energy  = '0;
       for (int pair = 0; pair < 8; pair++) begin
-        even_energy |= {23{scan_pair[pair]}} & slot_energy[2 * pair];
-        odd_energy  |= {23{scan_pair[pair]}} & slot_energy[2 * pair + 1];
+        even_energy |= {26{scan_pair[pair]}} & slot_energy[2 * pair];
+        odd_energy  |= {26{scan_pair[pair]}} & slot_energy[2 * pair + 1];
       end
 
       select_valid <= scan_active;
@@ -950,7 +985,7 @@ module ssb_pss
       cand_root   <= '0;
       cand_freq   <= '0;
     end else begin
-      cand_timing <= {slot_timing[cand_slot], 1'b0};
+      cand_timing <= slot_timing[cand_slot];
       cand_root   <= slot_root[cand_slot];
       cand_freq   <= slot_freq[cand_slot];
     end

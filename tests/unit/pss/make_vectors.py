@@ -14,8 +14,9 @@ from model.pss_reference import pss_time  # noqa: E402
 
 PSS_SHIFT = 21
 ROOT = 1
-DETECT_TIMING = 400
-TRACK_TIMING = 402
+# Odd body starts, so that the pairing rule and the per-pairing phase bias are exercised
+DETECT_TIMING = 401
+TRACK_TIMING = 403
 NOISE_RMS = 600.0
 SCALE = 150.0
 OFFSET_HZ = 2500.0
@@ -62,7 +63,8 @@ def main():
             candidate = slots[slot] or {"timing": 0, "root": 0, "freq": 0}
             handle.write(f"{candidate['timing'] << 18 | candidate['root'] << 16 | candidate['freq']:08x}\n")
         handle.write(f"{best['root']:08x}\n{best['timing']:08x}\n{new_timing:08x}\n")
-    print(f"pss vectors: {len(valid)} candidates, strongest T {best['timing']} u {best['root']}, "
+    odd = sum(slot["timing"] % 2 for slot in valid)
+    print(f"pss vectors: {len(valid)} candidates ({odd} on odd T), strongest T {best['timing']} u {best['root']}, "
           f"track T {new_timing}")
 
 
