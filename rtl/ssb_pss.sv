@@ -117,7 +117,6 @@ module ssb_pss
   logic               look_valid;
   logic               look_first;
   logic               look_last;
-  logic               look_lane7;
   logic [1:0]         look_root;
   logic [9:0]         look_n;
   logic               shift_now;
@@ -147,12 +146,6 @@ module ssb_pss
   logic [7:0]         look_ref_q;
   logic [15:0]        one_i;
   logic [15:0]        one_q;
-  logic [6:0]         level1_i [0:7];
-  logic [6:0]         level1_q [0:7];
-  logic [7:0]         level2_i [0:3];
-  logic [7:0]         level2_q [0:3];
-  logic [8:0]         level3_i [0:1];
-  logic [8:0]         level3_q [0:1];
   logic signed [13:0] acc_i [0:2];
   logic signed [13:0] acc_q [0:2];
   logic signed [13:0] hold_i [1:2];
@@ -562,7 +555,6 @@ module ssb_pss
       look_valid <= 1'b0;
       look_first <= 1'b0;
       look_last  <= 1'b0;
-      look_lane7 <= 1'b0;
       look_root  <= '0;
       look_n     <= '0;
       look_tap_i <= '0;
@@ -576,8 +568,7 @@ module ssb_pss
       if (seq_active && seq_in_range) begin
         look_first <= (seq_group == 4'd0);
         look_last  <= seq_final;
-        look_lane7 <= lane_on[7];
-        look_root  <= seq_root;
+        look_root  <= track ? 2'd0 : seq_root;
         look_n     <= seq_n;
         look_tap_i <= tap_i & {{6{lane_on[7]}}, 42'h3ffffffffff};
         look_tap_q <= tap_q & {{6{lane_on[7]}}, 42'h3ffffffffff};
@@ -590,37 +581,26 @@ module ssb_pss
   // Multiply the taps by the conjugate reference signs
   // Re = sum(di*qi + dq*qq) and Im = sum(di*qq - dq*qi) with d = +-1. A negated tap is its inverse
   // plus one, and a 6-bit signed tap is (tap ^ 32) - 32, so every term enters the sum as six unsigned
-  // bits and a single bit, and the -32 of each tap as a constant (-512, or -448 with lane 7 off).
-  // Lane 7 is off by its zero taps and signs, with the inverted sign bits masked as well.
+  // bits and a single bit, and the -32 of each tap as a constant (-512).
+  // Lane 7 is off by its zero taps and signs, whose terms then add up to exactly the constant's share.
   for (genvar lane = 0; lane < 8; lane++) begin : g_term
-    logic on;
-    assign on = (lane != 7) | look_lane7;
-    assign term_i[2 * lane]     = look_tap_i[6 * lane +: 6] ^ ({~look_ref_i[lane], {5{look_ref_i[lane]}}} & {6{on}});
-    assign term_i[2 * lane + 1] = look_tap_q[6 * lane +: 6] ^ ({~look_ref_q[lane], {5{look_ref_q[lane]}}} & {6{on}});
-    assign term_q[2 * lane]     = look_tap_q[6 * lane +: 6] ^ ({~look_ref_i[lane], {5{look_ref_i[lane]}}} & {6{on}});
-    assign term_q[2 * lane + 1] = look_tap_i[6 * lane +: 6] ^ ({look_ref_q[lane], {5{~look_ref_q[lane]}}} & {6{on}});
+    assign term_i[2 * lane]     = look_tap_i[6 * lane +: 6] ^ {~look_ref_i[lane], {5{look_ref_i[lane]}}};
+    assign term_i[2 * lane + 1] = look_tap_q[6 * lane +: 6] ^ {~look_ref_q[lane], {5{look_ref_q[lane]}}};
+    assign term_q[2 * lane]     = look_tap_q[6 * lane +: 6] ^ {~look_ref_i[lane], {5{look_ref_i[lane]}}};
+    assign term_q[2 * lane + 1] = look_tap_i[6 * lane +: 6] ^ {look_ref_q[lane], {5{~look_ref_q[lane]}}};
     assign one_i[2 * lane +: 2] = {look_ref_q[lane], look_ref_i[lane]};
-    assign one_q[2 * lane +: 2] = {~look_ref_q[lane] & on, look_ref_i[lane]};
+    assign one_q[2 * lane +: 2] = {~look_ref_q[lane], look_ref_i[lane]};
   end
 
-  // Add pairs level by level, each adder only as wide as its sum
-  for (genvar k = 0; k < 8; k++) begin : g_level1
-    assign level1_i[k] = 7'(term_i[2 * k]) + 7'(term_i[2 * k + 1]) + 7'(one_i[k]);
-    assign level1_q[k] = 7'(term_q[2 * k]) + 7'(term_q[2 * k + 1]) + 7'(one_q[k]);
+  // Add every term and its carry in one sum, which synthesis builds as a single carry-save tree
+  always_comb begin
+    lanes_i = 10'd512;
+    lanes_q = 10'd512;
+    for (int k = 0; k < 16; k++) begin
+      lanes_i = lanes_i + 10'(term_i[k]) + 10'(one_i[k]);
+      lanes_q = lanes_q + 10'(term_q[k]) + 10'(one_q[k]);
+    end
   end
-
-  for (genvar k = 0; k < 4; k++) begin : g_level2
-    assign level2_i[k] = 8'(level1_i[2 * k]) + 8'(level1_i[2 * k + 1]) + 8'(one_i[8 + k]);
-    assign level2_q[k] = 8'(level1_q[2 * k]) + 8'(level1_q[2 * k + 1]) + 8'(one_q[8 + k]);
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_level3
-    assign level3_i[k] = 9'(level2_i[2 * k]) + 9'(level2_i[2 * k + 1]) + 9'(one_i[12 + k]);
-    assign level3_q[k] = 9'(level2_q[2 * k]) + 9'(level2_q[2 * k + 1]) + 9'(one_q[12 + k]);
-  end
-
-  assign lanes_i = 10'(level3_i[0]) + 10'(level3_i[1]) + 10'(one_i[14]) + 10'(one_i[15]) + {1'b1, 2'b00, ~look_lane7, 6'd0};
-  assign lanes_q = 10'(level3_q[0]) + 10'(level3_q[1]) + 10'(one_q[14]) + 10'(one_q[15]) + {1'b1, 2'b00, ~look_lane7, 6'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -646,7 +626,7 @@ module ssb_pss
     end
   end
 
-  // Accumulate one root a cycle
+  // Accumulate one root a cycle, a track burst's locked root in the place of root 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int root = 0; root < 3; root++) begin
@@ -741,11 +721,11 @@ module ssb_pss
       energy_step  <= {energy_step[1:0], corr_valid | later_go};
       energy_valid <= energy_step[2];
       if (corr_valid) begin
-        energy_c_i       <= acc_i[corr_root];
-        energy_c_q       <= acc_q[corr_root];
+        energy_c_i       <= acc_i[0];
+        energy_c_q       <= acc_q[0];
         energy_root      <= corr_root;
         energy_n         <= corr_n;
-        square_magnitude <= magnitude(acc_i[corr_root]);
+        square_magnitude <= magnitude(acc_i[0]);
       end else if (later_go) begin
         energy_c_i       <= hold_i[later_root];
         energy_c_q       <= hold_q[later_root];
@@ -763,11 +743,14 @@ module ssb_pss
   end
 
   // Decide peaks in detect bursts and follow the timing in track bursts
-  assign is_peak = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[energy_root] & not_above;
+  assign is_peak = (energy_n >= DETECT_LOW + 10'd2) & (energy_n <= DETECT_HIGH) & rising[0] & not_above;
 
   // Compare the two previous energies of the root a cycle before energy_valid, when the energy is
   // final. Neither they nor the scan result can change in that cycle, because offers are 16 cycles
   // apart and a scan ends within eleven cycles of one.
+  // Entry 0 of the peak registers always holds the root in hand. A detect burst hands the roots
+  // over in the order 0, 1, 2 for every n, so each energy moves the entries down by one and enters
+  // at the end, and a track burst keeps its one root in entry 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       not_above       <= 1'b0;
@@ -776,11 +759,11 @@ module ssb_pss
       later_quarter   <= 1'b0;
       earlier_quarter <= 1'b0;
     end else if (energy_step[2]) begin
-      not_above       <= (energy_cur[energy_root] >= energy);
-      above_scan      <= (energy_cur[energy_root] > scan_energy);
-      later_ge        <= (energy >= energy_prev[energy_root]);
-      later_quarter   <= ({energy, 2'b00} >= 28'(energy_cur[energy_root]));
-      earlier_quarter <= ({energy_prev[energy_root], 2'b00} >= 28'(energy_cur[energy_root]));
+      not_above       <= (energy_cur[0] >= energy);
+      above_scan      <= (energy_cur[0] > scan_energy);
+      later_ge        <= (energy >= energy_prev[0]);
+      later_quarter   <= ({energy, 2'b00} >= 28'(energy_cur[0]));
+      earlier_quarter <= ({energy_prev[0], 2'b00} >= 28'(energy_cur[0]));
     end
   end
 
@@ -812,12 +795,22 @@ module ssb_pss
         track_timing <= prev_timing;
       end
     end else if (energy_valid) begin
-      energy_prev[energy_root] <= energy_cur[energy_root];
-      energy_cur[energy_root]  <= energy;
-      if (!track) begin
-        rising[energy_root]   <= ~not_above;
-        peak_c_i[energy_root] <= energy_c_i;
-        peak_c_q[energy_root] <= energy_c_q;
+      if (track) begin
+        energy_prev[0] <= energy_cur[0];
+        energy_cur[0]  <= energy;
+      end else begin
+        for (int root = 0; root < 2; root++) begin
+          rising[root]      <= rising[root + 1];
+          energy_cur[root]  <= energy_cur[root + 1];
+          energy_prev[root] <= energy_prev[root + 1];
+          peak_c_i[root]    <= peak_c_i[root + 1];
+          peak_c_q[root]    <= peak_c_q[root + 1];
+        end
+        rising[2]      <= ~not_above;
+        energy_cur[2]  <= energy;
+        energy_prev[2] <= energy_cur[0];
+        peak_c_i[2]    <= energy_c_i;
+        peak_c_q[2]    <= energy_c_q;
       end
 
       // Keep the first maximum, so the lowest timing wins a tie, and time it when the next n is in
@@ -838,7 +831,7 @@ module ssb_pss
   // Offer the peak to the list
   // Offer the previous n of the root straight from the peak registers, before they move on
   assign offer_valid  = energy_valid & ~track & ~abort & ~clear & is_peak;
-  assign offer_energy = energy_cur[energy_root];
+  assign offer_energy = energy_cur[0];
 
   // The scan result is the weakest slot once the scan is over, and no peak is offered during a scan
   assign offer_take = offer_valid & ((cand_count != 5'd16) | above_scan);
@@ -895,8 +888,8 @@ module ssb_pss
     .abort (abort | clear),
     .start (offer_take),
     .load  (energy_valid),
-    .in_i  (peak_c_i[energy_root]),
-    .in_q  (peak_c_q[energy_root]),
+    .in_i  (peak_c_i[0]),
+    .in_q  (peak_c_q[0]),
     .offset(phase_bias),
     .busy  (cordic_busy),
     .done  (cordic_done),
