@@ -479,6 +479,7 @@ module iddingsite_ssb #(
     .fft_start  (fft_start),
     .fft_timing (fft_timing),
     .fft_freq   (fft_freq),
+    .fft_offset (16'd0),
     .fft_kind   (fft_kind),
     .fft_nu     (fft_nu),
     .abort      (abort),

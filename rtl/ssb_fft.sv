@@ -7,6 +7,7 @@ module ssb_fft (
   input  logic        fft_start,
   input  logic [10:0] fft_timing,
   input  logic [15:0] fft_freq,
+  input  logic [15:0] fft_offset,
   input  logic [1:0]  fft_kind,
   input  logic [1:0]  fft_nu,
   input  logic        abort,
@@ -130,6 +131,7 @@ module ssb_fft (
 
   logic [10:0] timing;
   logic [15:0] step;
+  logic [15:0] offset;
   logic [1:0]  kind;
   logic [1:0]  nu;
   logic        phase_init;
@@ -242,17 +244,19 @@ module ssb_fft (
     if (!rst_n) begin
       timing <= '0;
       step   <= '0;
+      offset <= '0;
       kind   <= '0;
       nu     <= '0;
     end else if (fft_start && !busy) begin
       timing <= fft_timing;
       step   <= {fft_freq[15], fft_freq[15:1]};
+      offset <= fft_offset;
       kind   <= fft_kind;
       nu     <= fft_nu;
     end
   end
 
-  // Rotator phases, step * sample index
+  // Rotator phases, step * sample index plus the offset
   assign phase_delta = data_tag.count[0] ? 16'(step - (step << 6)) : 16'(step << 6);
   assign phase_b = phase_a + 16'(step << 7);
 
@@ -263,7 +267,7 @@ module ssb_fft (
     end else begin
       phase_init <= fft_start && !busy && !abort;
       if (phase_init) begin
-        phase_a <= 16'(step * {5'b0, timing});
+        phase_a <= 16'(step * {5'b0, timing}) + offset;
       end else if (second_valid) begin
         phase_a <= phase_a + phase_delta;
       end

@@ -59,12 +59,19 @@ def make_jobs(rng):
         jobs.append(dict(window=window, timing=int(rng.integers(0, T_MAX + 1)), freq=freq,
                          kind=0, nu=0, hold=0, abort=0, gap=1))
 
-    # Every DMRS symbol with every nu
+    # Every DMRS symbol with every nu, at trial phase steps
     for kind in (1, 2, 3):
         for nu in range(4):
+            step = int(rng.integers(0, 8))
             jobs.append(dict(window=int(rng.integers(0, 6)), timing=int(rng.integers(0, T_MAX + 1)),
                              freq=int(rng.integers(0, 65536)), kind=kind, nu=nu, hold=0, abort=0,
-                             gap=int(rng.integers(0, 3))))
+                             gap=int(rng.integers(0, 3)), offset=((kind - 2) * step * 8192) & 0xFFFF))
+
+    # Any input phase offset, on an odd and an even start
+    for offset in (0xE000, 0x0001, 0x8000, int(rng.integers(0, 65536))):
+        jobs.append(dict(window=int(rng.integers(0, 6)), timing=int(rng.integers(0, T_MAX + 1)),
+                         freq=int(rng.integers(0, 65536)), kind=int(rng.integers(0, 4)), nu=int(rng.integers(0, 4)),
+                         hold=0, abort=0, gap=1, offset=offset))
 
     # Lanes holding WB1 past stage 0, then an abort and a transform after it
     jobs.append(dict(window=1, timing=301, freq=1234, kind=0, nu=0, hold=700, abort=0, gap=0))
@@ -73,7 +80,7 @@ def make_jobs(rng):
     jobs.append(dict(window=3, timing=1111, freq=4321, kind=0, nu=0, hold=0, abort=0, gap=0))
 
     # Starts while busy are ignored, in stage 0 and in a late stage
-    jobs.append(dict(window=5, timing=1201, freq=777, kind=2, nu=3, hold=0, abort=0, gap=0, poke=40))
+    jobs.append(dict(window=5, timing=1201, freq=777, kind=2, nu=3, hold=0, abort=0, gap=0, poke=40, offset=0x6000))
     jobs.append(dict(window=1, timing=64, freq=65000, kind=0, nu=0, hold=0, abort=0, gap=0, poke=900))
 
     # Abort in a late stage, then a DMRS transform
@@ -102,17 +109,17 @@ def write_inputs(build, windows, jobs):
 
     lines = []
     for job in jobs:
-        value = (job["window"] << 88 | job["freq"] << 72 | job["hold"] << 56 | job["abort"] << 40
+        value = (job.get("offset", 0) << 96 | job["window"] << 88 | job["freq"] << 72 | job["hold"] << 56 | job["abort"] << 40
                  | job["gap"] << 32 | job["kind"] << 28 | job["nu"] << 24 | job.get("poke", 0) << 12
                  | job["timing"])
-        lines.append(f"{value:024x}")
+        lines.append(f"{value:028x}")
     (build / "jobs.hex").write_text("\n".join(lines) + "\n")
     (build / "job_count.hex").write_text(f"{len(jobs):08x}\n")
 
 
 def expected_results(windows, job):
     data = windows[job["window"]]
-    bins_i, bins_q = numerics.fft_transform(data[0], data[1], job["timing"], job["freq"])
+    bins_i, bins_q = numerics.fft_transform(data[0], data[1], job["timing"], job["freq"], job.get("offset", 0))
     if job["kind"] == 0:
         re_i, re_q = numerics.sss_res(bins_i, bins_q)
     else:
@@ -219,7 +226,7 @@ def main():
                 print(f"  word {w}: got {got_words.get(w, 0):016x} expected {expected_words[w]:016x}")
         else:
             passed += 1
-            print(f"ok job {number} {name} t {job['timing']} freq {job['freq']}")
+            print(f"ok job {number} {name} t {job['timing']} freq {job['freq']} offset {job.get('offset', 0)}")
 
     print(f"{passed} passed, {failed} failed")
     print("PASS" if failed == 0 and passed > 0 else "FAIL")

@@ -15,6 +15,7 @@ module tb_ssb_fft;
   logic        fft_start = 1'b0;
   logic [10:0] fft_timing = '0;
   logic [15:0] fft_freq = '0;
+  logic [15:0] fft_offset = '0;
   logic [1:0]  fft_kind = '0;
   logic [1:0]  fft_nu = '0;
   logic        abort = 1'b0;
@@ -56,6 +57,7 @@ module tb_ssb_fft;
     .fft_start  (fft_start),
     .fft_timing (fft_timing),
     .fft_freq   (fft_freq),
+    .fft_offset (fft_offset),
     .fft_kind   (fft_kind),
     .fft_nu     (fft_nu),
     .abort      (abort),
@@ -114,7 +116,7 @@ module tb_ssb_fft;
 
   logic [63:0] windows0 [0:MAX_WINDOWS*512-1];
   logic [63:0] windows1 [0:MAX_WINDOWS*512-1];
-  logic [95:0] jobs [0:MAX_JOBS-1];
+  logic [111:0] jobs [0:MAX_JOBS-1];
   logic [31:0] job_count [0:0];
 
   int          cycle = 0;
@@ -218,6 +220,7 @@ module tb_ssb_fft;
       foreach (stage_cycle[s]) stage_cycle[s] = -1;
       fft_timing <= jobs[job][10:0];
       fft_freq   <= jobs[job][87:72];
+      fft_offset <= jobs[job][111:96];
       fft_kind   <= jobs[job][29:28];
       fft_nu     <= jobs[job][25:24];
       fft_start  <= 1'b1;
@@ -228,6 +231,7 @@ module tb_ssb_fft;
       fft_start <= 1'b0;
       fft_timing <= '0;
       fft_freq   <= '0;
+      fft_offset <= '0;
       waited = 0;
 
       while (!fft_done) begin
@@ -240,6 +244,7 @@ module tb_ssb_fft;
         if (poke_at != 0 && waited == poke_at) begin
           fft_timing <= 11'd5;
           fft_freq   <= 16'h1234;
+          fft_offset <= ~jobs[job][111:96];
           fft_kind   <= ~jobs[job][29:28];
           fft_nu     <= ~jobs[job][25:24];
           fft_start  <= 1'b1;
