@@ -136,7 +136,7 @@ module iddingsite_ssb #(
   logic         core_busy;
   logic         core_done;
   logic         result_update;
-  logic [159:0] result_data;
+  logic [180:0] result_data;
 
   ssb_apb u_apb (
     .pclk               (pclk),
@@ -200,6 +200,7 @@ module iddingsite_ssb #(
   logic        fft_start;
   logic [10:0] fft_timing;
   logic [15:0] fft_freq;
+  logic [15:0] fft_offset;
   logic [1:0]  fft_kind;
   logic [1:0]  fft_nu;
   logic        fft_done;
@@ -213,6 +214,7 @@ module iddingsite_ssb #(
   logic        lanes_done;
   logic        lanes_busy;
   logic        comb_add;
+  logic        comb_write;
   logic [1:0]  burst;
   logic [2:0]  lead_drift;
   logic        res_dmrs;
@@ -225,12 +227,14 @@ module iddingsite_ssb #(
   logic [3:0]  lead_slot;
   logic [8:0]  lead_h;
   logic [2:0]  lead_d;
+  logic [2:0]  dmrs_step;
   logic        rank_busy;
   logic        send;
   logic        send_found;
   logic [1:0]  send_root;
   logic [10:0] send_timing;
   logic [15:0] send_freq;
+  logic [2:0]  send_step;
   logic [1:0]  send_burst;
   logic        send_final;
   logic        sent;
@@ -280,6 +284,7 @@ module iddingsite_ssb #(
     .fft_start      (fft_start),
     .fft_timing     (fft_timing),
     .fft_freq       (fft_freq),
+    .fft_offset     (fft_offset),
     .fft_kind       (fft_kind),
     .fft_nu         (fft_nu),
     .fft_done       (fft_done),
@@ -293,6 +298,7 @@ module iddingsite_ssb #(
     .lanes_done     (lanes_done),
     .lanes_busy     (lanes_busy),
     .comb_add       (comb_add),
+    .comb_write     (comb_write),
     .burst          (burst),
     .lead_drift     (lead_drift),
     .res_dmrs       (res_dmrs),
@@ -305,12 +311,14 @@ module iddingsite_ssb #(
     .lead_slot      (lead_slot),
     .lead_h         (lead_h),
     .lead_d         (lead_d),
+    .dmrs_step      (dmrs_step),
     .rank_busy      (rank_busy),
     .send           (send),
     .send_found     (send_found),
     .send_root      (send_root),
     .send_timing    (send_timing),
     .send_freq      (send_freq),
+    .send_step      (send_step),
     .send_burst     (send_burst),
     .send_final     (send_final),
     .sent           (sent),
@@ -479,7 +487,7 @@ module iddingsite_ssb #(
     .fft_start  (fft_start),
     .fft_timing (fft_timing),
     .fft_freq   (fft_freq),
-    .fft_offset (16'd0),
+    .fft_offset (fft_offset),
     .fft_kind   (fft_kind),
     .fft_nu     (fft_nu),
     .abort      (abort),
@@ -604,6 +612,7 @@ module iddingsite_ssb #(
     .rst_n      (comb_rst_n),
     .abort      (abort),
     .comb_add   (comb_add),
+    .comb_write (comb_write),
     .burst      (burst),
     .lead_drift (lead_drift),
     .res_valid  (res_valid),
@@ -670,7 +679,7 @@ module iddingsite_ssb #(
   // Ranking and result stream
   logic [63:0] send_fields;
 
-  assign send_fields = {13'd0, send_final, send_burst, send_freq, send_timing, send_root, 3'd0, send_found, 15'd0};
+  assign send_fields = {10'd0, send_step, send_final, send_burst, send_freq, send_timing, send_root, 3'd0, send_found, 15'd0};
 
   ssb_rank u_rank (
     .clk           (clk_rank),
@@ -695,6 +704,7 @@ module iddingsite_ssb #(
     .lead_mag      (),
     .dmrs_j        (),
     .dmrs_mag      (),
+    .dmrs_step     (dmrs_step),
     .send          (send),
     .send_fields   (send_fields),
     .m_axis_tdata  (m_axis_tdata),

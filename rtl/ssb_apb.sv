@@ -31,7 +31,7 @@ module ssb_apb (
   input  logic         core_busy,
   input  logic         core_done,
   input  logic         result_update,
-  input  logic [159:0] result_data
+  input  logic [180:0] result_data
 );
 
   localparam logic [9:0] WORD_ID             = 10'h000;
@@ -46,6 +46,7 @@ module ssb_apb (
   localparam logic [9:0] WORD_RESULT2        = 10'h00A;
   localparam logic [9:0] WORD_RESULT3        = 10'h00B;
   localparam logic [9:0] WORD_SWEEP_CYCLES   = 10'h00C;
+  localparam logic [9:0] WORD_DMRS_CYCLES    = 10'h00D;
 
   localparam logic [31:0] ID_VALUE             = 32'h1DD5_0100;
   localparam logic [4:0]  PSS_SHIFT_RESET      = 5'd16;
@@ -153,7 +154,7 @@ module ssb_apb (
     case (word)
       WORD_ID, WORD_COMMAND, WORD_STATUS, WORD_CONFIG, WORD_NCO_FREQ, WORD_NCO_DRIFT,
       WORD_BURST_INTERVAL, WORD_RESULT0, WORD_RESULT1, WORD_RESULT2, WORD_RESULT3,
-      WORD_SWEEP_CYCLES: listed = 1'b1;
+      WORD_SWEEP_CYCLES, WORD_DMRS_CYCLES: listed = 1'b1;
       default: listed = 1'b0;
     endcase
   end
@@ -242,9 +243,10 @@ module ssb_apb (
   logic         result_req_seen;
   logic         result_req_last;
   logic         result_req;
-  logic [156:0] result_hold;
+  logic [180:0] result_hold;
   logic [127:0] result_words;
   logic [28:0]  sweep_cycles;
+  logic [23:0]  dmrs_cycles;
 
   ssb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_result_req_seen (
     .clk (pclk), .rst_n (apb_rst_n), .d (result_req), .q (result_req_seen)
@@ -256,11 +258,13 @@ module ssb_apb (
       result_req_last <= 1'b0;
       result_words    <= '0;
       sweep_cycles    <= '0;
+      dmrs_cycles     <= '0;
     end else begin
       result_req_last <= result_req_seen;
       if (result_req_seen & ~result_req_last) begin
         result_words <= result_hold[127:0];
         sweep_cycles <= result_hold[156:128];
+        dmrs_cycles  <= result_hold[180:157];
       end
     end
   end
@@ -285,6 +289,7 @@ module ssb_apb (
       WORD_RESULT2:        read_value = result_words[95:64];
       WORD_RESULT3:        read_value = result_words[127:96];
       WORD_SWEEP_CYCLES:   read_value = {3'd0, sweep_cycles};
+      WORD_DMRS_CYCLES:    read_value = {8'd0, dmrs_cycles};
       default:             read_value = 32'd0;
     endcase
   end
@@ -371,7 +376,7 @@ module ssb_apb (
   // words that the pclk side may be taking.
   always_ff @(posedge clk) begin
     if (result_update & ~result_req & ~result_ack & ~apb_in_reset) begin
-      result_hold <= result_data[156:0];
+      result_hold <= result_data;
     end
   end
 

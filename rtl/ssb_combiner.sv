@@ -5,6 +5,7 @@ module ssb_combiner (
   input  logic        rst_n,
   input  logic        abort,
   input  logic        comb_add,
+  input  logic        comb_write,
   input  logic [1:0]  burst,
   input  logic [2:0]  lead_drift,
   input  logic        res_valid,
@@ -360,7 +361,8 @@ module ssb_combiner (
   assign mw_b_index = pipe_b[4].index;
 
   // Drive the bank requests. A bank's reads and writes fall on opposite
-  // cycles, so a read slot and a write-back never meet.
+  // cycles, so a read slot and a write-back never meet. A DMRS trial pass
+  // only hands its write-backs to the ranking.
   logic        bank_en    [4];
   logic        bank_we    [4];
   logic [8:0]  bank_addr  [4];
@@ -392,9 +394,9 @@ module ssb_combiner (
         bank_en[bank] <= 1'b0;
         bank_we[bank] <= 1'b0;
       end else begin
-        bank_en[bank] <= read_bank[bank] || write_bank[bank];
-        bank_we[bank] <= write_bank[bank];
-        if (write_bank[bank]) begin
+        bank_en[bank] <= read_bank[bank] || (write_bank[bank] && comb_write);
+        bank_we[bank] <= write_bank[bank] && comb_write;
+        if (write_bank[bank] && comb_write) begin
           bank_addr[bank]  <= SIDE_B ? pipe_b[4].word : pipe_a[4].word;
           bank_wdata[bank] <= SIDE_B ? {mw_b_q, mw_b_i} : {mw_a_q, mw_a_i};
         end else if (read_bank[bank]) begin

@@ -15,7 +15,7 @@ module ssb_ctrl (
   output logic          core_busy,
   output logic          core_done,
   output logic          result_update,
-  output logic [159:0]  result_data,
+  output logic [180:0]  result_data,
   output logic          irq,
 
   // Unit gates and abort
@@ -55,6 +55,7 @@ module ssb_ctrl (
   output logic          fft_start,
   output logic [10:0]   fft_timing,
   output logic [15:0]   fft_freq,
+  output logic [15:0]   fft_offset,
   output logic [1:0]    fft_kind,
   output logic [1:0]    fft_nu,
   input  logic          fft_done,
@@ -72,6 +73,7 @@ module ssb_ctrl (
 
   // Combiner
   output logic          comb_add,
+  output logic          comb_write,
   output logic [1:0]    burst,
   output logic [2:0]    lead_drift,
   output logic          res_dmrs,
@@ -86,12 +88,14 @@ module ssb_ctrl (
   input  logic [3:0]    lead_slot,
   input  logic [8:0]    lead_h,
   input  logic [2:0]    lead_d,
+  input  logic [2:0]    dmrs_step,
   input  logic          rank_busy,
   output logic          send,
   output logic          send_found,
   output logic [1:0]    send_root,
   output logic [10:0]   send_timing,
   output logic [15:0]   send_freq,
+  output logic [2:0]    send_step,
   output logic [1:0]    send_burst,
   output logic          send_final,
   input  logic          sent,
@@ -157,11 +161,17 @@ module ssb_ctrl (
   logic [2:0]  drain_count;
   logic [1:0]  cand_settle;
 
-  // Sweep timing
-  logic        sweep_counting;
-  logic [23:0] sweep_count;
+  // DMRS phase step, the trial step in a trial pass and the chosen one after them
+  logic        trial;
+  logic [2:0]  phase_step;
+  logic [2:0]  step_eighths;
+
+  // Sweep and DMRS timing
+  logic        work_counting;
+  logic [23:0] work_count;
   logic [23:0] sweep_cycles;
   logic [4:0]  sweep_total;
+  logic [23:0] dmrs_cycles;
 
   logic        abort_request;
   logic        final_burst;
@@ -177,6 +187,7 @@ module ssb_ctrl (
   assign track         = burst != 2'd0;
   assign prev_timing   = locked_timing;
   assign lead_cell     = 10'(lead_h) + 10'(lead_h) + 10'(lead_h) + 10'(locked_root);
+  assign comb_write    = ~trial;
 
   // Candidate fields follow cand_slot by one cycle, so wait for two
   assign cand_valid = (cand_slot == fft_job[3:0]) & (cand_settle == 2'd2);
@@ -191,6 +202,15 @@ module ssb_ctrl (
         endcase
       end
       default: job_offset = OFFSET_SYMBOL2;
+    endcase
+  end
+
+  // Turn DMRS symbols 1 and 3 back and forward by the phase step, in eighths of a turn
+  always_comb begin
+    case (fft_job[1:0])
+      2'd0:    step_eighths = 3'd0 - phase_step;
+      2'd2:    step_eighths = phase_step;
+      default: step_eighths = 3'd0;
     endcase
   end
 
@@ -266,12 +286,15 @@ module ssb_ctrl (
       drain_count    <= 3'd0;
       fft_timing     <= 11'd0;
       fft_freq       <= 16'd0;
+      fft_offset     <= 16'd0;
       fft_kind       <= 2'd0;
       fft_nu         <= 2'd0;
       lanes_kind     <= 2'd0;
       lanes_root     <= 2'd0;
       cell_id        <= 10'd0;
       comb_add       <= 1'b0;
+      trial          <= 1'b0;
+      phase_step     <= 3'd0;
       lead_drift     <= 3'd0;
       res_dmrs       <= 1'b0;
       rank_enable    <= 1'b0;
@@ -280,6 +303,7 @@ module ssb_ctrl (
       send_root      <= 2'd0;
       send_timing    <= 11'd0;
       send_freq      <= 16'd0;
+      send_step      <= 3'd0;
       send_burst     <= 2'd0;
       send_final     <= 1'b0;
     end else begin
@@ -381,6 +405,7 @@ module ssb_ctrl (
               fft_finished <= 1'b0;
               drain_count  <= 3'd0;
               comb_add     <= 1'b0;
+              trial        <= 1'b0;
               res_dmrs     <= 1'b0;
               rank_enable  <= 1'b1;
               if (burst == 2'd0 && cand_count == 5'd0) begin
@@ -419,6 +444,7 @@ module ssb_ctrl (
               fft_job      <= fft_job + 5'd1;
               fft_kind     <= (segment == SEG_DMRS) ? fft_job[1:0] + 2'd1 : 2'd0;
               fft_nu       <= (segment == SEG_DMRS) ? cell_id[1:0] : 2'd0;
+              fft_offset   <= (segment == SEG_DMRS) ? {step_eighths, 13'd0} : 16'd0;
               if (segment == SEG_DETECT) begin
                 fft_timing <= cand_timing + job_offset;
                 fft_freq   <= cand_freq;
@@ -428,7 +454,7 @@ module ssb_ctrl (
                 fft_timing <= locked_timing + job_offset;
                 fft_freq   <= locked_freq;
                 fft_root   <= locked_root;
-                fft_slot   <= locked_slot;
+                fft_slot   <= (segment == SEG_DMRS) ? {1'b0, phase_step} : locked_slot;
               end
             end
 
@@ -465,7 +491,7 @@ module ssb_ctrl (
               wait_count <= 3'd0;
               case (segment)
                 SEG_DETECT: state <= LOCK_READ;
-                SEG_DMRS:   state <= SEND_WAIT;
+                SEG_DMRS:   state <= trial ? DMRS_PREP : SEND_WAIT;
                 default:    state <= DMRS_PREP;
               endcase
             end
@@ -487,22 +513,36 @@ module ssb_ctrl (
             end
           end
 
-          // DMRS words are added only while the SSS leader stays where it was
+          // Run the eight trial passes, which write no metric, then the DMRS pass at the best step.
+          // The ranking keeps the DMRS leader over all trial passes, with the step above j in its key,
+          // so that its step is the best one and the lowest step wins a tie.
+          // DMRS words are added only while the SSS leader stays where it was.
           DMRS_PREP: begin
             if (wait_count == 3'd1) begin
               state       <= SWEEP;
               segment     <= SEG_DMRS;
-              dmrs_clear  <= 1'b1;
               cell_id     <= lead_cell;
               lead_drift  <= lead_d;
-              comb_add    <= (burst != 2'd0) & (lead_h == previous_h) & (lead_d == previous_d);
               res_dmrs    <= 1'b1;
-              previous_h  <= lead_h;
-              previous_d  <= lead_d;
               job_count   <= 5'd3;
               fft_job     <= 5'd0;
               lane_job    <= 5'd0;
               drain_count <= 3'd0;
+              if (segment != SEG_DMRS) begin
+                trial      <= 1'b1;
+                phase_step <= 3'd0;
+                dmrs_clear <= 1'b1;
+                comb_add   <= 1'b0;
+              end else if (phase_step != 3'd7) begin
+                phase_step <= phase_step + 3'd1;
+              end else begin
+                trial      <= 1'b0;
+                phase_step <= dmrs_step;
+                dmrs_clear <= 1'b1;
+                comb_add   <= (burst != 2'd0) & (lead_h == previous_h) & (lead_d == previous_d);
+                previous_h <= lead_h;
+                previous_d <= lead_d;
+              end
             end
           end
 
@@ -514,6 +554,7 @@ module ssb_ctrl (
               send_root   <= found ? locked_root : 2'd0;
               send_timing <= found ? locked_timing : 11'd0;
               send_freq   <= found ? locked_freq : 16'd0;
+              send_step   <= found ? phase_step : 3'd0;
               send_burst  <= burst;
               send_final  <= final_burst;
             end
@@ -575,59 +616,67 @@ module ssb_ctrl (
     end
   end
 
-  // Sweep cycle count, both ends included
+  // Cycle counts of the detect sweep and of each burst's DMRS work, both ends included
+  // One counter serves both, because the DMRS work of a burst starts after its sweep count has
+  // ended. It starts on the first read of the first trial pass and runs through the later passes,
+  // and it stops once the packet is due, so it holds while the engine waits for a burst.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_counting <= 1'b0;
-      sweep_count    <= 24'd0;
-      sweep_cycles   <= 24'd0;
-      sweep_total    <= 5'd0;
+      work_counting <= 1'b0;
+      work_count    <= 24'd0;
+      sweep_cycles  <= 24'd0;
+      sweep_total   <= 5'd0;
+      dmrs_cycles   <= 24'd0;
     end else if (state == IDLE) begin
-      sweep_counting <= 1'b0;
+      work_counting <= 1'b0;
       if (cmd_start & ~apb_in_reset & ~abort_armed & ~abort) begin
-        sweep_count  <= 24'd0;
         sweep_cycles <= 24'd0;
         sweep_total  <= 5'd0;
+        dmrs_cycles  <= 24'd0;
       end
     end else begin
-      if (state == SWEEP && segment == SEG_DETECT && sb_read && !sweep_counting && sweep_count == 24'd0) begin
-        sweep_counting <= 1'b1;
-        sweep_count    <= 24'd1;
-      end else if (sweep_counting && sweep_count != 24'hFF_FFFF) begin
-        sweep_count <= sweep_count + 24'd1;
+      if (state == SWEEP && sb_read && !work_counting && (segment == SEG_DETECT || segment == SEG_DMRS)) begin
+        work_counting <= 1'b1;
+        work_count    <= 24'd1;
+      end else if (work_counting && work_count != 24'hFF_FFFF) begin
+        work_count <= work_count + 24'd1;
       end
 
-      if (sweep_counting && segment == SEG_SEED && metric_write) begin
-        sweep_cycles <= sweep_count + 24'd1;
+      if (work_counting && segment == SEG_SEED && metric_write) begin
+        sweep_cycles <= work_count + 24'd1;
+      end
+
+      if (work_counting && segment == SEG_DMRS && !trial && metric_write) begin
+        dmrs_cycles <= work_count + 24'd1;
       end
 
       if (state == SWEEP && segment == SEG_DETECT) begin
         sweep_total <= job_count + 5'd1;
       end
 
-      if (state == DMRS_PREP) begin
-        sweep_counting <= 1'b0;
+      if ((state == DMRS_PREP && segment != SEG_DMRS) || state == SEND_WAIT) begin
+        work_counting <= 1'b0;
       end
     end
   end
 
   // Status towards the APB side
-  logic [50:0] beat0;
+  logic [53:0] beat0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_busy <= 1'b0;
-      beat0     <= 51'd0;
+      beat0     <= 54'd0;
     end else begin
       core_busy <= state != IDLE;
       if (m_axis_tvalid & m_axis_tready & ~m_axis_tlast) begin
-        beat0 <= m_axis_tdata[50:0];
+        beat0 <= m_axis_tdata[53:0];
       end
     end
   end
 
   assign core_done     = irq;
   assign result_update = m_axis_tvalid & m_axis_tready & m_axis_tlast;
-  assign result_data   = {3'd0, sweep_total, sweep_cycles, m_axis_tdata, 13'd0, beat0};
+  assign result_data   = {dmrs_cycles, sweep_total, sweep_cycles, m_axis_tdata, 10'd0, beat0};
 
 endmodule

@@ -23,6 +23,7 @@ module ssb_rank (
   output logic [31:0] lead_mag,
   output logic [3:0]  dmrs_j,
   output logic [31:0] dmrs_mag,
+  output logic [2:0]  dmrs_step,
   input  logic        send,
   input  logic [63:0] send_fields,
   output logic [63:0] m_axis_tdata,
@@ -62,12 +63,14 @@ module ssb_rank (
   logic [31:0] magnitude_b;
 
   // Sort each write-back into SSS or DMRS
+  // A DMRS key holds the trial phase step where an SSS key holds the slot, so that a leader kept
+  // over the trial passes falls to the lowest step on a tie.
   function automatic entry_t classify(input logic valid, input logic [11:0] index, input logic enable,
                                       input logic [3:0] slot, input logic lmax8_mode);
     entry_t entry;
     entry.sss  = valid && enable && (index < DMRS_BASE);
     entry.dmrs = valid && (index >= DMRS_BASE) && (lmax8_mode || !index[2]);
-    entry.key  = (index < DMRS_BASE) ? {slot, index[10:0]} : {11'd0, index[3:0]};
+    entry.key  = (index < DMRS_BASE) ? {slot, index[10:0]} : {slot, 7'd0, index[3:0]};
     return entry;
   endfunction
 
@@ -179,6 +182,7 @@ module ssb_rank (
   assign lead_mag         = sss_lead.magnitude;
   assign dmrs_j           = dmrs_lead.key[3:0];
   assign dmrs_mag         = dmrs_lead.magnitude;
+  assign dmrs_step        = dmrs_lead.key[13:11];
 
   // Build the packet
   logic        found;
@@ -209,6 +213,7 @@ module ssb_rank (
       beat_0[20:19] = root;
       beat_0[31:21] = send_fields[31:21];
       beat_0[47:32] = send_fields[47:32];
+      beat_0[53:51] = send_fields[53:51];
       beat_1        = {dmrs_mag, lead_mag};
     end
   end

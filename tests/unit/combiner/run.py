@@ -69,8 +69,21 @@ def expected_run(case):
         outputs.append(("lead", case["slot"], best[0] // 6, best[0] % 6, best[1]))
     lead_h, lead_d, lead_mag = best[0] // 6, best[0] % 6, best[1]
 
-    # DMRS of the track burst
+    # DMRS trial passes of the track burst, the first largest value wins
     w0, w1 = dmrs_hypotheses(case["cell_id"], case["lmax8"])
+    valid = [j for j in range(16) if case["lmax8"] or j % 8 < 4]
+    values = []
+    for trial_i, trial_q in case["trials"]:
+        mags = []
+        for j in valid:
+            result_i = int(w0[j] @ trial_i + w1[j] @ trial_q)
+            result_q = int(w0[j] @ trial_q - w1[j] @ trial_i)
+            mags.append(magnitude(*rotate_result(result_i, result_q, case["burst"], lead_d)))
+        values.append(max(mags))
+    step = values.index(max(values))
+    outputs.append(("step", step))
+
+    # DMRS pass of the track burst
     dmrs_i, dmrs_q = case["dmrs"]
     for j in range(16):
         result_i = int(w0[j] @ dmrs_i + w1[j] @ dmrs_q)
@@ -78,7 +91,6 @@ def expected_run(case):
         rot_i, rot_q = rotate_result(result_i, result_q, case["burst"], lead_d)
         old_i, old_q = metrics[2016 + j] if case["dmrs_add"] else (0, 0)
         metrics[2016 + j] = (sat(old_i + rot_i, 32), sat(old_q + rot_q, 32))
-    valid = [j for j in range(16) if case["lmax8"] or j % 8 < 4]
     best_j = leader({j: metrics[2016 + j] for j in valid}, valid)
     outputs.append(("dmrs", best_j[0], best_j[1]))
 
@@ -86,7 +98,7 @@ def expected_run(case):
     beat_0 = (3 * lead_h + case["root"]) | (best_j[0] & 7) << 10
     beat_0 |= (0 if case["lmax8"] else best_j[0] >> 3) << 13 | case["lmax8"] << 14 | 1 << 15
     beat_0 |= lead_d << 16 | case["root"] << 19 | case["timing"] << 21 | case["freq"] << 32
-    beat_0 |= case["burst"] << 48 | 1 << 50
+    beat_0 |= case["burst"] << 48 | 1 << 50 | step << 51
     beat_1 = best_j[1] << 32 | lead_mag
     outputs.append(("beat", 0, beat_0, 0))
     outputs.append(("beat", 1, beat_1, 1))
@@ -112,6 +124,13 @@ def make_case(seed):
         "sss": [(rng.integers(-scale, scale, 127), rng.integers(-scale, scale, 127)) for _ in range(2)],
         "dmrs": (rng.integers(-scale, scale, 144), rng.integers(-scale, scale, 144)),
     }
+    # Trial passes, with the strongest data at two steps so that the lower one must win the tie
+    trials = [(rng.integers(-scale // 4, scale // 4, 144), rng.integers(-scale // 4, scale // 4, 144)) for _ in range(8)]
+    first = int(rng.integers(0, 7))
+    second = int(rng.integers(first + 1, 8))
+    trials[first] = (rng.integers(-scale, scale, 144), rng.integers(-scale, scale, 144))
+    trials[second] = trials[first]
+    case["trials"] = trials
     banks = [int(value) for value in rng.integers(0, 1 << 63, 2048, dtype=np.uint64)]
     # Put some DMRS words close to full scale to reach the saturation
     for bank in range(4):
@@ -146,6 +165,9 @@ def run_case(lanes, seed, build_dir, corrupt):
     dmrs_i, dmrs_q = case["dmrs"]
     for low, high in [(0, 60), (60, 84), (84, 144)]:
         words += pack_words(dmrs_i[low:high], dmrs_q[low:high])
+    for trial_i, trial_q in case["trials"]:
+        for low, high in [(0, 60), (60, 84), (84, 144)]:
+            words += pack_words(trial_i[low:high], trial_q[low:high])
     write_hex(os.path.join(data, "words.hex"), words, 16)
     write_hex(os.path.join(data, "banks.hex"), case["banks"], 16)
 

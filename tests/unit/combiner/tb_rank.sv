@@ -26,6 +26,7 @@ module tb_rank;
   logic [31:0] lead_mag;
   logic [3:0]  dmrs_j;
   logic [31:0] dmrs_mag;
+  logic [2:0]  dmrs_step;
   logic        send = 1'b0;
   logic [63:0] send_fields = '0;
   logic [63:0] m_axis_tdata;
@@ -130,12 +131,13 @@ module tb_rank;
     send_fields[47:32] = 16'hbeef;
     send_fields[49:48] = 2'd3;
     send_fields[50]    = 1'b1;
+    send_fields[53:51] = 3'd5;
     @(negedge clk);
     send = 1'b1;
     @(negedge clk);
     send = 1'b0;
     repeat (3) @(negedge clk);
-    check("beat 0", m_axis_tdata, {13'd0, 1'b1, 2'd3, 16'hbeef, 11'd970, 2'd2, 3'd5, 1'b1, 1'b1, 1'b0, 3'd6, 10'd1007});
+    check("beat 0", m_axis_tdata, {10'd0, 3'd5, 1'b1, 2'd3, 16'hbeef, 11'd970, 2'd2, 3'd5, 1'b1, 1'b1, 1'b0, 3'd6, 10'd1007});
     check("beat 0 last", m_axis_tlast, 1'b0);
     m_axis_tready = 1'b1;
     @(negedge clk);
@@ -150,9 +152,10 @@ module tb_rank;
     check("irq_set", irq_set, 1'b1);
     m_axis_tready = 1'b0;
 
-    // No cell found
+    // No cell found, with a step that must not show
     send_fields = 64'd0;
     send_fields[49:48] = 2'd1;
+    send_fields[53:51] = 3'd7;
     @(negedge clk);
     send = 1'b1;
     @(negedge clk);
@@ -192,6 +195,25 @@ module tb_rank;
     m_axis_tready = 1'b1;
     @(negedge clk);
     check("abort after beat 0, done", m_axis_tvalid, 1'b0);
+    m_axis_tready = 1'b0;
+
+    // DMRS trial passes keep one leader, the step in place of the slot, and a later step never wins a tie
+    @(negedge clk);
+    dmrs_clear = 1'b1;
+    @(negedge clk);
+    dmrs_clear = 1'b0;
+    rank_slot = 4'd2;
+    write_back(1'b1, 12'd2019, 32'd700, 32'd0, 1'b1, 12'd2021, 32'd650, 32'd0);
+    check("trial step 2, step", dmrs_step, 3'd2);
+    rank_slot = 4'd3;
+    write_back(1'b1, 12'd2016, 32'd0, -32'sd700, 1'b0, 12'd0, 32'd0, 32'd0);
+    check("tie at a later step, step", dmrs_step, 3'd2);
+    check("tie at a later step, j", dmrs_j, 4'd3);
+    rank_slot = 4'd7;
+    write_back(1'b0, 12'd0, 32'd0, 32'd0, 1'b1, 12'd2031, 32'd2, -32'sd700);
+    check("larger at a later step, step", dmrs_step, 3'd7);
+    check("larger at a later step, j", dmrs_j, 4'd15);
+    check("larger at a later step, magnitude", dmrs_mag, 32'd701);
 
     if (errors == 0) begin
       $display("PASS tb_rank");

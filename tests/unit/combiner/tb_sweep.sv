@@ -14,6 +14,7 @@ module tb_sweep #(
   logic [9:0]  cell_id = '0;
   logic        lmax8 = 1'b0;
   logic        comb_add = 1'b0;
+  logic        comb_write = 1'b1;
   logic [1:0]  burst = '0;
   logic [2:0]  lead_drift = '0;
   logic        res_dmrs = 1'b0;
@@ -57,6 +58,7 @@ module tb_sweep #(
   logic [31:0] lead_mag;
   logic [3:0]  dmrs_j;
   logic [31:0] dmrs_mag;
+  logic [2:0]  dmrs_step;
   logic [63:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        m_axis_tlast;
@@ -65,7 +67,7 @@ module tb_sweep #(
   logic        rank_busy;
 
   logic [63:0] wb1 [256];
-  logic [63:0] words [512];
+  logic [63:0] words [2048];
   logic [31:0] settings [8];
   logic [63:0] banks [4][512];
   logic [63:0] initial_words [2048];
@@ -117,6 +119,7 @@ module tb_sweep #(
     .rst_n      (rst_n),
     .abort      (1'b0),
     .comb_add   (comb_add),
+    .comb_write (comb_write),
     .burst      (burst),
     .lead_drift (lead_drift),
     .res_valid  (res_valid),
@@ -183,6 +186,7 @@ module tb_sweep #(
     .lead_mag      (lead_mag),
     .dmrs_j        (dmrs_j),
     .dmrs_mag      (dmrs_mag),
+    .dmrs_step     (dmrs_step),
     .send          (send),
     .send_fields   (send_fields),
     .m_axis_tdata  (m_axis_tdata),
@@ -228,6 +232,10 @@ module tb_sweep #(
           $display("FAIL tb_sweep: MB%0d read on the wrong cycle parity at %0d", bank, cycle);
           errors <= errors + 1;
         end
+      end
+      if (mb_en[bank] && mb_we[bank] && !comb_write) begin
+        $display("FAIL tb_sweep: MB%0d word %0d written in a trial pass", bank, mb_addr[bank]);
+        errors <= errors + 1;
       end
       if (mb_en[bank] && mb_we[bank] && comb_add) begin
         if (cycle - read_cycle[bank][mb_addr[bank]] > 7 || (cycle - read_cycle[bank][mb_addr[bank]]) % 2 != 1) begin
@@ -340,11 +348,27 @@ module tb_sweep #(
     sweep(0, 1'b0, 2'd0);
     sweep(1, 1'b1, settings[4][1:0]);
 
-    // DMRS of the track burst, turned by the leading drift bin
+    // DMRS trial passes of the track burst, turned by the leading drift bin, which write no metric
     lead_drift  = lead_d;
-    comb_add    = settings[5][0];
+    comb_add    = 1'b0;
+    comb_write  = 1'b0;
     res_dmrs    = 1'b1;
     rank_enable = 1'b0;
+    pulse(dmrs_clear);
+    for (int step = 0; step < 8; step++) begin
+      rank_slot = 4'(step);
+      lanes_command(2'd1, 5 + 3 * step);
+      lanes_command(2'd2, 6 + 3 * step);
+      lanes_command(2'd3, 7 + 3 * step);
+      wait_idle();
+    end
+    $display("trial passes done, step %0d", dmrs_step);
+    $fwrite(output_file, "step %0d\n", dmrs_step);
+
+    // DMRS pass at the chosen step
+    rank_slot  = {1'b0, dmrs_step};
+    comb_add   = settings[5][0];
+    comb_write = 1'b1;
     pulse(dmrs_clear);
     lanes_command(2'd1, 2);
     lanes_command(2'd2, 3);
@@ -353,7 +377,7 @@ module tb_sweep #(
     $fwrite(output_file, "dmrs %0d %0d\n", dmrs_j, dmrs_mag);
 
     // Send the packet
-    send_fields = settings[6] << 32 | settings[7];
+    send_fields = settings[6] << 32 | settings[7] | 64'(dmrs_step) << 51;
     pulse(send);
     while (!sent) begin
       @(negedge clk);
