@@ -743,7 +743,7 @@ module iddingsite_ssb_tb;
     expect_read(ADDR_COMMAND, 32'h0, '1);
     apb_transfer(1'b0, 12'h01C, '0, 1'b1, 32'h0, '1);
     apb_transfer(1'b0, 12'hFFC, '0, 1'b1, 32'h0, '1);
-    apb_write(12'h034, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h038, 32'hFFFF_FFFF, 1'b1);
     expect_read(ADDR_CONFIG, CONFIG_RESET, '1);
     expect_read(ADDR_BURST_INTERVAL, BURST_INTERVAL_RESET, '1);
 
