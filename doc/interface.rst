@@ -138,6 +138,12 @@ Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk``
 where ``tvalid`` and ``tready`` are both high. The result stream never drops
 ``m_axis_tvalid`` or changes ``m_axis_tdata`` before its beat moves.
 
+Each result packet has the two beats that the specification gives under
+Result packet. Beat 0 bits 53:51 hold the DMRS phase step ``s*`` (0 to 7)
+that the burst's DMRS pass used, and are 0 when no cell was found. The
+specification's DMRS phase step section tells how the step measures the
+residual frequency error.
+
 APB transfers
 -------------
 
@@ -209,7 +215,7 @@ with ``pslverr``, and a write to it has no effect.
      - ``RESULT1``
      - RO
      - 0
-     - beat 0 bits 63:32
+     - beat 0 bits 63:32, with the DMRS phase step in bits 21:19
    * - 0x028
      - ``RESULT2``
      - RO
@@ -227,12 +233,20 @@ with ``pslverr``, and a write to it has no effect.
      - bits 23:0 cycles of the last detect sweep, from its first
        symbol-buffer read to the last metric write-back of the seed sweep;
        bits 28:24 the number of sweeps in it, seed sweep included
+   * - 0x034
+     - ``DMRS_CYCLES``
+     - RO
+     - 0
+     - bits 23:0 cycles of the last burst's DMRS work, from the first
+       symbol-buffer read of its first trial pass to the last DMRS-word
+       write-back of its DMRS pass
 
 ``BUSY`` reads 1 from the end of an accepted start write until the core has
 ended the search or an abort. ``DONE`` is set when a search ends with its
-last result packet accepted. The ``RESULT`` registers and ``STATUS`` bits 5:3
-are updated from the core after each result packet. If the previous update
-is still crossing when a new packet is sent, that packet is not copied.
+last result packet accepted. The ``RESULT`` registers, ``STATUS`` bits 5:3,
+``SWEEP_CYCLES`` and ``DMRS_CYCLES`` are updated from the core after each
+result packet. If the previous update is still crossing when a new packet is
+sent, that packet is not copied.
 
 Use
 ---

@@ -123,17 +123,21 @@ synchronizer) and ``scan_mode``. Core side, on ``clk`` with ``core_rst_n``:
    * - ``result_update``
      - in
      - pulse, ``result_data`` is valid and stays until the next pulse
-   * - ``result_data`` [160]
+   * - ``result_data`` [181]
      - in
-     - beat 1 in 127:64, beat 0 in 63:0, ``SWEEP_CYCLES`` in 159:128
+     - beat 1 in 127:64, beat 0 in 63:0, ``SWEEP_CYCLES`` in 156:128,
+       ``DMRS_CYCLES`` in 180:157
 
 Control (``ssb_ctrl``)
 ----------------------
 
 ``ssb_ctrl`` runs the search sequence. It copies the configuration at start,
 drives every command below, holds the locked candidate (slot, timing, root,
-frequency), the burst count and the previous leader, and raises the unit
-gate enables. A unit gate is enabled one cycle before a command to that
+frequency), the burst count, the previous leader and the DMRS phase step,
+and raises the unit gate enables. Before the DMRS pass of a burst it runs
+the eight trial passes, each a DMRS pass with ``comb_write`` low, the trial
+step in ``rank_slot`` and the step's offsets on the FFT, and then runs the
+DMRS pass at the step that the ranking reports in ``dmrs_step``. A unit gate is enabled one cycle before a command to that
 unit and stays enabled while the unit's ``busy`` is high. ``abort``
 (from ``cmd_abort`` or ``apb_in_reset``) goes to every unit and returns it to
 idle in one cycle.
@@ -222,7 +226,8 @@ PSS correlator (``ssb_pss``)
      - slot to read
    * - ``cand_timing`` [11], ``cand_root`` [2], ``cand_freq`` [16]
      - out
-     - the slot's fields, one cycle after ``cand_slot``
+     - the slot's fields, one cycle after ``cand_slot``; the timing is
+       ``T`` after the pairing and can be odd
    * - ``track_timing`` [11]
      - out
      - new timing after a track burst
@@ -239,10 +244,12 @@ FFT (``ssb_fft``)
    * - ``fft_start``
      - in
      - pulse; accepted only while ``busy`` is low
-   * - ``fft_timing`` [11], ``fft_freq`` [16], ``fft_kind`` [2], ``fft_nu`` [2]
+   * - ``fft_timing`` [11], ``fft_freq`` [16], ``fft_offset`` [16],
+       ``fft_kind`` [2], ``fft_nu`` [2]
      - in
-     - window start, ``phi_c``, 0 for SSS or 1 to 3 for DMRS symbol, cell
-       ID mod 4; held by the FFT at ``fft_start``
+     - window start, ``phi_c``, phase offset of the input rotator (0 for
+       SSS), 0 for SSS or 1 to 3 for DMRS symbol, cell ID mod 4; held by
+       the FFT at ``fft_start``
    * - ``wb1_hold``
      - in
      - level; the lanes use WB1, so stage 1 must not start
@@ -317,9 +324,11 @@ Combiner (``ssb_combiner``)
    * - Signal
      - Dir
      - Meaning
-   * - ``comb_add``, ``burst`` [2], ``lead_drift`` [3]
+   * - ``comb_add``, ``comb_write``, ``burst`` [2], ``lead_drift`` [3]
      - in
-     - held: add (1) or clear (0); ``k``; ``d*`` for DMRS results
+     - held: add (1) or clear (0); write the banks (0 in a DMRS trial
+       pass, whose write-backs reach only the ranking); ``k``; ``d*`` for
+       DMRS results
    * - ``res_*``
      - in/out
      - results from the lane array; ``res_index`` 0 to 335 are SSS, DMRS
@@ -355,20 +364,22 @@ Ranking (``ssb_rank``)
      - pulses before a sweep (detect or track) and before the DMRS results
    * - ``rank_enable``, ``rank_slot`` [4], ``lmax8``
      - in
-     - compare SSS writes (low in the seed sweep); current candidate slot
+     - compare SSS writes (low in the seed sweep); current candidate slot,
+       or the phase step in a DMRS pass
    * - ``mw_a_*``, ``mw_b_*``
      - in
      - write-backs
    * - ``lead_slot`` [4], ``lead_h`` [9], ``lead_d`` [3], ``lead_mag`` [32]
      - out
      - SSS leader
-   * - ``dmrs_j`` [4], ``dmrs_mag`` [32]
+   * - ``dmrs_j`` [4], ``dmrs_mag`` [32], ``dmrs_step`` [3]
      - out
-     - DMRS leader
+     - DMRS leader and the phase step of its pass; the leader is kept over
+       the trial passes, and a later step never wins a tie
    * - ``send``, ``send_fields``
      - in
      - pulse with the packet fields that control owns (``found``, root,
-       timing, frequency, burst, final)
+       timing, frequency, burst, final, phase step)
    * - ``m_axis_*``, ``irq_set``
      - port/out
      - the result stream; ``sent`` pulses when beat 1 has moved
