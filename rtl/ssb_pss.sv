@@ -146,6 +146,8 @@ module ssb_pss
   logic [7:0]         look_ref_q;
   logic [15:0]        one_i;
   logic [15:0]        one_q;
+  logic [8:0]         quad_i [0:3];
+  logic [8:0]         quad_q [0:3];
   logic signed [13:0] acc_i [0:2];
   logic signed [13:0] acc_q [0:2];
   logic signed [13:0] hold_i [1:2];
@@ -592,15 +594,18 @@ module ssb_pss
     assign one_q[2 * lane +: 2] = {~look_ref_q[lane], look_ref_i[lane]};
   end
 
-  // Add every term and its carry in one sum, which synthesis builds as a single carry-save tree
-  always_comb begin
-    lanes_i = 10'd512;
-    lanes_q = 10'd512;
-    for (int k = 0; k < 16; k++) begin
-      lanes_i = lanes_i + 10'(term_i[k]) + 10'(one_i[k]);
-      lanes_q = lanes_q + 10'(term_q[k]) + 10'(one_q[k]);
-    end
+  // Add the terms in fours, then the four sums
+  // Keep the sums in fours, because over one sum of all sixteen the generic ABC pass of synthesis
+  // took 18 minutes on the whole block, where it otherwise takes seconds.
+  for (genvar k = 0; k < 4; k++) begin : g_quad
+    assign quad_i[k] = 9'(term_i[4 * k]) + 9'(term_i[4 * k + 1]) + 9'(term_i[4 * k + 2]) + 9'(term_i[4 * k + 3])
+                     + 9'(one_i[4 * k]) + 9'(one_i[4 * k + 1]) + 9'(one_i[4 * k + 2]) + 9'(one_i[4 * k + 3]);
+    assign quad_q[k] = 9'(term_q[4 * k]) + 9'(term_q[4 * k + 1]) + 9'(term_q[4 * k + 2]) + 9'(term_q[4 * k + 3])
+                     + 9'(one_q[4 * k]) + 9'(one_q[4 * k + 1]) + 9'(one_q[4 * k + 2]) + 9'(one_q[4 * k + 3]);
   end
+
+  assign lanes_i = 10'(quad_i[0]) + 10'(quad_i[1]) + 10'(quad_i[2]) + 10'(quad_i[3]) + 10'd512;
+  assign lanes_q = 10'(quad_q[0]) + 10'(quad_q[1]) + 10'(quad_q[2]) + 10'(quad_q[3]) + 10'd512;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
