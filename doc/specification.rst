@@ -273,7 +273,8 @@ the clamp is rarely reached. The model gives these figures, with
      - 18 dB or more
 
 At 10 dB the lag-one estimate is limited by noise, and this is a known limit
-of the engine (design review R3). On an odd ``T`` the references, which are
+of the engine (design review R3). In the model about 63% of even and 31% of
+odd starts at 10 dB leave a residual within 7 kHz. On an odd ``T`` the references, which are
 built for even pairs, keep about half the correlation magnitude, so the
 phase is noisier. The SSS search tolerates a residual up to about 7 kHz,
 and the DMRS decision holds over the same range through its phase-step
@@ -559,6 +560,13 @@ WB1. The testbench prints ``FIGURE candidate_cycles N``: the cycles from
 the first symbol-buffer read of the detect sweep to the last metric
 write-back of the seed sweep, divided by the number of sweeps (17 with a
 full candidate list). The goal is at most 2,050.
+
+The DMRS work of a burst follows its seed or track sweep, outside the
+candidate window. The eight trial passes and the DMRS pass take 27
+transforms of about 1,100 cycles each, about 30,000 cycles (250 us) a
+burst, where the DMRS pass alone took about 3,300. The testbench prints
+``FIGURE dmrs_cycles N`` from the ``DMRS_CYCLES`` register. A burst still
+ends long before the next one, 20 ms later at the default burst interval.
 
 The PSS correlator needs ``3 x 127 = 381`` products for each 1.92 Msps
 sample and makes eight a cycle, 48 cycles. At 3.84 Msps the capture has
