@@ -118,14 +118,19 @@ def spoil(path, kind, build):
 
 
 def window_power(report):
-    """Standard-cell and macro power of one window, in mW."""
+    """Standard-cell, clock network and macro power of one window, in mW.
+
+    The clock network (the Clock group of report_power) is part of the
+    standard cells.
+    """
     with open(report) as handle:
         groups = json.load(handle)
     total = groups["Total"]
     macro = groups["Macro"]
+    clock = groups["Clock"]
     pad = groups.get("Pad", {"internal": 0, "switching": 0, "leakage": 0, "total": 0})
     cells = {key: (total[key] - macro[key] - pad[key]) * 1e3 for key in ("internal", "switching", "leakage", "total")}
-    return cells, macro["total"] * 1e3
+    return cells, clock["total"] * 1e3, macro["total"] * 1e3
 
 
 def check(args, path, build):
@@ -201,13 +206,16 @@ def check(args, path, build):
         if not args.spef:
             say("parasitics estimated from placement, not extracted")
 
+        # Show the clock network within the cells, and the SRAMs apart
         powers = {}
-        print(f"{'state':<22}{'internal':>10}{'switching':>11}{'leakage':>10}{'cells':>10}{'macros':>10}  mW")
+        print(f"{'state':<22}{'internal':>10}{'switching':>11}{'leakage':>10}{'cells':>10}{'clock':>10}"
+              f"{'macros':>10}  mW")
         for name, label in STATES.items():
-            cells, macros = window_power(os.path.join(build, f"{name}_power.json"))
+            cells, clock, macros = window_power(os.path.join(build, f"{name}_power.json"))
             powers[name] = cells["total"]
             print(f"{label:<22}{cells['internal']:>10.3f}{cells['switching']:>11.3f}{cells['leakage']:>10.4f}"
-                  f"{cells['total']:>10.3f}{macros:>10.3f}")
+                  f"{cells['total']:>10.3f}{clock:>10.3f}{macros:>10.3f}")
+        say("cells include the clock network (clock); macros are the eight SRAMs, left out of the ratios")
 
         # Judge the ratios
         for name, limit in RATIOS.items():
