@@ -115,13 +115,31 @@ finish: eco
 	ln -sfn $(RESULTS)/6_final.v $(WORK)/final.v
 
 # Hand-off views
-# Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow corner's clock-to-output.
+# Each corner's SPEF is the extracted one with sign-off's capacitance scale
+# (slow 1.12, fast 0.88), as in clock-report, and that corner's Liberty is
+# written from it. Each timing view is written in a session of its own,
+# because with both corners loaded the fast view takes the slow corner's
+# clock-to-output.
+VIEWS = $(WORK)/views
 views: finish
-	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner; done
-	mkdir -p $(WORK)/views
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/$(DESIGN).lef \
-		$(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(SDC) $(WORK)/views/
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	abstract=1; \
+	for entry in slow:1.12 fast:0.88; do \
+		corner=$${entry%%:*}; scale=$${entry#*:}; spef=$(VIEWS)/$(DESIGN)_$$corner.spef; \
+		sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$$scale' PF/' $(RESULTS)/6_final.spef > $$spef; \
+		grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "views: no C_UNIT line scaled in $$spef" >&2; exit 1; }; \
+		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DIR=$(VIEWS) VIEW_ABSTRACT=$$abstract \
+			$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner; \
+		abstract=0; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+	for view in $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef \
+		$(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+		test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; \
+	done
+	ls -l $(VIEWS)
 
 count:
 	COUNT_OUT=$(WORK)/synth_units.txt yosys -q -c scripts/count_cells.tcl
