@@ -31,7 +31,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan place check-constraints cts route eco finish views count picture netlist-checks clock-report signoff ci clean
+.PHONY: cases synth floorplan place check-constraints cts route eco finish views read-views pin-table count picture netlist-checks clock-report signoff ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -140,6 +140,27 @@ views: finish
 		test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; \
 	done
 	ls -l $(VIEWS)
+
+# Read the views back as the chip does, at both corners, and fail at the end if either missed
+# The budgets are the specification's, and can be set on the command line.
+READ_CLK_NS ?= 8.51
+READ_PCLK_NS ?= 25
+READ_STREAM_IN_NS ?= 3.8
+READ_STREAM_OUT_NS ?= 4.3
+READ_APB_NS ?= 12.5
+read-views:
+	status=0; \
+	for corner in slow fast; do \
+		env VIEW_DIR=$(VIEWS) READ_OUT=$(WORK)/read_views READ_CORNER=$$corner READ_CLK_NS=$(READ_CLK_NS) \
+			READ_PCLK_NS=$(READ_PCLK_NS) READ_STREAM_IN_NS=$(READ_STREAM_IN_NS) READ_STREAM_OUT_NS=$(READ_STREAM_OUT_NS) \
+			READ_APB_NS=$(READ_APB_NS) $(OPENROAD) -exit -no_splash scripts/read_views.tcl | tee $(WORK)/read_views_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Pin table of the integration notes, from the abstract LEF of the run named in PIN_RUN
+pin-table:
+	test -n "$(PIN_RUN)" || { echo "pin-table: name the run that built the views in PIN_RUN" >&2; exit 1; }
+	python3 scripts/pin_table.py $(VIEWS)/$(DESIGN).lef --run $(PIN_RUN) --out doc/integration_pins.rst
 
 count:
 	COUNT_OUT=$(WORK)/synth_units.txt yosys -q -c scripts/count_cells.tcl
