@@ -15,21 +15,27 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a 3:2 rectangle. Its core area is the synthesized standard-cell
-area plus the macro area, divided by the starting utilization of 0.53. The
-cell area is taken without the buffers that ABC inserts, because the
-floorplan step removes them again. ``flow/floorplan.py`` reads both areas
-from the synthesized database, so the outline follows the RTL.
+The die is fixed at the outline frozen with the RTL, 2471.04 x 1651.86 um.
+The core is inset by 10.08 um on the left and right and by 11.34 um at the
+bottom and top, 2450.88 x 1629.18 um from (10.08, 11.34), which is whole
+sites (0.48 um) and rows (3.78 um). ``flow/floorplan.py`` places that die
+and reports the starting utilization that results: the synthesized
+standard-cell area, without the buffers that ABC inserts (the floorplan
+step removes them again), plus the macro area, over the core area. A
+netlist that no longer fits at a sensible utilization needs a new outline,
+and with it a new chip floorplan.
 
-With a core margin ``m`` of 10 um on every side and a core area ``C``, a die
-of height ``H`` and width ``1.5 H`` gives ``(1.5 H - 2m)(H - 2m) = C``, so
+The outline was derived at the RTL freeze as a 3:2 rectangle at a starting
+utilization of 0.53. With a core margin ``m`` of 10 um on every side and a
+core area ``C``, a die of height ``H`` and width ``1.5 H`` gives
+``(1.5 H - 2m)(H - 2m) = C``, so
 
 .. code-block:: text
 
    H = (5m + sqrt(m^2 + 6C)) / 3
 
-The core is then rounded up to whole sites (0.48 um) and rows (3.78 um).
-The synthesis of run r04 gives these figures:
+and the core was then rounded up to whole sites and rows. The synthesis of
+run r04 gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -140,150 +146,113 @@ pin placer spreads the pins within them after global placement.
 Horizontal pins are on Metal3 and vertical pins on Metal2. A port that
 matches no group stops the floorplan script.
 
+The positions of every pin in the abstract LEF are tabulated in the
+integration notes (Outline and pins).
+
 Clocking
 --------
 
-The clock enters at the lower-left corner, beside the capture channel. The
-plan is a trunk of strong buffers on the upper layers that carries ``clk``
-to taps near the middle of each region, where the unit gates sit, with
-clock tree synthesis building the subtrees below them. The SRAM clocks must
-lead their capture registers by about 0.4 ns, because the macros'
-write-side hold at the slow corner reaches 1 ns. Insertion delay must be at
-most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock pins.
+The clock enters at the lower-left corner, beside the capture channel. A
+trunk of strong buffers carries ``clk`` to taps near the middle of each
+region, where the unit gates sit, and the subtrees are built below them.
+The SRAM clocks should lead their capture registers by about 0.4 ns,
+because the macros' write-side hold at the slow corner reaches 1 ns.
+Insertion delay must be at most 2.7 ns and skew at most 0.6 ns across flops
+and SRAM clock pins. ``make cts`` builds the designed trunk, and
+``make cts CLOCK_TREE=stock`` selects the stock builder instead.
+
+Trunk
+~~~~~
 
 ``flow/clock_trunk.tcl`` builds the tree of ``clk`` ahead of the stock
-tree builder, which then builds only ``pclk``. A gate that drives a tree of
-its own at the far side of the block is what makes a cascade slow, so the
-script first copies every synthesized gate next to each group of up to
-six of its registers (within 40 um), so that no copy of the weak
-``sg13g2_slgcp_1`` drives more than about 35 fF, where its output reaches
-the 150 ps clock slew limit at the typical corner (with eight within 50 um,
-sign-off counted 2,280 clock pins over that limit in run r27). Every unit
-gate is copied next to each group of up to eight of its loads (within 100
-um), and a copy with more than three loads drives them through an
-``sg13g2_buf_4`` beside it, which is clocked only while the gate is open.
-Each copy's clock pin switches in every load state: with copies of up to
-three loads within 50 um, run r30's 1,592 copies drew 2.74 mW inside the
-cells in idle, and their clock pins loaded the 274 taps, which drew 4.75
-mW, of the 12.5 mW that the clock buffers and gates took. With groups of
-eight, run r38 made 719 copies, 533 buffers after them and 174 taps. The copies share the
-original gate's enable and SCE nets, which are buffered back to the fanout
-limit of 8. The clock port's sinks (gate copies, ungated flops and SRAM
-gates) are then grouped into taps of at most eight sinks of one gate depth
-within 250 um, each with an ``sg13g2_buf_4``. A spine of ``sg13g2_buf_16``
-runs along the clock port's row, with ribs up and down at every 150 um
-column of taps, and every tap is reached along a shortest path. The spine
-and rib nets get a rule of double width and spacing (``clock_trunk``),
-which the balance and global routing use; detailed routing routes them at
-the default rule (see below). Pads then bring every tap, and every early
-sink within a tap, to the latest arrival at the registers, and the SRAM
-taps to 0.35 ns before it. A pad ahead of the gates is clocked in every
-load state: in run r28, 2,743 ``sg13g2_buf_4`` pads of about 0.13 ns, all
-ahead of the gates, drew about 13 mW at the typical corner, where r27's
-clock network took 16.5 of its 16.9 mW in idle. The pads are therefore
-delay cells, the longest first: ``sg13g2_dlygate4sd3_1`` (0.60 ns at the slow
-corner for 5.2 uW at the typical one), ``sg13g2_dlygate4sd1_1`` (0.24 ns,
-3.1 uW) and ``sg13g2_buf_1`` (0.12 ns, 1.7 uW), whose delays scale from
-the fast to the slow corner as a buffer's do (2.3 to 2.4 times). A tap's
-chain goes ahead of its buffer, which keeps driving the group. A sink that
-is a gate of registers (not of an SRAM) takes its chain after the gate,
-where it is clocked only while the gate is open; other sinks take it ahead.
-Each of three rounds measures the arrivals and aims at 90% of what is
-missing, whole cells of the longer kinds first. In run r29, with every
-sink's chain ahead of its sink, this made 179, 282 and 2,301 cells of the
-three kinds, with the taps from 2.741 to 2.882 ns and the sinks from 2.776
-to 2.931 ns by the placement estimate. By ``report_power`` per instance in
-the idle window of that tree, the pads took 7.6 mW (4.4 mW in the sinks'
-chains), the 273 tap buffers 4.2 mW, the clock pins of the 5,124 gate
-copies 3.1 mW and the spine and ribs 2.1 mW, of 17.5 mW. With the sinks'
-chains after their gates, on the same placement, the tree's idle power
-fell from 28.9% to 23.0% of the sweep's by ``scripts/power_states.py``
-with placement estimates. The taps, the tap buffers and the unit gate
-copies' clock pins stay clocked in every state.
+tree builder, which then builds only ``pclk``. It takes these steps:
 
-``make clock-report`` measures the rising arrival at every ``clk`` flop and
-SRAM clock pin at both corners (``scripts/clock_tree.tcl``):
+#. Copy every synthesized gate next to each group of up to six of its
+   registers (within 40 um). A copy of the weak ``sg13g2_slgcp_1`` must
+   drive no more than about 35 fF, where its output reaches the 150 ps
+   clock slew limit at the typical corner.
+#. Copy every unit gate next to each group of up to eight of its loads
+   (within 100 um). A copy with more than three loads drives them through
+   an ``sg13g2_buf_4`` beside it, which is clocked only while the gate is
+   open. The copy's own clock pin switches in every load state, which is
+   why the groups are large.
+#. Share the original gate's enable and SCE nets among its copies. Each
+   enable is followed up to its logic driver, and one tree of its own is
+   built for the gate enable pins below it, with leaves of up to eight pins
+   within 100 um.
+#. Group the clock port's sinks (gate copies, ungated flops and SRAM
+   gates) into taps of at most eight sinks of one gate depth within
+   250 um, each with an ``sg13g2_buf_4``.
+#. Run a spine of ``sg13g2_buf_16`` along the clock port's row, with ribs
+   up and down at every 150 um column of taps, and reach every tap along a
+   shortest path. The spine and rib nets get a rule of double width and
+   spacing (``clock_trunk``), which the balance and global routing use.
+   Detailed routing routes them at the default rule (Routing, below).
+#. Pad every tap, and every early sink within a tap, to the latest arrival
+   at the registers, and the SRAM taps to 0.35 ns before it.
+
+The pads are delay cells, because a pad ahead of the gates is clocked in
+every load state. The longest go first:
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree (run)
-     - Insertion, skew slow (ns)
-     - Insertion, skew fast (ns)
-     - Setup WNS after repair (ns)
-   * - stock builder (r10)
-     - 4.581, 0.871
-     - 2.386, 0.456
-     - -0.02
-   * - trunk (r12)
-     - 2.608, 0.528
-     - 1.344, 0.408
-     - -0.566
-   * - trunk with rebuilt enable trees (r13)
-     - 2.604, 0.524
-     - 1.344, 0.409
-     - 0.00
+   * - Cell
+     - Delay, slow corner
+     - Power, typical corner
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.60 ns
+     - 5.2 uW
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.24 ns
+     - 3.1 uW
+   * - ``sg13g2_buf_1``
+     - 0.12 ns
+     - 1.7 uW
 
-The trunk is padded with placement estimates of its wires. Extracted after
-routing (run r27), the flops spread from 2.022 to 2.722 ns at the slow
-corner and the SRAM clock pins reached 1.798 ns: the extracted wires do
-not keep the balance that the estimates gave. The post-route repair
-therefore balances the tree again with the extracted parasitics
-(``flow/clock_trim.tcl``). Its target is the lowest arrival that every tap
-can reach by losing the pads ahead of its buffer, or the median flop where
-that is lower. A round first brings each tap's registers, and its SRAM
-clock pins less a lead of 0.25 ns, to the target by taking out pads ahead
-of the tap buffer, the longest first while each brings the tap nearer.
-A tap that drives gates alone loses every pad ahead of it in the first
-round, since those pads are clocked in every load state (in r30's idle
-window its 848 tap pads drew 2.6 of the 12.5 mW that the clock buffers and
-gates took). Once no tap moves, a round centres the registers of every
-gate below a tap on the target, taking out pads ahead of that gate or
-after it, or adding a chain after it, where it is clocked only while the
-gate is open: delay cells, the longest first (``sg13g2_dlygate4sd3_1`` for
-0.60 ns, ``sg13g2_dlygate4sd1_1`` for 0.24 ns), ``sg13g2_buf_1`` for the
-rest, and an ``sg13g2_buf_1`` (``sg13g2_buf_2`` for more than two loads)
-to drive the loads. Every SRAM that leads the target by more than about
-0.25 ns gets such a chain after its gate. The registers that hang
-on a tap buffer with no gate between are padded together ahead of them
-when they lead: in run r36 the four on ``clock_tap_81`` sat at 2.005 ns,
-0.6 ns ahead of the target, and broke sign-off's port skew. New pads are
-put by their loads and legalized before the next round measures. The trim
-runs in the first two rounds of the post-route repair: the first measures
-its new pads by their placement estimates, which left the routed flops of
-run r36 up to 0.3 ns from what it had read, and the second measures them
-on the first round's extracted wires. In run r29,
-whose trim grouped registers below the nearest pad, put new pads at the
-driver and measured them before legalization, the pads came out 0.23 to
-0.28 ns each once routed, against the 0.12 ns measured, and the routed
-flops spread from 2.035 to 2.974 ns at the slow corner. In run
-r29 the extracted tree had the near taps' registers at up to 3.318 ns and
-the far taps' from 2.139 ns, because the pads ahead of the near taps came
-out slower than estimated; six rounds (a target of 2.377 ns) took out 502
-pads and added 1,103, and left the flops from 2.246 to 2.577 ns and the
-SRAM pins from 2.073 ns (the changed nets with placement estimates). On r27, four rounds took out 477 pads and added
-314, and left the flops from 2.137 to 2.568 ns and the SRAM pins from
-2.078 ns (the changed nets with placement estimates).
-Runs r26 and the first build of r27 extracted a tree that looked about
-0.5 ns faster, because the trunk named each buffer's output net after the
-buffer and the SPEF reader took the nets' internal nodes for missing pins
-of those buffers (STA-1652), dropping their resistance. The post-route
-extraction now renames such nets first (``flow/extract.tcl``).
-The lead is short of the planned 0.4 ns, because with 0.4 ns the SRAM pins
-alone would take the skew to its limit.
+Their delays scale from the fast to the slow corner as a buffer's do (2.3
+to 2.4 times). A tap's chain goes ahead of its buffer, which keeps driving
+the group. A sink that is a gate of registers (not of an SRAM) takes its
+chain after the gate, where it is clocked only while the gate is open, and
+other sinks take it ahead. Each of three rounds measures the arrivals by
+placement estimates and aims at 90% of what is missing, whole cells of the
+longer kinds first. The taps, the tap buffers and the unit gate copies'
+clock pins stay clocked in every state.
 
-The stock builder builds the root tree, each unit gate's tree and each
-synthesis gate's tree one below the other. The trunk meets both limits. In
-r12 it lost setup, because every enable net of a copied gate was buffered
-again on top of the buffers that placement had put in, and ``scan_en``
-reached the last copies through a dozen buffers. The script now follows
-each enable up to its logic driver and builds one tree of its own for the
-gate enable pins below it (leaves of up to eight pins within 100 um), which
-lets repair reach the data paths (r13). The SRAM taps lead the mean flop
-arrival by 0.34 ns at the slow corner, short of the planned 0.4 ns because
-the SRAMs at the top right cannot be reached earlier. The trunk is the
-default of ``make cts``, and ``make cts CLOCK_TREE=stock`` selects the stock
-builder.
+Trim after routing
+~~~~~~~~~~~~~~~~~~
+
+The extracted wires do not keep the balance that the placement estimates
+gave, so the post-route repair balances the tree again with the extracted
+parasitics (``flow/clock_trim.tcl``). Its target is the lowest arrival that
+every tap can reach by losing the pads ahead of its buffer, or the median
+flop where that is lower. A round takes these steps:
+
+#. Bring each tap's registers, and its SRAM clock pins less a lead of
+   0.25 ns, to the target by taking out pads ahead of the tap buffer, the
+   longest first while each brings the tap nearer. A tap that drives gates
+   alone loses every pad ahead of it in the first round, since those pads
+   are clocked in every load state.
+#. Once no tap moves, centre the registers of every gate below a tap on the
+   target, by taking out pads ahead of that gate or after it, or by adding
+   a chain after it: delay cells, the longest first, ``sg13g2_buf_1`` for
+   the rest, and an ``sg13g2_buf_1`` (``sg13g2_buf_2`` for more than two
+   loads) to drive the loads.
+#. Give every SRAM that leads the target by more than about 0.25 ns such a
+   chain after its gate.
+#. Pad the registers that hang on a tap buffer with no gate between,
+   together ahead of them, when they lead.
+#. Put the new pads by their loads and legalize them before the next round
+   measures.
+
+The trim runs in the first two rounds of the post-route repair. The first
+measures its new pads by their placement estimates and the second on the
+first round's extracted wires. The SRAM lead is short of the planned
+0.4 ns, because with 0.4 ns the SRAM pins alone would take the skew to its
+limit.
+
+Clock gates
+~~~~~~~~~~~
 
 Clock gates come from three places, and every one is an
 ``sg13g2_slgcp_1`` with its SCE pin on ``scan_en``:
@@ -294,6 +263,23 @@ Clock gates come from three places, and every one is an
   with a common enable (Yosys ``clockgate``, run just ahead of flop
   mapping);
 * none from OpenROAD, whose gating pass does not run with two corners.
+
+As built
+~~~~~~~~
+
+``make clock-report`` measures the rising arrival at every ``clk`` flop and
+SRAM clock pin at both corners (``scripts/clock_tree.tcl``), with the
+extracted SPEF scaled to each corner. On run r40's final database (the
+block is not yet signed off at its final form):
+
+.. code-block:: text
+
+   clock: corner slow, flops from 1.847 to 2.495 ns, SRAM pins from 1.890 to 2.242 ns
+   clock: insertion delay 2.495 ns (limit 2.7), skew 0.648 ns (limit 0.6)
+   clock: corner fast, insertion delay 1.136 ns (limit 2.7), skew 0.328 ns (limit 0.6)
+
+The tree has 719 unit gate copies, 533 buffers after them and 174 taps
+(run r38's tree step, which r40 repaired).
 
 Power grid
 ----------
@@ -432,21 +418,21 @@ Scan
 ``scan_replace`` turns every flop into its scan twin right after the
 floorplan, because on this platform it fails once the power grid exists.
 After global placement ``flow/stitch.tcl`` connects every SCE pin to
-``scan_en`` and stitches eight chains by location, from ``scan_in[i]`` to
-``scan_out[i]``. The chains run through the core flops first and end with
-the ``pclk`` flops, so exactly one chain steps from ``clk`` to ``pclk``.
-A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>``) is put
-in at that step, beside the last ``clk`` flop. Its GATE_N is on that flop's
-clock net, so it is transparent while the clock is low and passes the bit
-launched on the rising edge half a cycle later. Its RESET_B is tied high. A flop whose
-output feeds only the data input of another flop is kept directly ahead of
-it, so that a synchronizer's first stage feeds its second stage and nothing
-else, and no chain ends on a first stage. Such a run of flops stays whole,
-so each chain ends at the run boundary nearest its share of the flops.
-Filling each chain up to its share first left the chains of run r29 from
-1,376 to 1,419 flops, a spread of 43 against the 28 (2%) that the scan
-check allows; on the same placement the nearest boundary gives 1,397 to
-1,407.
+``scan_en`` and stitches eight chains by location, band by band, from
+``scan_in[i]`` to ``scan_out[i]``. The chains run through the core flops
+first and end with the ``pclk`` flops, so exactly one chain steps from
+``clk`` to ``pclk``. A lockup latch (``sg13g2_dllrq_1``, named
+``scan_lockup_<chain>``) is put in at that step, beside the last ``clk``
+flop. Its GATE_N is on that flop's clock net, so it is transparent while
+the clock is low and passes the bit launched on the rising edge half a
+cycle later. Its RESET_B is tied high.
+
+A flop whose output feeds only the data input of another flop is kept
+directly ahead of it, so that a synchronizer's first stage feeds its
+second stage and nothing else, and no chain ends on a first stage. Such a
+run of flops stays whole, so each chain ends at the run boundary nearest
+its share of the flops. The scan check allows a spread of 2% of the chain
+length (28 flops), and r40's chains hold 1,397 to 1,407.
 
 Routing
 -------
@@ -480,16 +466,10 @@ column vertically needs one of about 220 TopMetal1 tracks (239 over the
 ``scripts/macro_crossings.py`` counts the nets that have pins both below
 and above a macro within its width. Keep every macro under that figure.
 
-The scan chains decide most of it. Stitched band by band, they cross each
-macro column at most 121 times (WB1), the units' own nets a few dozen more,
-and global routing of the whole design with its tree ends without overflow
-in 20 seconds, with 5.49 m of wire (run r25). Until commit ``20a5870``
-``flow/stitch.tcl`` sorted the flops by x first, so every chain ran across
-the die at random heights, and 824 of the 946 nets across WB1 were scan
-connections. That placement left 11,399 of overflow after ten extra
-iterations, over WB1 and MB2, and 181,645 violations after two detailed
-routing passes (runs r10 and r21). The floorplan changes tried against it
-(runs r11 and r14 to r19) were aimed at the units and did not help.
+The scan chains decide most of the crossings. Stitched band by band, they
+cross each macro column at most 121 times (WB1), and the units' own nets
+add a few dozen more (run r25). Chains sorted across the die instead
+crowd the macro columns until global routing overflows.
 
 With no overflow, the flow repairs design rules and timing on the
 global-route parasitics and repairs antennas at global routing, and
@@ -499,8 +479,15 @@ stock tree builder puts a wide rule on 739 of its nets, which global routing
 disables one at a time when it meets overflow, with a new round of
 iterations for each (GRT-0273, run r10). ``flow/fastroute.tcl`` drops those
 rules before global routing and keeps only the rule of the designed trunk,
-whose balance was computed with it. With the chains in band order the trunk
-routes globally with its rule and no overflow (run r25).
+whose balance was computed with it. With the chains in band order the
+trunk routes globally with its rule and no overflow (run r25).
+
+The route stage takes the ``clock_trunk`` rule off the trunk's nets just
+before detailed routing (``flow/pre_detail_route.tcl``). The detailed
+router's later passes over existing routes of that rule left trunk nets
+open without reporting them (runs r27 and r28), and no net of the default
+rule was found open. The trim after routing balances the narrower wires as
+extracted. This is the ``trunk-rule`` row of ``signoff/pending``.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
@@ -554,44 +541,38 @@ long for 383 um between its pins, loaded an ``sg13g2_o21ai_1`` with 250 fF
 at sign-off, 3.7 ns of slew and the worst setup path, after the repair at
 global routing had met timing on its estimate.
 
+
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 
-``make eco`` repairs the routed database with ``flow/eco.tcl`` before the
-finish stage. Repair at global routing sees the global route's parasitics,
-and the nets that its own buffers push into a detour are routed again at
-its end without another timing check. The FFT's operand paths, whose
-cells sit in the channels on both sides of SB1 and WB0, then missed setup
-by 2.2 ns once extracted (run r26), where global routing had reported
-+0.003 ns.
+``make eco`` repairs the routed database before the finish stage. Repair
+at global routing sees the global route's parasitics, and the nets that its
+own buffers push into a detour are routed again at its end without another
+timing check, so only a repair on extracted wires holds at sign-off (run
+r26).
 
-It runs ``ECO_ROUNDS`` rounds (three). In each, ``flow/extract.tcl`` gives every net that
-carries an instance's name a name of its own (the SPEF reader would drop
-such a net's internal nodes), writes that database, and extracts the
-routed wires with the platform's extraction rules in a session of its own.
-It also writes a copy of the SPEF for each repair corner, with the
-capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
-the fast one). On r30's GDS the flow's unscaled SPEF read +0.243 ns on the
-worst setup path where sign-off read -0.300 ns; with the scaled copies the
-repair reads -0.290 ns (run r31). ``flow/eco.tcl`` then loads the renamed
-database, reads each corner's copy with ``read_spef -corner`` and:
+It runs ``ECO_ROUNDS`` rounds (three). In each, ``flow/extract.tcl`` gives
+every net that carries an instance's name a name of its own, because the
+SPEF reader would take the net's internal nodes for pins of that instance
+and drop them (STA-1652). It writes that database and extracts the routed
+wires with the platform's extraction rules in a session of its own, since
+the extractor reorders the database's wires and the detailed router stops
+on the reordered wires as slanted segments (DRT-1010). It also writes a
+copy of the SPEF for each repair corner, with the capacitance scaled as
+sign-off scales it (1.12 at the slow corner, 0.88 at the fast one).
+``flow/eco.tcl`` then loads the renamed database, reads each corner's copy
+with ``read_spef -corner`` and:
 
 #. brings the clock nets under the clock slew bound
    (``flow/clock_slew.tcl``, below), ahead of the trim and again before the
    repairs;
-#. trims the clock arrivals (every round but the last,
-   ``flow/clock_trim.tcl``, described under Clocking): the first round
-   measures its new pads by their placement estimates, the second by the
-   first round's extracted wires;
+#. trims the clock arrivals (every round but the last, Clocking above);
 #. records every cell as the clock steps left it, so that the legalization
    below moves none of them;
 #. buffers every scan port that meets a flop or logic directly (first
-   round only, ``flow/port_buffers.tcl``): the chains are stitched after
-   the flow buffers its ports, and sign-off found nine such ports in run
-   r27. The buffers are made after the record, so that the legalization
-   takes them off the ports at the die's edge (in run r36 they stayed
-   below the first row, and the final report's supply check stopped on
-   them);
+   round only, ``flow/port_buffers.tcl``), because the chains are stitched
+   after the flow buffers its ports. The buffers are made after the record,
+   so that the legalization takes them off the ports at the die's edge;
 #. repairs slew, capacitance and fanout, then setup, then hold with a
    margin of 0.05 ns;
 #. drives every net still over the slew or capacitance limit by an
@@ -603,31 +584,27 @@ database, reads each corner's copy with ``read_spef -corner`` and:
    route after each repair, then fills again.
 
 The last round repairs only if setup, hold, slew or capacitance is still
-missed.
+missed. The resizer needs placement estimates to buffer a net, so they are
+made before the extracted parasitics are read over them.
 
 After each read of the SPEF, every net that it lacks or covers only in
 part (``report_parasitic_annotation -report_unannotated``) gets a
 placement estimate at both corners (``est::estimate_parasitic_net``), and
 the delays are found again. With two corners loaded, ``read_spef -corner``
 keeps a store of parasitics for each corner and drops every estimate made
-before the first such read, so the trim's pads and every renamed net had
-carried no wire at all: in run r35 a register behind its pads read 2.65 ns
-in the trim and 4.24 ns once routed, and r31's tree reached 4.204 ns. Pin
-slews read by property also kept their values from before the last edits
-until the delays were found again, so the slew repair of r31's second
-round had sized the same drivers up pass after pass.
+before the first such read, so without this step the trim's pads and every
+renamed net would carry no wire at all. Pin slews read by property also
+keep their values from before the last edits until the delays are found
+again.
 
 A net that routing takes round an SRAM can carry ten times the wire of its
-placement estimate (in r31 ``u_comb.u_rotator_a.out_i[14]`` lay 253 um from
-its ``sg13g2_xnor2_1`` driver on 241 fF of wire, with 2.9 ns of slew
-against 2.507 ns), and ``repair_design``, which buffers by the estimate,
+placement estimate, and ``repair_design``, which buffers by the estimate,
 leaves it as it is. After the timing repairs, each net that still breaks
 the slew or capacitance limit therefore gets an ``sg13g2_buf_8`` beside its
-driver, which takes every load; it is made in odb, because
-``insert_buffer`` stops with a segmentation fault on this flat database.
-Made ahead of the timing repairs, such buffers stopped the incremental
-global route inside ``repair_timing`` (GRT-0703, run r35). In run r36 ten
-nets got one, and sign-off found no pin over either limit.
+driver, which takes every load. It is made in odb, because
+``insert_buffer`` stops with a segmentation fault on this flat database,
+and after the timing repairs, because made ahead of them it stops the
+incremental global route inside ``repair_timing`` (GRT-0703).
 
 Sign-off bounds the clock slew at 150 ps at the typical corner, which the
 repair does not load. Over r30's 5,700 clock nets, with sign-off's SPEF of
@@ -640,83 +617,52 @@ copy on the same clock, enable and test enable nets taking the half of the
 loads further from it, or, where its clock net already has eight loads, is
 followed by an ``sg13g2_buf_4``. Whenever the repair or the trim changes a
 net's pins, it renames the net, so that the extracted parasitics read
-again do not bring back the net's old wire. With these steps sign-off
-found no clock pin over the bound in run r31, where r30 had 60.
+again do not bring back the net's old wire.
 
-In run r27 the second round repaired 35 setup and 389 hold
-endpoints, and its detailed routing then stopped after four passes on 26
-nets of the trunk (spine and ribs) with pins that it had left open
-(DRT-0206, checkConnectivity). The first round itself left 30 trunk nets open, in
-two to four pieces each, although its router reports no violation and no
-open: sign-off finds them in the routing, LVS and parasitic checks of r27.
-Detailed routing alone on the route stage's database, with no repair,
-breaks them too: two passes (1,102 violations each) leave every net whole,
-and nine passes, which end with no violation, leave 41 of the trunk's nets
-in pieces and no other net. The router's later passes over the existing
-routes of the nets with the ``clock_trunk`` non-default rule are therefore
-the cause, and the route stage, which routes them from their guides in
-four passes, is not affected. In run r28 the check below found 36 trunk
-nets open after the repair, and its two reroutes left 11 and then 33, so
-routing a few such nets again among routed neighbours does not mend them.
-No net of the default rule was found open in r27 or r28. The route stage
-therefore takes the rule off the trunk's nets just before detailed routing
-(``flow/pre_detail_route.tcl``), and the trim after routing balances the
-narrower wires as extracted.
-
-The stage therefore ends with a check of its own result. ``flow/extract.tcl``
+The stage ends with a check of its own result. ``flow/extract.tcl``
 extracts the repaired database, and ``scripts/spef_opens.py`` builds each
 net's resistor graph from the SPEF and lists every net whose pins fall into
-more than one part (on r27's sign-off SPEF it lists the same 30 trunk nets
-that sign-off found open). The open nets lose their wires and are routed
-again from their guides in four passes at most (``flow/reroute.tcl``),
-with antenna repair and fill after; the check then runs again, up to
+more than one part. The open nets lose their wires and are routed again
+from their guides in four passes at most (``flow/reroute.tcl``), with
+antenna repair and fill after. The check then runs again, up to
 ``ECO_REROUTES`` (2) times, and the stage fails if a net is still open.
-On r27's repaired database, the 45 trunk nets routed again this way came
-out whole, with 13 Metal2 markers left (11 spacing, 2 shorts, at the rule's
-double-width wires next to tap buffer pins), after 1,701, 272, 210 and 13
-violations in the four passes. ``flow/eco_final.tcl`` then deletes the
-SRAM obstructions and writes the database for the finish stage.
-The
-extractor reorders the wires of the database it runs on, and the detailed
-router stops on the reordered wires as slanted segments (DRT-1010), which
-is why extraction has a session of its own. The resizer needs placement
-estimates to buffer a net, so they are made before the extracted
-parasitics are read over them.
+``flow/eco_final.tcl`` then deletes the SRAM obstructions and writes the
+database for the finish stage.
+
+Unit fences
+~~~~~~~~~~~
 
 The placer's regions cannot hold a unit in this block as they stand,
 because global placement takes every placement blockage of the block, the
 eight macro halos included, from each region's area (GPL-0017), and places
 a region over the bounding box of its boxes. ``scripts/unit_fences.py``
-works around both for global placement only (run r24). It lifts the halos,
-gives each unit a group, and covers the rest of each group's bounding box
-with fixed blockers of its own. ``flow/fence_release.tcl`` restores the
-halos ahead of the scan stitching, and ``scripts/fence_place.sh`` runs the
-place stage that way. The fences are not part of the flow, because with the
+works around both for global placement only. It lifts the halos, gives
+each unit a group, and covers the rest of each group's bounding box with
+fixed blockers of its own. ``flow/fence_release.tcl`` restores the halos
+ahead of the scan stitching, and ``scripts/fence_place.sh`` runs the place
+stage that way. The fences are not part of the flow, because with the
 chains in band order the stock placement has no overflow, and the fences
-cost 0.78 ns of setup slack and 18% of the wire length.
+cost 0.78 ns of setup slack and 18% of the wire length (run r24).
 
 Known faults of the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The trim measures its new pads, and every net whose pins it changes, by
-  placement estimates. In run r36 the routed flops came out up to 0.3 ns
-  from what the trim had read; the second trim, on the first round's
-  extracted wires, narrowed r40's tree from 1.741 to 2.631 ns to 1.847 to
-  2.495 ns, but on r31's tree, whose taps each carry up to eight unit gate
-  copies, it widened it (run r39: 2.003 to 3.014 ns).
+  placement estimates. The second trim, on the first round's extracted
+  wires, corrects most of that on a tree of light taps (run r40), but it
+  widened a tree whose taps each carry up to eight unit gate copies (run
+  r39).
 - The second trim pads only the registers whose clock net the tap buffer
-  drives, so two registers that the first round had padded
-  (``u_ctrl.lanes_start`` and ``u_ctrl.gate_lanes``) stayed 0.37 ns ahead
-  of its target in r40, and set the tree's skew at 0.648 ns against 0.6 ns.
-  Grouped by their own net instead (run r41, not in the flow), they joined
-  the rest, and the skew of the second round's routed tree fell to 0.623
-  ns, set then by the first registers of unit gate copies whose groups
-  span about 0.6 ns; the trim centres each unit copy's group on the
-  target, and balancing the register gates inside a group is not built.
+  drives, so registers that the first round had padded can stay ahead of
+  the target. In run r40 two such registers (``u_ctrl.lanes_start`` and
+  ``u_ctrl.gate_lanes``) set the skew at 0.648 ns against 0.6 ns (the
+  ``clock-tree`` row of ``signoff/pending``). Grouping them by their own
+  net (run r41, not in the flow) leaves the skew at 0.624 ns, set by the
+  register gates inside unit gate copies' groups, which the trim does not
+  balance against each other.
 - The SRAM clock pins lead the mean flop by 0.16 ns at the slow corner in
-  r40, where the plan asks for about 0.4 ns; the trim aims them 0.25 ns
-  ahead of its target, and the skew limit, which counts them with the
-  flops, leaves no room for more.
+  run r40, where the plan asks for about 0.4 ns. The skew limit, which
+  counts them with the flops, leaves no room for more.
 
 Running the flow
 ----------------
@@ -754,7 +700,23 @@ so dates would start the whole flow again.
    * - ``make eco``
      - the post-route repair (``flow/eco.tcl``) on the routed database
    * - ``make finish``
-     - ``final.odb`` and ``final.gds``
+     - ``final.odb``, ``final.gds`` and ``final.v``
+   * - ``make views``
+     - the hand-off views in ``build/iddingsite_ssb/views``: each corner's
+       SPEF scaled as at sign-off and its Liberty written from it
+       (``scripts/write_views.tcl``), the abstract LEF, GDS, netlist and
+       the SDC of both modes
+   * - ``make read-views``
+     - the views read back as the chip does (``scripts/read_views.tcl``):
+       pins on their edges and layers, and the port budgets at both
+       corners; ``READ_STREAM_IN_NS`` and the other ``READ_*`` variables
+       change a budget
+   * - ``make pin-table PIN_RUN=<run>``
+     - the pin table of the integration notes from the abstract LEF
+       (``scripts/pin_table.py``)
+   * - ``make clock-report``
+     - insertion delay and skew of ``CHECK_TREE``, with ``CHECK_SPEF``
+       scaled to each corner
    * - ``make count``
      - cells by unit after synthesis (``scripts/count_cells.tcl``, with the
        hierarchy kept) and after placement (``scripts/count_placed.py``,
@@ -782,13 +744,13 @@ The flow stops on any of these faults:
 
 ``make ci`` runs the sign-off checks of the lock, the design files, the
 testbench, the mutants and coverage, the flow through placement, the early
-sign-off run on the placed database, and ``scripts/check_floorplan.py``. That script holds the placed
-design and the flow settings to the plan that ``flow/floorplan.py`` wrote:
-the starting utilization within one point, the die aspect within 1%, each
-macro within 1 um of its planned place and in its planned orientation, no
-cell inside a macro halo, each port on its planned edge, signal routing
-from Metal2 to TopMetal1 with no supply wire above TopMetal1, and every scan
-flop on ``scan_en`` with a flop driving every ``scan_out``. With
-``--self-test`` it plants a wrong orientation, a cell in a halo and a pin on
-the wrong edge in a copy of the database and passes only if all three are
-reported.
+sign-off run on the placed database, and ``scripts/check_floorplan.py``.
+That script holds the placed design and the flow settings to the plan that
+``flow/floorplan.py`` wrote: the starting utilization within one point, the
+die aspect within 1%, each macro within 1 um of its planned place and in
+its planned orientation, no cell inside a macro halo, each port on its
+planned edge, signal routing from Metal2 to TopMetal1 with no supply wire
+above TopMetal1, and every scan flop on ``scan_en`` with a flop driving
+every ``scan_out``. With ``--self-test`` it plants a wrong orientation, a
+cell in a halo and a pin on the wrong edge in a copy of the database and
+passes only if all three are reported.

@@ -365,3 +365,216 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - \-
      - \-
+   * - `r40 views <r40_views_read_back.rst>`_
+     - r40's views built again with a SPEF and Liberty for each sign-off
+       corner and read back: every pin on its edge, every port within its
+       budget at both corners
+     - +0.800 (read-back, result outputs)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+How the clock tree, the repair and the routing came about
+---------------------------------------------------------
+
+The physical guide describes the design as built. These are the findings
+behind it, by topic, with the runs that made them. Each run's own record
+has its report lines.
+
+Trees compared before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` on the clock tree stage's database, with placement
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (run)
+     - Insertion, skew slow (ns)
+     - Insertion, skew fast (ns)
+     - Setup WNS after repair (ns)
+   * - stock builder (r10)
+     - 4.581, 0.871
+     - 2.386, 0.456
+     - -0.02
+   * - trunk (r12)
+     - 2.608, 0.528
+     - 1.344, 0.408
+     - -0.566
+   * - trunk with rebuilt enable trees (r13)
+     - 2.604, 0.524
+     - 1.344, 0.409
+     - 0.00
+
+The stock builder builds the root tree, each unit gate's tree and each
+synthesis gate's tree one below the other. In r12 the trunk lost setup,
+because every enable net of a copied gate was buffered again on top of the
+buffers that placement had put in, and ``scan_en`` reached the last copies
+through a dozen buffers. Following each enable up to its logic driver and
+building one tree of its own for the gate enable pins below it let repair
+reach the data paths (r13). In r13 the SRAM taps led the mean flop arrival
+by 0.34 ns at the slow corner, short of the planned 0.4 ns, because the
+SRAMs at the top right cannot be reached earlier.
+
+Gate copies and pads
+~~~~~~~~~~~~~~~~~~~~
+
+With synthesized gates copied for up to eight registers within 50 um,
+sign-off counted 2,280 clock pins over the 150 ps clock slew limit in run
+r27, which led to groups of six within 40 um. With unit gate copies of up
+to three loads within 50 um, run r30's 1,592 copies drew 2.74 mW inside
+the cells in idle, and their clock pins loaded the 274 taps, which drew
+4.75 mW, of the 12.5 mW that the clock buffers and gates took. With groups
+of eight within 100 um and a buffer after each, run r38 made 719 copies,
+533 buffers after them and 174 taps.
+
+A pad ahead of the gates is clocked in every load state. In run r28,
+2,743 ``sg13g2_buf_4`` pads of about 0.13 ns, all ahead of the gates, drew
+about 13 mW at the typical corner, where r27's clock network took 16.5 of
+its 16.9 mW in idle, so the pads became delay cells. In run r29, with
+every sink's chain ahead of its sink, the tree step made 179, 282 and 2,301
+cells of the three kinds, with the taps from 2.741 to 2.882 ns and the
+sinks from 2.776 to 2.931 ns by the placement estimate. By
+``report_power`` per instance in the idle window of that tree, the pads
+took 7.6 mW (4.4 mW in the sinks' chains), the 273 tap buffers 4.2 mW, the
+clock pins of the 5,124 gate copies 3.1 mW and the spine and ribs 2.1 mW,
+of 17.5 mW. With the sinks' chains after their gates, on the same
+placement, the tree's idle power fell from 28.9% to 23.0% of the sweep's
+by ``scripts/power_states.py`` with placement estimates. In r30's idle
+window the 848 pads ahead of gate-only taps drew 2.6 of the 12.5 mW that
+the clock buffers and gates took, which is why the trim now takes them out.
+
+Trim after routing
+~~~~~~~~~~~~~~~~~~
+
+Extracted after routing (run r27), the padded trunk's flops spread from
+2.022 to 2.722 ns at the slow corner and the SRAM clock pins reached
+1.798 ns: the extracted wires did not keep the balance that the estimates
+gave. On r27, four rounds of the first trim took out 477 pads and added
+314, and left the flops from 2.137 to 2.568 ns and the SRAM pins from
+2.078 ns (the changed nets with placement estimates). In run r29 the
+extracted tree had the near taps' registers at up to 3.318 ns and the far
+taps' from 2.139 ns, because the pads ahead of the near taps came out
+slower than estimated. Six rounds (a target of 2.377 ns) took out 502 pads
+and added 1,103, and left the flops from 2.246 to 2.577 ns and the SRAM
+pins from 2.073 ns. That trim grouped registers below the nearest pad, put
+new pads at the driver and measured them before legalization; the pads
+came out 0.23 to 0.28 ns each once routed, against the 0.12 ns measured,
+and the routed flops spread from 2.035 to 2.974 ns at the slow corner.
+
+In run r36 the four registers on ``clock_tap_81``, which hang on a tap
+buffer with no gate between, sat at 2.005 ns, 0.6 ns ahead of the target,
+and broke sign-off's port skew, so such registers are now padded ahead of
+them. The first trim measures its new pads by their placement estimates,
+which left the routed flops of r36 up to 0.3 ns from what it had read, so
+a second trim now runs on the first round's extracted wires (runs r39 and
+r40).
+
+Extraction and the corner SPEF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs r26 and the first build of r27 extracted a tree that looked about
+0.5 ns faster, because the trunk named each buffer's output net after the
+buffer and the SPEF reader took the nets' internal nodes for missing pins
+of those buffers (STA-1652), dropping their resistance. The extraction
+now renames such nets first.
+
+Repair at global routing saw +0.003 ns on r26's FFT operand paths, whose
+cells sit on both sides of SB1 and WB0, and they missed setup by 2.2 ns
+once extracted, which is why the repair runs after routing. On r30's GDS
+the flow's unscaled SPEF read +0.243 ns on the worst setup path where
+sign-off read -0.300 ns; with the scaled copies the repair read -0.290 ns
+(run r31). Before the estimate fix, the trim's pads and every renamed net
+carried no wire under the corner SPEF: in run r35 a register behind its
+pads read 2.65 ns in the trim and 4.24 ns once routed, and r31's tree
+reached 4.204 ns. Pin slews read by property also kept their values from
+before the last edits until the delays were found again, so the slew
+repair of r31's second round sized the same drivers up pass after pass.
+
+Long nets and the clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In r31 ``u_comb.u_rotator_a.out_i[14]`` lay 253 um from its
+``sg13g2_xnor2_1`` driver on 241 fF of wire, with 2.9 ns of slew against
+2.507 ns, after ``repair_design`` had left it as its placement estimate
+allowed. Buffers beside such drivers, made ahead of the timing repairs,
+stopped the incremental global route inside ``repair_timing`` (GRT-0703,
+run r35); made after them, in run r36, ten nets got one and sign-off found
+no pin over either limit. With the clock slew repair, sign-off found no
+clock pin over the bound in run r31, where r30 had 60. Sign-off found nine
+scan ports meeting a flop or logic directly in run r27; in run r36 the
+port buffers made for them stayed below the first row, because they were
+made before the record of the cells to lock, and the final report's supply
+check stopped on them (PSM-0069).
+
+The trunk's wide rule and open nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run r27 the second repair round repaired 35 setup and 389 hold
+endpoints, and its detailed routing then stopped after four passes on 26
+nets of the trunk (spine and ribs) with pins that it had left open
+(DRT-0206, checkConnectivity). The first round itself left 30 trunk nets
+open, in two to four pieces each, although its router reported no
+violation and no open; sign-off found them in the routing, LVS and
+parasitic checks of r27. Detailed routing alone on the route stage's
+database, with no repair, broke them too: two passes (1,102 violations
+each) left every net whole, and nine passes, which ended with no
+violation, left 41 of the trunk's nets in pieces and no other net. The
+router's later passes over the existing routes of nets with the
+``clock_trunk`` rule are therefore the cause, and the route stage, which
+routes them from their guides in four passes, is not affected. In run r28
+the open-net check found 36 trunk nets open after the repair, and its two
+reroutes left 11 and then 33, so routing a few such nets again among
+routed neighbours does not mend them. No net of the default rule was found
+open in r27 or r28. On r27's sign-off SPEF ``scripts/spef_opens.py`` lists
+the same 30 trunk nets that sign-off found open. On r27's repaired
+database, the 45 trunk nets routed again from their guides came out whole,
+with 13 Metal2 markers left (11 spacing, 2 shorts, at the rule's
+double-width wires next to tap buffer pins), after 1,701, 272, 210 and 13
+violations in the four passes. In run r29 a round's repair left, once
+extracted, setup -0.225 ns on 9 endpoints, hold -0.209 ns on 17 and 9 pins
+over the capacitance limit, which a last round now repairs.
+
+Scan chains and routing congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit ``20a5870`` ``flow/stitch.tcl`` sorted the flops by x first,
+so every chain ran across the die at random heights, and 824 of the 946
+nets across WB1 were scan connections. That placement left 11,399 of
+overflow after ten extra iterations, over WB1 and MB2, and 181,645
+violations after two detailed routing passes (runs r10 and r21). The
+floorplan changes tried against it (runs r11 and r14 to r19) were aimed at
+the units and did not help. Stitched band by band, the chains cross each
+macro column at most 121 times (WB1), and global routing of the whole
+design with its tree ended without overflow in 20 seconds, with 5.49 m of
+wire (run r25). Filling each chain up to its share first left the chains
+of run r29 from 1,376 to 1,419 flops, a spread of 43 against the 28 (2%)
+that the scan check allows; on the same placement the run boundary
+nearest each share gives 1,397 to 1,407.
+
+Load-state power by run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final netlist of run r27, with the parasitics that the flow
+extracted, idle took 29.7% and acquisition 45.3% of the sweep's 57.0 mW of
+standard-cell power; 11,138 of 11,225 flops (99.2%) were gated. That
+layout has 30 trunk nets open, which the figures read with partial
+parasitics. In idle the clock network took 16.5 of the 16.9 mW (97.6%;
+21.2 of 25.8 mW in acquisition), with 206 taps, their pad buffers and
+3,815 copied gates whose clock pins toggle whether or not their unit
+works. Run r29, with the flow's SPEF and every net whole, gave 29.9% and
+46.4% of 61.6 mW; run r30, whose sinks' pad chains lie after their gates,
+21.4% and 40.8% of 60.3 mW; run r31, whose repair added about 3,000 pads
+after the gates, 20.2% and 42.3% of 64.5 mW; run r36, r31's tree with the
+trim's pads measured with their wires, 21.2% and 40.5% of 60.1 mW; and run
+r40, with unit gate copies of up to eight register gates behind a buffer
+(719 copies and 174 taps, against 1,592 and 274) and the gate-only taps'
+pads after the gates, 12.6% and 33.8% of 55.1 mW, both met. On the routed
+netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
+59.1 mW; run r21, whose wires were twice as long, gave 6.3%, 22.8% and
+69.8 mW; and the clock-tree netlist of run r04, with estimated parasitics,
+6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0% and 41.8% and
+failed, and the ``bypass`` copy a gated share of 0% and failed.
