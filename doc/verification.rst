@@ -736,30 +736,38 @@ when they are held open. With the unit gates open the workload still
 passes, and its detection sweep takes one core cycle more, so the unit
 gates are not free of function.
 
-On the final netlist of run r27, with the parasitics that the flow
-extracted, idle took 29.7% and acquisition 45.3% of the sweep's 57.0 mW of
-standard-cell power, and both ratios were missed; 11,138 of 11,225 flops
-(99.2%) were gated. That layout has 30 trunk nets open, which the figures
-read with partial parasitics. In idle the clock network takes 16.5 of the
-16.9 mW (97.6%, the Clock group of ``report_power``; 21.2 of 25.8 mW in
-acquisition). The designed trunk runs in every state up to its taps, with
-206 taps, its pad buffers and 3,815 copied gates whose clock pins toggle
-whether or not their unit works; how the clock power splits among these
-has not been reported. On the final netlist of run r29, with the flow's
-SPEF and every net whole, idle took 29.9% and acquisition 46.4% of the
-sweep's 61.6 mW; how its idle power splits among the trunk, its taps, pads
-and gate copies, on its tree before routing, is given in the physical guide
-(Clocking). Run r30, whose sinks' pad chains lie after their gates, gave
-21.4% and 40.8% of 60.3 mW, and run r31, whose repair added about 3,000
-pads after the gates, 20.2% and 42.3% of 64.5 mW. Run r36, r31's tree
-with the trim's pads measured with their wires, gave 21.2% and 40.5% of
-60.1 mW, and run r40, whose unit gate copies take up to eight register
-gates each behind a buffer that is clocked only while the gate is open
-(719 copies and 174 taps, against 1,592 and 274), and whose gate-only
-taps' pads lie after the gates, 12.6% and 33.8% of 55.1 mW: both ratios
-are met. On the routed
-netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
-59.1 mW. Run r21, whose wires were twice as long, gave 6.3%, 22.8% and 69.8 mW. On the clock-tree netlist of run r04, with
-estimated parasitics, the figures were 6.7%, 24.1% and 62.1 mW. The ``open`` copy gave 32.0%
+The script prints, for each window, the internal, switching and leakage
+power of the standard cells, their total, the part of it in the clock
+network (the Clock group of ``report_power``: clock buffers, pads and
+gates with their nets) and the SRAMs apart. Run again on a copy of run
+r40's final netlist, database and the flow's SPEF (the block is not yet
+signed off at its final form), it printed the same figures as r40's own
+run, with the new column:
+
+.. code-block:: text
+
+   state                   internal  switching   leakage     cells     clock    macros  mW
+   PSS-only acquisition      11.823      6.771    0.0192    18.613    13.913     0.026
+   full candidate sweep      35.686     19.391    0.0195    55.096    28.124     8.457
+   idle                       3.689      3.254    0.0196     6.962     6.564     0.003
+   idle / full candidate sweep: 12.6% (limit 15%) met
+   PSS-only acquisition / full candidate sweep: 33.8% (limit 40%) met
+
+and 11,138 of 11,225 flops (99.2%) behind a clock gate. The figures of
+earlier runs are listed in the runs index. The ``open`` copy gave 32.0%
 and 41.8% and failed, and the ``bypass`` copy gave a gated share of 0% and
 failed.
+
+Hand-off views
+--------------
+
+``make read-views`` reads the hand-off views back as the chip does: the
+abstract LEF beside the kit's technology LEF, each corner's Liberty under
+a top level that the script writes, every pin held to its planned edge and
+layer, and the sample, result, interrupt and APB ports timed against the
+specification's budgets. It ends with a ``PASS`` or ``FAIL`` line for each
+corner and fails the target if either missed. It was seen to fail on a
+tightened output budget (``READ_STREAM_OUT_NS=5.2``) and on a copy of the
+LEF with ``clk`` moved off its edge. Hold at the ports, the scan ports, the
+resets and the ``shift`` mode are not read back, and the SPEF, GDS and
+netlist are only checked to exist.
