@@ -171,10 +171,13 @@ def detect_candidates(correlation):
             if not (energy[n] > energy[n - 1] and energy[n] >= energy[n + 1]):
                 continue
             alignment = pairing(energy, n)
-            bias = pss_reference.phase_bias(root, alignment)
+
+            # Take an odd start's phase from the earlier peak, whose pairs begin in the cyclic prefix
+            phase_n = n - 1 if alignment == 1 else n
+            bias = pss_reference.phase_bias(root, -1 if alignment else 0)
             candidate = {"timing": 2 * (n - 127) - alignment, "root": root, "energy": int(energy[n]),
-                         "freq": (numerics.cordic_phase(c_i[n], c_q[n]) - bias) % 65536,
-                         "c_i": int(c_i[n]), "c_q": int(c_q[n])}
+                         "freq": (numerics.cordic_phase(c_i[phase_n], c_q[phase_n]) - bias) % 65536,
+                         "c_i": int(c_i[phase_n]), "c_q": int(c_q[phase_n])}
             empty = [slot for slot in range(SLOTS) if slots[slot] is None]
             if empty:
                 slots[empty[0]] = candidate
@@ -411,7 +414,13 @@ def run_search(config, packets, trace=None):
                            phase, trace, f"burst{burst}_step")
         acc_i, acc_q = dmrs_pass(window_i, window_q, locked["timing"], locked["freq"], cell_id,
                                  config.lmax8, trace, f"burst{burst}_dmrs", step)
-        add = previous_leader == (lead_h, lead_d)
+        # Keep burst 0's DMRS words at burst 1 for the same hypothesis, since burst 0 turns every drift bin alike
+        if previous_leader is None:
+            add = False
+        elif burst == 1:
+            add = previous_leader[0] == lead_h
+        else:
+            add = previous_leader == (lead_h, lead_d)
         dmrs_metrics = combine(dmrs_metrics[0], dmrs_metrics[1], acc_i, acc_q, phase, add)
         previous_leader = (lead_h, lead_d)
         dmrs_mags = numerics.magnitude(*dmrs_metrics)

@@ -101,13 +101,11 @@ def rtl_text():
             bits = table[(root, part)][0]
             lines.append(f"  localparam logic [126:0] PSS_REF_{part}{root} = 127'h{bits:032x};")
     lines += ["", "  // Phase that the sign reference adds to C_u, removed from the coarse frequency",
-              "  // (EARLY and LATE for a body on an odd sample, seen from the earlier or later peak)"]
+              "  // (EARLY for a body on an odd sample, taken at the earlier of its two peaks)"]
     for root in range(3):
         lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS{root} = 16'd{phase_bias(root)};")
     for root in range(3):
         lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS_EARLY{root} = 16'd{phase_bias(root, -1)};")
-    for root in range(3):
-        lines.append(f"  localparam logic [15:0] PSS_PHASE_BIAS_LATE{root} = 16'd{phase_bias(root, 1)};")
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
 
@@ -121,7 +119,7 @@ def main():
         real, imag = differential_signs(root)
         print(f"u={root}: {np.sum(real < 0)} negative I, {np.sum(imag < 0)} negative Q, "
               f"smallest |component| {smallest_component(root):.3f}, phase bias {phase_bias(root)}, "
-              f"early {phase_bias(root, -1)}, late {phase_bias(root, 1)}")
+              f"early {phase_bias(root, -1)}")
 
     if args.write_rtl:
         with open(RTL_PATH, "w") as handle:

@@ -12,15 +12,12 @@ package ssb_pss_ref_pkg;
   localparam logic [126:0] PSS_REF_Q2 = 127'h07a99dd70089bcfc371ecc886da955f0;
 
   // Phase that the sign reference adds to C_u, removed from the coarse frequency
-  // (EARLY and LATE for a body on an odd sample, seen from the earlier or later peak)
+  // (EARLY for a body on an odd sample, taken at the earlier of its two peaks)
   localparam logic [15:0] PSS_PHASE_BIAS0 = 16'd9;
   localparam logic [15:0] PSS_PHASE_BIAS1 = 16'd64667;
   localparam logic [15:0] PSS_PHASE_BIAS2 = 16'd45;
   localparam logic [15:0] PSS_PHASE_BIAS_EARLY0 = 16'd65327;
   localparam logic [15:0] PSS_PHASE_BIAS_EARLY1 = 16'd64139;
   localparam logic [15:0] PSS_PHASE_BIAS_EARLY2 = 16'd1279;
-  localparam logic [15:0] PSS_PHASE_BIAS_LATE0 = 16'd64357;
-  localparam logic [15:0] PSS_PHASE_BIAS_LATE1 = 16'd65155;
-  localparam logic [15:0] PSS_PHASE_BIAS_LATE2 = 16'd65112;
 
 endpackage
