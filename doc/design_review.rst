@@ -42,10 +42,14 @@ First review
      - The lag-one differential phase has about 8.8 kHz rms error at 10 dB
        SNR, and the SSS sum loses 3.9 dB at 7.5 kHz.
      - serious
-     - None in the engine, because the differential estimate is the only
-       frequency step that the requirements give. The specification states
-       the accuracy and the loss as a known limit.
-     - bench run ``freq_offset``
+     - The error at 10 dB stays, because the differential estimate is the
+       only frequency step that the requirements give, and the
+       specification states it (about 8 kHz rms on an even and 20 kHz on an
+       odd start) as a known limit. Without noise, products clamped at 7
+       gave up to 26 kHz. At 6 bits and a stated ``PSS_SHIFT`` rule the
+       error is at most 3.5 kHz.
+     - bench run ``freq_offset``, model test
+       ``test_coarse_frequency_noise_free
    * - R4
      - The DMRS seed takes a 3-bit index, so at L_max 8 both half-frames of
        an SSB index give one sequence.
@@ -136,9 +140,12 @@ First review
    * - R17
      - DIN hold of 0.99 ns at the slow corner needs 0.71 ns of clock lead.
      - minor
-     - SRAM clocks lead by about 0.4 ns and delay cells are budgeted in the
-       channels.
-     - hold slack at the slow and fast corners (not yet run)
+     - SRAM clocks lead by what the tree gives (0.16 ns at the slow corner in
+       run r40), and delay cells on the data paths give the rest. A lead of
+       0.4 ns would leave 0.2 ns of the 0.6 ns skew limit for the flops.
+     - sign-off hold slack at the SRAM pins, at least +0.053 ns at the fast
+       and +0.173 ns at the slow corner (run r40,
+       ``scripts/sram_hold.py``)
    * - R18
      - 25 - 12.5 - 12.5 - 0.25 = -0.25 ns for an APB path from input to
        output.
@@ -149,8 +156,8 @@ First review
      - The PSS grid of two samples costs the SSS sum up to 3.9 dB on an odd
        start.
      - minor
-     - Left as a stated loss. The second review (S1) shows that the DMRS
-       sum suffers more.
+     - The correlator times an odd start from its neighbouring energies (see
+       S1), so the SSS transform starts on the right sample.
      - see S1
 
 Second review
@@ -172,10 +179,12 @@ Second review
        reported. A model with the same timing grid agrees with the wrong
        answer.
      - serious
-     - Open. A search of the leading SSS hypothesis at -1, 0 and +1 sample
-       after the lock is the planned fix.
-     - model test ``test_pss_on_odd_sample``, a listed miss (index 1
-       reported for 5), and ``signoff/pending``
+     - An odd start leaves its two neighbouring peaks close, where an even
+       start leaves its neighbours below 3%. The correlator decides the
+       pairing from them, reports the start on the one-sample grid, and
+       takes the coarse frequency with the pairing's phase bias. No cycle
+       is added.
+     - model test ``test_pss_on_odd_sample``, bench runs with odd starts
    * - S2
      - After a reset or abort between packets, discarding through the next
        ``s_axis_tlast`` throws the next complete burst away and the search
@@ -188,10 +197,13 @@ Second review
      - At a residual frequency error of 3.95 kHz the phase advances about
        100 degrees a symbol, and the three-symbol DMRS sum cancels.
      - serious
-     - Open. Keeping the three symbol sums apart and adding them with trial
-       phase steps is the planned fix.
-     - model test ``test_residual_frequency_at_dmrs_null``, a listed miss
-       (index 6 reported for 5), and ``signoff/pending``
+     - Eight trial DMRS passes turn symbols 1 and 3 by steps of 45 degrees
+       against symbol 2, and the DMRS pass runs at the best step. The
+       decision holds at any residual at which single symbols hold, for a
+       loss of at most 0.6 dB, and the step is reported.
+     - model tests ``test_residual_frequency_at_dmrs_null`` and
+       ``test_dmrs_over_residual_range``, bench runs with residuals at the
+       null and near 7 kHz
    * - S4
      - With L_max 4, SSB index 4 in half-frame 1 has the seed of index 0 in
        half-frame 1, so every L_max 4 result is flagged unresolved or wrong.
@@ -216,3 +228,59 @@ Second review
      - The NCO runs on elapsed time. ``BURST_INTERVAL`` gives the gap, which
        the NCO steps through between bursts.
      - bench run ``workload``
+
+Third review
+------------
+
+The fixes of S1, S3 and the coarse frequency changed the specification, and
+the changed specification was reviewed once more against the requirements
+alone, with even and odd starts, residuals across the range, both L_max
+values, detect and track bursts, a leader change and the cycle budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - Root 2 on an odd start (``T = 957``, -27 kHz, no noise) peaks on the
+       later pair, whose last pair holds the next symbol's cyclic prefix, so
+       the bias of that pairing is wrong and the coarse error reaches
+       9.9 kHz.
+     - serious
+     - An odd start's frequency is always taken from the earlier peak, whose
+       pairs begin in the body's own cyclic prefix, with its bias.
+     - model test ``test_coarse_frequency_noise_free`` (at most 3.5 kHz),
+       bench runs with odd starts
+   * - T2
+     - "An rms lag product near 6" lets the level fall to 4.25, where the
+       noise-free error reaches 6.4 kHz.
+     - minor
+     - ``PSS_SHIFT`` is the largest shift that keeps the rms of the I and Q
+       components at 6 or more, so the level lies between 6 and 12.
+     - ``model/cases.py`` (every case), model test
+       ``test_coarse_frequency_noise_free``
+   * - T3
+     - Burst 0 turns every drift bin alike, so its ``d*`` is 0, and burst 1
+       with a true step of 120 degrees leads with ``d* = 2``, which cleared
+       burst 0's DMRS words in about five searches out of six.
+     - serious
+     - Burst 1 keeps the DMRS words for the same ``h*``, and only a later
+       burst clears them on a change of ``d*``.
+     - bench run ``workload`` (a step of 80 degrees a burst)
+   * - T4
+     - The ranking unit's gate opened only in sweeps and while a result was
+       sent, so the trial passes' best step was never clocked.
+     - serious
+     - The gate is also open while a DMRS trial pass or the DMRS pass runs.
+     - every bench run, the gate-level simulation
+   * - T5
+     - The general rounding rule made ``phi_c >>> 1``, the CORDIC shifts and
+       ``min >> 1`` ambiguous (``phi_c = 7`` gives a step of 3 or 4).
+     - minor
+     - The specification names the shifts that drop bits without rounding.
+     - FFT and PSS unit tests against the model
