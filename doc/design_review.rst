@@ -49,7 +49,7 @@ First review
        gave up to 26 kHz. At 6 bits and a stated ``PSS_SHIFT`` rule the
        error is at most 3.5 kHz.
      - bench run ``freq_offset``, model test
-       ``test_coarse_frequency_noise_free
+       ``test_coarse_frequency_noise_free``
    * - R4
      - The DMRS seed takes a 3-bit index, so at L_max 8 both half-frames of
        an SSB index give one sequence.
