@@ -366,10 +366,9 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
       if {$sink ne "NULL" && [string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
         dict lappend groups [$sink getName] $arrival
       } elseif {$sink ne "NULL" && $sink eq [$iterm getInst]} {
-        set driver [trim_driver [$iterm getNet]]
-        if {$driver ne "NULL" && [trim_is_tap [$driver getInst]]} {
-          dict lappend direct [[$driver getInst] getName] [list $arrival $iterm]
-        }
+        # A register below its tap through pads alone, grouped by its net,
+        # which is kept as an odb object, since a renamed net keeps it
+        dict lappend direct [$iterm getNet] [list $arrival $iterm]
       }
     }
 
@@ -388,15 +387,17 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
       }
     }
 
-    # Pad the registers that hang on a tap buffer with no gate, where they
-    # lead: the four of run r36's tap 81 sat at 2.005 ns, 0.6 ns ahead of the
-    # target, since only gates' groups were padded
-    dict for {name entries} $direct {
+    # Pad the registers that hang on a tap buffer with no gate, directly or
+    # through pads, where they lead: the four of run r36's tap 81 sat at
+    # 2.005 ns, 0.6 ns ahead of the target, since only gates' groups were
+    # padded, and in run r40 two registers that the first round had padded
+    # stayed 0.37 ns ahead, since the second round looked for the tap
+    # buffer as their driver
+    dict for {net entries} $direct {
       set values [lmap entry $entries {lindex $entry 0}]
       set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
       set loads [lmap entry $entries {lindex $entry 1}]
-      set tap [$trim_block findInst $name]
-      incr ::trim_added [trim_add_pads [[$tap findITerm X] getNet] $loads [trim_pad_plan [expr {$target - $centre}] [llength $loads]]]
+      incr ::trim_added [trim_add_pads $net $loads [trim_pad_plan [expr {$target - $centre}] [llength $loads]]]
     }
 
     # Pad each SRAM that leads by more than the planned lead, after its gate
