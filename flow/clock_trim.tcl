@@ -163,6 +163,30 @@ proc trim_sink_above {iterm} {
   return NULL
 }
 
+# Find the nearest clock gate above a clock pin, below its tap
+proc trim_gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 24} {incr level} {
+    set driver [trim_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[trim_is_tap $inst]} {
+      return NULL
+    }
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
 # List the pads that serve one gate alone: those ahead of it up to its tap,
 # and those after it down to its loads
 proc trim_gate_pads {gate} {
@@ -351,10 +375,11 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
   if {$::trim_removed == 0} {
     set step groups
 
-    # Group the registers by the gate below their tap
+    # Group the registers by the gate below their tap, and by their own gate
     set groups {}
     set srams {}
     set direct {}
+    set fine {}
     foreach entry $arrivals {
       lassign $entry arrival pin kind
       if {$kind eq "sram"} {
@@ -365,6 +390,12 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
       set sink [trim_sink_above $iterm]
       if {$sink ne "NULL" && [string match sg13g2_*lgcp* [[$sink getMaster] getName]]} {
         dict lappend groups [$sink getName] $arrival
+        set gate [trim_gate_above $iterm]
+        if {$gate ne "NULL" && $gate ne $sink} {
+          dict lappend fine [list gate [$gate getName]] [list $arrival $iterm [$sink getName]]
+        } else {
+          dict lappend fine [list net [$iterm getNet]] [list $arrival $iterm [$sink getName]]
+        }
       } elseif {$sink ne "NULL" && $sink eq [$iterm getInst]} {
         # A register below its tap through pads alone, grouped by its net,
         # which is kept as an odb object, since a renamed net keeps it
@@ -375,9 +406,13 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
     # Centre each group on the target by whole pads
     # Pads come out ahead of the gate or after it, and new ones go after it,
     # where they are clocked only while the gate is open.
+    set settled {}
     dict for {name values} $groups {
       set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
       set late [expr {$centre - $target}]
+      if {abs($late) <= $trim_tap_tolerance} {
+        lappend settled $name
+      }
       set gate [$trim_block findInst $name]
       if {$late > 0} {
         trim_remove_chain [trim_gate_pads $gate] $late
@@ -385,6 +420,31 @@ for {set trim_round 0} {$trim_round < 6} {incr trim_round} {
         set loads [trim_gate_loads $gate]
         incr ::trim_added [trim_add_pads [[$gate findITerm GCLK] getNet] $loads [trim_pad_plan [expr {-$late}] [llength $loads]]]
       }
+    }
+
+    # Bring the early registers of a centred group up to the target
+    # Centring a unit gate copy's group as a whole left its first registers
+    # about 0.3 ns ahead of the target in run r41 (u_fft.rotated_a[11] at
+    # 1.871 ns below u_gate_fft.u_icg_copy_60, against 2.494 ns at the
+    # latest), which set the skew at 0.624 ns. The registers of each gate
+    # below the copy get pads after that gate, where they are clocked only
+    # while it is open, and the copy's own registers get pads on their net.
+    dict for {key entries} $fine {
+      if {[lindex $entries 0 2] ni $settled} continue
+      set values [lmap entry $entries {lindex $entry 0}]
+      set centre [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+      set early [expr {$target - $centre}]
+      if {$early <= $trim_tap_tolerance} continue
+      lassign $key kind object
+      if {$kind eq "gate"} {
+        set gate [$trim_block findInst $object]
+        set net [[$gate findITerm GCLK] getNet]
+        set loads [trim_gate_loads $gate]
+      } else {
+        set net $object
+        set loads [lmap entry $entries {lindex $entry 1}]
+      }
+      incr ::trim_added [trim_add_pads $net $loads [trim_pad_plan $early [llength $loads]]]
     }
 
     # Pad the registers that hang on a tap buffer with no gate, directly or
