@@ -10,8 +10,6 @@ from pathlib import Path
 import odb
 
 REPO = Path(__file__).resolve().parent.parent
-UTILIZATION_TOLERANCE = 0.01
-ASPECT_TOLERANCE = 0.01
 MACRO_TOLERANCE_UM = 1.0
 
 
@@ -53,22 +51,54 @@ def edge_of(box, die):
     return min(distances, key=distances.get)
 
 
-def check(block, plan, settings, limits):
+def halo_zones(block, plan):
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(float(plan["halo_um"]) * dbu)
+    core = block.getCoreArea()
+    zones = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            zones.append((inst.getName(), max(box.xMin() - halo, core.xMin()), max(box.yMin() - halo, core.yMin()),
+                          min(box.xMax() + halo, core.xMax()), min(box.yMax() + halo, core.yMax())))
+    return zones
+
+
+def halo_intruders(block, plan):
+    zones = halo_zones(block, plan)
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for name, x0, y0, x1, y1 in zones:
+            if box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1:
+                intruders.append((inst.getName(), name))
+    return intruders
+
+
+def check(block, plan, settings, limits, legal):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     core = block.getCoreArea()
     faults = []
+    unjudged = []
 
-    # Check the outline and the starting utilization
-    aspect = die.dx() / die.dy()
-    if abs(aspect / plan["aspect"] - 1) > ASPECT_TOLERANCE:
-        faults.append(f"die aspect {aspect:.3f}, target {plan['aspect']}")
+    # Check the die and core against the fixed outline
+    die_width, die_height = plan["die_um"]
+    if (die.xMin(), die.yMin(), die.xMax(), die.yMax()) != (0, 0, round(die_width * dbu), round(die_height * dbu)):
+        faults.append(f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um at ({die.xMin() / dbu:.3f}, "
+                      f"{die.yMin() / dbu:.3f}), fixed outline {die_width:.3f} x {die_height:.3f} um at the origin")
+    planned_core = tuple(round(value * dbu) for value in plan["core_um"])
+    if (core.xMin(), core.yMin(), core.xMax(), core.yMax()) != planned_core:
+        faults.append(f"core ({core.xMin() / dbu:.3f}, {core.yMin() / dbu:.3f}) to ({core.xMax() / dbu:.3f}, "
+                      f"{core.yMax() / dbu:.3f}) um, planned {plan['core_um']}")
     core_area = core.dx() * core.dy() / dbu / dbu
     utilization = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
-    if abs(utilization - plan["utilization"]) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {100 * utilization:.1f}%, target {100 * plan['utilization']:.0f}%")
-    print(f"check: die {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, aspect {aspect:.3f}, "
-          f"starting utilization {100 * utilization:.1f}%")
+    print(f"check: die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um ({die.dx() * die.dy() / dbu / dbu:,.0f} um2), "
+          f"fixed outline {die_width:.3f} x {die_height:.3f} um")
+    print(f"check: starting utilization {100 * utilization:.1f}% ({plan['cell_area_um2']:.0f} um2 of synthesized "
+          f"cells and {plan['macro_area_um2']:.0f} um2 of macros in {core_area:.0f} um2 of core)")
 
     # Check the macros against the plan
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -87,25 +117,25 @@ def check(block, plan, settings, limits):
         if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
             faults.append(f"{inst.getName()} is not fixed ({inst.getPlacementStatus()})")
 
-    # Check the keep-outs around the macros
-    halo = round(float(plan["halo_um"]) * dbu)
-    zones = [(inst.getName(), inst.getBBox()) for inst in macros]
-    intruders = []
-    cell_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            continue
-        cell_area += master.getWidth() * master.getHeight() / dbu / dbu
-        box = inst.getBBox()
-        for name, zone in zones:
-            if (box.xMax() > zone.xMin() - halo and box.xMin() < zone.xMax() + halo
-                    and box.yMax() > zone.yMin() - halo and box.yMin() < zone.yMax() + halo):
-                intruders.append(f"{inst.getName()} in the halo of {name}")
-    if intruders:
-        faults.append(f"{len(intruders)} cells inside a macro halo, such as {intruders[0]}")
+    # Check that a placement blockage covers each halo
+    blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+    for name, x0, y0, x1, y1 in halo_zones(block, plan):
+        if not any(box.xMin() <= x0 and box.yMin() <= y0 and box.xMax() >= x1 and box.yMax() >= y1 for box in blockages):
+            faults.append(f"no placement blockage covers the halo of {name}")
+
+    # Check that no cell lies in a halo, once legalized
+    intruders = halo_intruders(block, plan)
+    if legal:
+        if intruders:
+            faults.append(f"{len(intruders)} cells inside a macro halo, such as {intruders[0][0]} in the halo of "
+                          f"{intruders[0][1]}")
+    else:
+        unjudged.append(f"cells inside a macro halo, because only detailed placement legalizes the cells "
+                        f"({len(intruders)} overlap a halo here)")
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                    for inst in block.getInsts() if not inst.getMaster().isBlock()) / dbu / dbu
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
-    print(f"check: placed utilization {100 * (cell_area + macro_area) / core_area:.1f}% "
+    print(f"check: utilization in this database {100 * (cell_area + macro_area) / core_area:.1f}% "
           f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros)")
 
     # Check the pin sides
@@ -166,58 +196,108 @@ def check(block, plan, settings, limits):
             driver = driver_through_buffers(bterm.getNet())
             if driver is None or isinstance(driver, odb.dbBTerm) or driver.getMTerm().getName() != "Q":
                 faults.append(f"{bterm.getName()} is driven by no scan flop")
-    return faults
+    return faults, unjudged
 
 
 def damage(block, plan):
-    """Spoil one target of each kind, and return what the check must report."""
+    """Spoil one target of each kind, and return what the check must report and the cell put in a halo."""
     dbu = block.getDbUnitsPerMicron()
-    macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
-    macro.setPlacementStatus("PLACED")
-    macro.setOrient("R180")
-    macro.setPlacementStatus("FIRM")
-    zone = macro.getBBox()
+
+    # Turn one macro and widen the die by a site
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    x, y = macros[0].getLocation()
+    macros[0].setPlacementStatus("PLACED")
+    macros[0].setOrient("R180")
+    macros[0].setLocation(x, y)
+    macros[0].setPlacementStatus("FIRM")
+    site = next(site for lib in block.getDataBase().getLibs() for site in lib.getSites() if site.getName() == "CoreSite")
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + site.getWidth(), die.yMax()))
+
+    # Lift the keep-out of a second macro
+    zone = next(zone for zone in halo_zones(block, plan) if zone[0] == macros[1].getName())
+    blockage = next(blockage for blockage in block.getBlockages()
+                    if blockage.getBBox().xMin() <= zone[1] and blockage.getBBox().yMin() <= zone[2]
+                    and blockage.getBBox().xMax() >= zone[3] and blockage.getBBox().yMax() >= zone[4])
+    odb.dbBlockage.destroy(blockage)
+
+    # Put a cell 1 um beside the first macro, on its side away from the core's edge
+    box = macros[0].getBBox()
+    core = block.getCoreArea()
     cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced())
     cell.setPlacementStatus("PLACED")
-    cell.setLocation(zone.xMax() + dbu, zone.yMin())
+    if box.xMin() - core.xMin() > core.xMax() - box.xMax():
+        cell.setLocation(box.xMin() - dbu - cell.getMaster().getWidth(), box.yMin())
+    else:
+        cell.setLocation(box.xMax() + dbu, box.yMin())
+
+    # Move a top-edge port to the left edge
     pin = next(bpin for bterm in block.getBTerms() if bterm.getName() == "irq" for bpin in bterm.getBPins())
-    box = pin.getBBox()
+    pin_box = pin.getBBox()
     pin.setPlacementStatus("PLACED")
     for shape in pin.getBoxes():
         odb.dbBox.destroy(shape)
     layer = block.getDataBase().getTech().findLayer("Metal3")
-    odb.dbBox.create(pin, layer, 0, dbu * 50, box.dx() or dbu, dbu * 50 + (box.dy() or dbu))
+    odb.dbBox.create(pin, layer, 0, dbu * 50, pin_box.dx() or dbu, dbu * 50 + (pin_box.dy() or dbu))
     pin.setPlacementStatus("FIRM")
-    return ["orientation R180", "inside a macro halo", "port irq is on the left edge"]
+
+    expected = ["orientation R180", f"die {(die.dx() + site.getWidth()) / dbu:.3f} x", f"blockage covers the halo of {macros[1].getName()}",
+                "port irq is on the left edge"]
+    return expected, (cell.getName(), macros[0].getName())
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default="build/iddingsite_ssb/placed.odb")
 parser.add_argument("--plan", default="build/iddingsite_ssb/floorplan/plan.json")
+parser.add_argument("--global-placement", action="store_true",
+                    help="the database is from global placement, before the cells are legalized")
 parser.add_argument("--self-test", action="store_true")
 args = parser.parse_args()
 
+for path in (args.odb, args.plan):
+    if not Path(path).is_file():
+        sys.exit(f"check: FAIL, {path} is missing")
 db = odb.dbDatabase.create()
 odb.read_db(db, args.odb)
 block = db.getChip().getBlock()
 plan = json.loads(Path(args.plan).read_text())
 limits = tomllib.loads((REPO / "signoff" / "iddingsite_ssb.limits.toml").read_text())
 settings = flow_settings()
-print(f"check: {args.odb} against {args.plan}")
+legal = not args.global_placement
+stage = "detailed placement" if legal else "global placement"
+print(f"check: {args.odb} ({stage}) against {args.plan}")
 
 if args.self_test:
-    expected = damage(block, plan)
-    faults = check(block, plan, settings, limits)
+    expected, planted = damage(block, plan)
+    faults, _ = check(block, plan, settings, limits, legal)
+    if legal:
+        expected.append("inside a macro halo")
     missed = [words for words in expected if not any(words in fault for fault in faults)]
     for fault in faults:
         print(f"check: damaged copy: {fault}")
+
+    # Test the halo rule on the planted cell alone, since cells before legalization may overlap halos anyway
+    if planted in halo_intruders(block, plan):
+        print(f"check: damaged copy: the halo rule finds {planted[0]} in the halo of {planted[1]}")
+    else:
+        missed.append(f"{planted[0]} in the halo of {planted[1]}")
     if missed:
         sys.exit(f"check: FAIL, the damaged copy passed where it should fail: {missed}")
-    print(f"check: PASS, the damaged copy failed on all {len(expected)} planted faults")
+    print(f"check: PASS, the damaged copy failed on all {len(expected) + 1} planted faults")
 else:
-    faults = check(block, plan, settings, limits)
+    faults, unjudged = check(block, plan, settings, limits, legal)
     for fault in faults:
         print(f"check: {fault}")
+    for item in unjudged:
+        print(f"check: not judged on the {stage}: {item}")
+    judged = ("outline, macro places and orientation, halo blockages, "
+              + ("cells in halos, " if legal else "")
+              + "pin edges, routing layers, scan enables and scan outputs")
+    print(f"check: judged on the {stage}: {judged}")
     if faults:
         sys.exit(f"check: FAIL, {len(faults)} floorplan targets missed")
-    print("check: PASS, every floorplan target met")
+    if unjudged:
+        print(f"check: PASS for every target judged on the {stage}; cells in macro halos are judged only on the "
+              f"placed design (make floorplan-check)")
+    else:
+        print("check: PASS, every floorplan target met")
