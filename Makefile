@@ -31,7 +31,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan place check-constraints cts route eco finish views count picture netlist-checks clock-report signoff ci clean
+.PHONY: cases synth floorplan global-place place check-constraints cts route eco finish views count picture netlist-checks clock-report floorplan-check signoff ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -50,14 +50,24 @@ floorplan: synth
 	$(STAGE) floorplan synth flow/stage_floorplan.mk flow/setRC.tcl flow/floorplan.py flow/keepout.tcl flow/scan.tcl flow/tracks.tcl flow/pdn.tcl flow/supply.tcl -- \
 		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
 
-place: floorplan
-	$(STAGE) place floorplan flow/stage_place.mk flow/stitch.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
-		bash -c '$(ORFS) do-place && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
+# Global placement ends with the scan chains stitched (flow/stitch.tcl)
+global-place: floorplan
+	$(STAGE) global-place floorplan flow/stage_place.mk flow/stitch.tcl -- \
+		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ln -sfn $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 
+# Run the rest of the flow's do-place: resizing with the setup repair, and
+# detailed placement
+place: global-place
+	$(STAGE) place global-place flow/stage_place.mk flow/place_repair.tcl flow/constraints_check.tcl -- \
+		bash -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
+
+CHECK_PLACED ?= $(WORK)/placed.odb
+CHECK_LOG ?= place
 check-constraints:
 	for mode in func shift; do \
-		CHECK_ODB=$(WORK)/placed.odb CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
-			$(OPENROAD) -exit -no_splash flow/constraints_check.tcl | tee $(WORK)/place_$$mode.log; \
+		CHECK_ODB=$(CHECK_PLACED) CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+			$(OPENROAD) -exit -no_splash flow/constraints_check.tcl | tee $(WORK)/$(CHECK_LOG)_$$mode.log; \
 	done
 
 cts: place
@@ -157,8 +167,9 @@ clock-report:
 	done; \
 	exit $$status
 
-CHECK_FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
-	--odb $(BUILD)/placed.odb --plan $(PLAN)/plan.json
+# Floorplan targets on the placed design
+floorplan-check:
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(CHECK_PLACED) --plan $(PLAN)/plan.json
 
 # Every level from a clean checkout to GDS, the sign-off run and the own checks
 # Every check runs, and the target fails if any of them failed
@@ -168,15 +179,23 @@ signoff: views
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory clock-report CHECK_TREE=$(WORK)/final.odb CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	python3 scripts/power_states.py --spef $(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	exit $$status
 
+# CI stops at global placement, where the chains are stitched but the cells
+# not yet legalized, so the floorplan check leaves the cells in macro halos
+# to the check on the placed design (make floorplan-check)
+CI_PLACED = $(WORK)/global_placed.odb
+CHECK_GLOBAL = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	--odb $(CI_PLACED) --plan $(PLAN)/plan.json --global-placement
 ci:
 	python3 model/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
-	$(MAKE) --no-print-directory place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb
-	$(CHECK_FLOORPLAN)
-	$(CHECK_FLOORPLAN) --self-test
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory check-constraints CHECK_PLACED=$(CI_PLACED) CHECK_LOG=global_place
+	signoff run signoff/$(DESIGN).toml --early $(CI_PLACED)
+	$(CHECK_GLOBAL)
+	$(CHECK_GLOBAL) --self-test
 
 clean:
 	rm -rf $(WORK)
