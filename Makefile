@@ -219,6 +219,8 @@ signoff: views
 	$(MAKE) --no-print-directory clock-report CHECK_TREE=$(WORK)/final.odb CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	python3 scripts/power_states.py --spef $(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	python3 scripts/sram_hold.py build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory read-views || status=1; \
 	exit $$status
 
 # CI stops at global placement, where the chains are stitched but the cells
