@@ -188,6 +188,8 @@ module ssb_pss
   logic [25:0]        energy_prev [0:2];
   logic [13:0]        peak_c_i [0:2];
   logic [13:0]        peak_c_q [0:2];
+  logic [13:0]        prev_c_i [0:2];
+  logic [13:0]        prev_c_q [0:2];
   logic               is_peak;
   logic               track_pick;
   logic               track_valid;
@@ -788,6 +790,8 @@ module ssb_pss
         energy_prev[root] <= '0;
         peak_c_i[root]    <= '0;
         peak_c_q[root]    <= '0;
+        prev_c_i[root]    <= '0;
+        prev_c_q[root]    <= '0;
       end
       track_valid   <= 1'b0;
       track_pending <= 1'b0;
@@ -810,12 +814,16 @@ module ssb_pss
           energy_prev[root] <= energy_prev[root + 1];
           peak_c_i[root]    <= peak_c_i[root + 1];
           peak_c_q[root]    <= peak_c_q[root + 1];
+          prev_c_i[root]    <= prev_c_i[root + 1];
+          prev_c_q[root]    <= prev_c_q[root + 1];
         end
         rising[2]      <= ~not_above;
         energy_cur[2]  <= energy;
         energy_prev[2] <= energy_cur[0];
         peak_c_i[2]    <= energy_c_i;
         peak_c_q[2]    <= energy_c_q;
+        prev_c_i[2]    <= peak_c_i[0];
+        prev_c_q[2]    <= peak_c_q[0];
       end
 
       // Keep the first maximum, so the lowest timing wins a tie, and time it when the next n is in
@@ -878,12 +886,14 @@ module ssb_pss
     end
   end
 
-  // Remove the phase that the sign reference of the root adds to C for the pairing of the peak
+  // Remove the phase that the sign reference of the root adds to C
+  // A body on an odd sample takes C from the earlier of its two peaks, whose pairs start in the
+  // body's cyclic prefix, so one bias holds for either pairing.
   always_comb begin
     case (energy_root)
-      2'd1:    phase_bias = early ? PSS_PHASE_BIAS_EARLY1 : late ? PSS_PHASE_BIAS_LATE1 : PSS_PHASE_BIAS1;
-      2'd2:    phase_bias = early ? PSS_PHASE_BIAS_EARLY2 : late ? PSS_PHASE_BIAS_LATE2 : PSS_PHASE_BIAS2;
-      default: phase_bias = early ? PSS_PHASE_BIAS_EARLY0 : late ? PSS_PHASE_BIAS_LATE0 : PSS_PHASE_BIAS0;
+      2'd1:    phase_bias = (early | late) ? PSS_PHASE_BIAS_EARLY1 : PSS_PHASE_BIAS1;
+      2'd2:    phase_bias = (early | late) ? PSS_PHASE_BIAS_EARLY2 : PSS_PHASE_BIAS2;
+      default: phase_bias = (early | late) ? PSS_PHASE_BIAS_EARLY0 : PSS_PHASE_BIAS0;
     endcase
   end
 
@@ -893,8 +903,8 @@ module ssb_pss
     .abort (abort | clear),
     .start (offer_take),
     .load  (energy_valid),
-    .in_i  (peak_c_i[0]),
-    .in_q  (peak_c_q[0]),
+    .in_i  (late ? prev_c_i[0] : peak_c_i[0]),
+    .in_q  (late ? prev_c_q[0] : peak_c_q[0]),
     .offset(phase_bias),
     .busy  (cordic_busy),
     .done  (cordic_done),
