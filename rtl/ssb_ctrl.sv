@@ -539,7 +539,9 @@ module ssb_ctrl (
                 trial      <= 1'b0;
                 phase_step <= dmrs_step;
                 dmrs_clear <= 1'b1;
-                comb_add   <= (burst != 2'd0) & (lead_h == previous_h) & (lead_d == previous_d);
+                // Keep burst 0's DMRS words at burst 1 for the same hypothesis, since burst 0
+                // turns every drift bin alike and its leading bin is 0 on a tie
+                comb_add   <= (burst != 2'd0) & (lead_h == previous_h) & ((burst == 2'd1) | (lead_d == previous_d));
                 previous_h <= lead_h;
                 previous_d <= lead_d;
               end
