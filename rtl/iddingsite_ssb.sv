@@ -1,7 +1,7 @@
 // Iddingsite-SSB top level
 
 module iddingsite_ssb #(
-  parameter int LANES = 24
+  parameter int LANES = 21
 ) (
   input  logic        clk,
   input  logic        rst_n,
