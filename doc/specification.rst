@@ -566,23 +566,50 @@ A candidate takes one FFT and 2,016 metric updates. Eight stages of 128
 butterflies take 1,024 cycles, plus a few cycles at each stage change,
 because a single-port bank cannot be read while the previous stage still
 writes it. The four metric banks do two read-modify-writes a cycle, so 2,016
-updates take 1,008 cycles. With 24 lanes a pass of 64 cycles gives 144
-updates (72 cycles), so the metric banks pace the sweep, and 14 passes take
-1,008 cycles.
+updates take 1,008 cycles. A lane pass of 64 cycles gives ``6 * LANES``
+updates, which the banks take in ``3 * LANES`` cycles, so from 22 lanes up
+the banks pace the sweep. The block has 21 lanes (``LANES``), the smallest
+count that meets the goal below: 16 passes of 64 cycles take 1,024 cycles.
 
 The next candidate's first stage (symbol buffer into WB0) runs while the
-lanes still read WB1, so a candidate takes about 7 x 136 + 1,008 = 1,960
+lanes still read WB1, so a candidate takes about 7 x 136 + 1,024 = 1,976
 cycles. Each later stage takes 136 cycles, because the twiddle multiplier
 has three pipeline stages. The FFT's later stages wait until the lanes have finished with
 WB1. The testbench prints ``FIGURE candidate_cycles N``: the cycles from
 the first symbol-buffer read of the detect sweep to the last metric
 write-back of the seed sweep, divided by the number of sweeps (17 with a
-full candidate list). The goal is at most 2,050.
+full candidate list). The goal is at most 2,050. The workload run gave
+these figures, with every fix of this specification in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes
+     - ``candidate_cycles``
+   * - 20
+     - 17
+     - 2,101.2
+   * - 21
+     - 16
+     - 2,039.1
+   * - 22
+     - 16
+     - 2,061.0
+   * - 23
+     - 15
+     - 2,034.5
+   * - 24
+     - 14
+     - 2,008.1
+
+At 22 lanes a pass gives 132 updates, whose 66 cycles overrun the 64 of
+the pass, and the bank slots then fall out of step with the lane passes.
 
 The DMRS work of a burst follows its seed or track sweep, outside the
 candidate window. The eight trial passes and the DMRS pass take 27
-transforms of about 1,100 cycles each, about 30,000 cycles (250 us) a
-burst, where the DMRS pass alone took about 3,300. The testbench prints
+transforms, 38,093 cycles (324 us) a burst in the workload run, where the
+DMRS pass alone takes about 4,200. The testbench prints
 ``FIGURE dmrs_cycles N`` from the ``DMRS_CYCLES`` register. A burst still
 ends long before the next one, 20 ms later at the default burst interval.
 
