@@ -604,7 +604,8 @@ these figures, with every fix of this specification in:
      - 2,008.1
 
 At 22 lanes a pass gives 132 updates, whose 66 cycles overrun the 64 of
-the pass, and the bank slots then fall out of step with the lane passes.
+the pass, and the figure comes out above that of 21 lanes. Its cause was
+not traced further, since 21 lanes is the count taken.
 
 The DMRS work of a burst follows its seed or track sweep, outside the
 candidate window. The eight trial passes and the DMRS pass take 27
