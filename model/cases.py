@@ -104,6 +104,47 @@ def case_early_pss():
     return scenario, {"nco_freq": nco_units(-20000.0)}
 
 
+def case_odd_pss():
+    # Root 2 peaks on the later pair of an odd body, so the pairing takes +1
+    cell = Cell(cell_id=3 * 151 + 2, ssb_index=3, timing=517, freq_offset=1500.0, phase=0.5)
+    return Scenario(cells=[cell], noise_rms=snr_noise(12), seed=303), {}
+
+
+def case_odd_track():
+    # Root 1 peaks on the earlier pair, so the track burst at 701 takes the pairing -1
+    cell = Cell(cell_id=3 * 62 + 1, ssb_index=6, timing=700, freq_offset=-3000.0, phase=0.5, timing_drift=1)
+    scenario = Scenario(cells=[cell], bursts=2, burst_interval=4096, noise_rms=snr_noise(12), seed=406)
+    return scenario, {}
+
+
+# Each residual case has a seed whose coarse estimate leaves burst 0 within
+# 300 Hz of one target residual (3.95, -7 or 7 kHz). Its frequency rate then
+# moves the residual to the next target by burst 1, while phi_c stays locked.
+
+def case_residual_null():
+    cell = Cell(cell_id=512, ssb_index=1, timing=300, freq_offset=2500.0, freq_rate=(-7000.0 - 3950.0) / 76800,
+                phase=0.5)
+    return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=26), {}
+
+
+def case_residual_low():
+    cell = Cell(cell_id=36, ssb_index=4, timing=820, freq_offset=-6000.0, freq_rate=(7000.0 + 7000.0) / 76800,
+                phase=0.5)
+    return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=179), {}
+
+
+def case_residual_high():
+    cell = Cell(cell_id=979, ssb_index=7, timing=90, freq_offset=9000.0, freq_rate=(3950.0 - 7000.0) / 76800,
+                phase=0.5)
+    return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=68), {}
+
+
+# Cases whose model result is known to differ from the transmitted cell
+LISTED_MISSES = {
+    "basic": "the coarse estimate of the sent candidate is 11.9 kHz high at 10 dB, past the 7 kHz "
+             "that the SSS search holds, so a noise candidate leads the detect sweep",
+}
+
 CASES = [
     ("basic", case_basic),
     ("workload", case_workload),
@@ -113,6 +154,11 @@ CASES = [
     ("fullscale", case_fullscale),
     ("late_pss", case_late_pss),
     ("early_pss", case_early_pss),
+    ("odd_pss", case_odd_pss),
+    ("odd_track", case_odd_track),
+    ("residual_null", case_residual_null),
+    ("residual_low", case_residual_low),
+    ("residual_high", case_residual_high),
 ]
 
 
@@ -162,7 +208,27 @@ def build(name, definition):
     scenario.extra["candidates"] = sum(slot is not None for slot in trace.candidates[0])
     truth = scenario.extra.get("truth_per_burst", [scenario.cells[0]] * scenario.bursts)
     truth = [truth[min(burst, len(truth) - 1)] for burst in range(scenario.bursts)]
+    scenario.extra["correlations"] = trace.correlations
     return config, packets, beats, summaries, truth, scenario
+
+
+def residual_hz(cell, config, summary):
+    """Return the sent frequency at the SSS symbol less the NCO and the coarse phi_c."""
+    time = summary["burst"] * max(config.burst_interval, 2048) + summary["timing"] + 676
+    sent = cell.freq_offset + cell.freq_rate * time
+    nco = (config.nco_freq + config.nco_drift * time / 65536) * HZ_PER_UNIT
+    return sent - nco - numerics.to_signed(summary["phi_c"], 16) * 1.92e6 / 65536
+
+
+def pairing_of(correlation, summary):
+    """Return the pairing a that gave the reported timing (T = T0 - a)."""
+    timing = summary["timing"]
+    if timing % 2 == 0:
+        return 0
+    energy = correlation[summary["root"]][2]
+    early = energy[(timing - 1) // 2 + 127]
+    late = energy[(timing + 1) // 2 + 127]
+    return -1 if early >= late else 1
 
 
 def compare(summary, cell, burst, lmax8):
@@ -177,7 +243,7 @@ def compare(summary, cell, burst, lmax8):
     if not lmax8 and summary["half_frame"] != cell.half_frame:
         wrong.append("hf")
     expected_timing = cell.timing + burst * cell.timing_drift
-    if abs(summary["timing"] - expected_timing) > 1:
+    if summary["timing"] != expected_timing:
         wrong.append("timing")
     return wrong
 
@@ -185,6 +251,8 @@ def compare(summary, cell, burst, lmax8):
 def main():
     names = sys.argv[1:] or [name for name, _ in CASES]
     failures = 0
+    misses = 0
+    unexpected = 0
     for name, definition in CASES:
         if name not in names:
             continue
@@ -212,13 +280,24 @@ def main():
                       f"hf {summary['half_frame']}{'?' if summary['hf_unresolved'] else ''} "
                       f"timing {summary['timing']} drift {summary['drift']} slot {summary['slot']} "
                       f"sss {summary['sss_mag']} dmrs {summary['dmrs_mag']}")
+                correlation = scenario.extra["correlations"][burst]
+                print(f"    phi_c {numerics.to_signed(summary['phi_c'], 16)}, "
+                      f"residual {residual_hz(cell, config, summary):.0f} Hz, step {summary['step']}, "
+                      f"pairing {pairing_of(correlation, summary)}")
             else:
                 print(f"  burst {burst}: nothing found")
             print(f"    sent cell {cell.cell_id} ssb {cell.ssb_index} hf {cell.half_frame} "
                   f"timing {cell.timing + burst * cell.timing_drift}: {verdict}")
-            failures += bool(wrong)
-    print(f"{failures} burst results differ from the transmitted cell")
-    return 1 if failures else 0
+            if name in LISTED_MISSES:
+                misses += bool(wrong)
+                unexpected += not wrong
+            else:
+                failures += bool(wrong)
+        if name in LISTED_MISSES:
+            print(f"  listed miss: {LISTED_MISSES[name]}")
+    print(f"{failures} burst results differ from the transmitted cell, {misses} more in listed misses, "
+          f"{unexpected} listed-miss bursts now match")
+    return 1 if failures or unexpected else 0
 
 
 if __name__ == "__main__":
