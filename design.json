@@ -43,11 +43,11 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=freq_offset",
+      "+test=freq_offset,residual_null,residual_low,residual_high",
       "+test=lmax4",
       "+test=leader_change",
       "+test=fullscale",
-      "+test=late_pss",
+      "+test=late_pss,odd_pss,odd_track",
       "+test=early_pss",
       "+test=reset_core",
       "+test=reset_apb",

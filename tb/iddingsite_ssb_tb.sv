@@ -14,6 +14,7 @@ module iddingsite_ssb_tb;
   localparam logic [11:0] ADDR_BURST_INTERVAL = 12'h018;
   localparam logic [11:0] ADDR_RESULT0 = 12'h020;
   localparam logic [11:0] ADDR_SWEEP_CYCLES = 12'h030;
+  localparam logic [11:0] ADDR_DMRS_CYCLES = 12'h034;
 
   localparam logic [31:0] ID_VALUE = 32'h1DD5_0100;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_1000;
@@ -39,8 +40,12 @@ module iddingsite_ssb_tb;
   localparam int BEATS_MAX = 16;
   localparam logic [63:0] NO_BEAT = 64'hFFFF_FFFF_FFFF_FFFF;
 
+  // Eight trial passes and the DMRS pass take 27 transforms of at least 1,024 cycles
+  localparam int DMRS_CYCLES_MIN = 27 * 1024;
+
   // Waiting limits in core cycles
   localparam int BURST_CYCLES_MAX = 200000;
+  localparam int CASE_CYCLES_MAX = 600000;
   localparam int IRQ_CYCLES_MAX = 200;
   localparam int STATUS_POLLS_MAX = 400;
 
@@ -126,7 +131,7 @@ module iddingsite_ssb_tb;
   int expect_base = 0;
   int expect_total = 0;
   int beats_seen = 0;
-  longint unsigned first_beat_cycle = 0;
+  longint unsigned packet_beat_cycle [PACKETS_MAX];
   bit irq_allowed = 1'b0;
   bit search_may_run = 1'b0;
   bit checks_armed = 1'b0;
@@ -184,9 +189,9 @@ module iddingsite_ssb_tb;
 
   // Decode a beat 0 for messages
   function automatic string describe(input logic [63:0] beat);
-    return $sformatf("cell %0d ssb %0d hf %0d unres %0d found %0d drift %0d root %0d T %0d freq %0d burst %0d final %0d",
+    return $sformatf("cell %0d ssb %0d hf %0d unres %0d found %0d drift %0d root %0d T %0d freq %0d burst %0d final %0d step %0d",
                      beat[9:0], beat[12:10], beat[13], beat[14], beat[15], beat[18:16], beat[20:19],
-                     beat[31:21], beat[47:32], beat[49:48], beat[50]);
+                     beat[31:21], beat[47:32], beat[49:48], beat[50], beat[53:51]);
   endfunction
 
   // Compare every result beat
@@ -208,8 +213,8 @@ module iddingsite_ssb_tb;
         end
         if (m_axis_tlast !== 1'(beats_seen % 2))
           fail($sformatf("m_axis_tlast is %b on beat %0d of a packet", m_axis_tlast, beats_seen % 2));
-        if (beats_seen == 0)
-          first_beat_cycle = cycle;
+        if (beats_seen % 2 == 0)
+          packet_beat_cycle[beats_seen / 2] = cycle;
         if (!failed)
           note($sformatf("result beat %0d matches: %h", expect_base + beats_seen, m_axis_tdata));
         beats_seen = beats_seen + 1;
@@ -476,6 +481,8 @@ module iddingsite_ssb_tb;
     beats_seen = 0;
     samples_moved = 0;
     packets_sent = 0;
+    foreach (packet_end_cycle[index])
+      packet_end_cycle[index] = 0;
     search_may_run = 1'b1;
     apb_write(ADDR_COMMAND, COMMAND_START, 1'b0);
 
@@ -520,6 +527,29 @@ module iddingsite_ssb_tb;
     expect_read(ADDR_RESULT0 + 12'hC, beat1[63:32], '1);
   endtask
 
+  // DMRS cycles of the last burst over APB
+  task automatic report_dmrs_cycles(input int packet);
+    logic [31:0] dmrs;
+    longint unsigned burst_cycles;
+    apb_read(ADDR_DMRS_CYCLES, 1'b0);
+    dmrs = response_data;
+    if (dmrs[31:24] != 0)
+      fail($sformatf("DMRS_CYCLES %h after packet %0d has bits above 23 set", dmrs, packet));
+    if (dmrs < DMRS_CYCLES_MIN)
+      fail($sformatf("DMRS_CYCLES %0d after packet %0d is below the %0d cycles of 27 transforms",
+                     dmrs, packet, DMRS_CYCLES_MIN));
+
+    // The count must fit between the last sample of the burst and its result
+    if (packet_end_cycle[packet] != 0) begin
+      burst_cycles = packet_beat_cycle[packet] - packet_end_cycle[packet];
+      if (longint'(dmrs) >= burst_cycles)
+        fail($sformatf("DMRS_CYCLES %0d after packet %0d is longer than the %0d cycles from its last sample to its result",
+                       dmrs, packet, burst_cycles));
+    end
+    note($sformatf("DMRS work of packet %0d took %0d cycles", packet, dmrs));
+    $display("FIGURE dmrs_cycles %0d", dmrs);
+  endtask
+
   // Follow a running search to its end and check what it reports
   task automatic finish_search();
     logic [31:0] status;
@@ -534,6 +564,8 @@ module iddingsite_ssb_tb;
         read_status(status);
         if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[5:3] != {expected_mem[2 * packet][49:48], expected_mem[2 * packet][15]})
           fail($sformatf("STATUS %h between bursts after packet %0d", status, packet));
+        if (expected_mem[2 * packet][15])
+          report_dmrs_cycles(packet);
       end
     end
 
@@ -545,6 +577,8 @@ module iddingsite_ssb_tb;
       fail($sformatf("STATUS %h at the end of a search, expected DONE, FOUND %b, burst %0d",
                      status, last_beat0[15], last_beat0[49:48]));
     check_result_registers(expected_beats / 2 - 1);
+    if (last_beat0[15])
+      report_dmrs_cycles(expected_beats / 2 - 1);
     note("search done, results and STATUS match");
   endtask
 
@@ -570,6 +604,40 @@ module iddingsite_ssb_tb;
     clear_done();
   endtask
 
+  // Cases that run as one plain search
+  function automatic bit plain_case(input string name);
+    case (name)
+      "freq_offset", "lmax4", "leader_change", "fullscale", "late_pss", "odd_pss", "odd_track",
+      "residual_null", "residual_low", "residual_high":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // Run each case of a comma-separated list as its own search, with a watchdog of its own
+  task automatic run_case_list(input string names);
+    string list [$];
+    int first;
+
+    // Split the list and check every name before the first search
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names.getc(index) == ",") begin
+        list.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (list[index])
+      if (!plain_case(list[index]))
+        fail($sformatf("no test named %s", list[index]));
+
+    foreach (list[index]) begin
+      watchdog_cycles = cycle + CASE_CYCLES_MAX;
+      run_case(list[index]);
+    end
+  endtask
+
   // Sweep cycles over APB
   task automatic report_sweep_cycles();
     logic [31:0] sweep;
@@ -578,7 +646,7 @@ module iddingsite_ssb_tb;
     apb_read(ADDR_SWEEP_CYCLES, 1'b0);
     sweep = response_data;
     sweeps = int'(sweep[28:24]);
-    burst_cycles = first_beat_cycle - packet_end_cycle[0];
+    burst_cycles = packet_beat_cycle[0] - packet_end_cycle[0];
     note($sformatf("detect sweep %0d cycles in %0d sweeps, packet 0 out %0d cycles after its last sample",
                    sweep[23:0], sweeps, burst_cycles));
 
@@ -717,6 +785,7 @@ module iddingsite_ssb_tb;
     for (int word = 0; word < 4; word++)
       expect_read(ADDR_RESULT0 + 12'(4 * word), 32'h0, '1);
     expect_read(ADDR_SWEEP_CYCLES, 32'h0, '1);
+    expect_read(ADDR_DMRS_CYCLES, 32'h0, '1);
 
     // No result from the aborted search
     repeat (2000)
@@ -743,7 +812,7 @@ module iddingsite_ssb_tb;
     expect_read(ADDR_COMMAND, 32'h0, '1);
     apb_transfer(1'b0, 12'h01C, '0, 1'b1, 32'h0, '1);
     apb_transfer(1'b0, 12'hFFC, '0, 1'b1, 32'h0, '1);
-    apb_write(12'h034, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h038, 32'hFFFF_FFFF, 1'b1);
     expect_read(ADDR_CONFIG, CONFIG_RESET, '1);
     expect_read(ADDR_BURST_INTERVAL, BURST_INTERVAL_RESET, '1);
 
@@ -906,10 +975,6 @@ module iddingsite_ssb_tb;
         $display("FIGURE sweep_end_ns %0.1f", sweep_start + clk_period * real'(response_data[23:0]));
         $display("FIGURE idle_end_ns %0.1f", $realtime);
       end
-      "freq_offset", "lmax4", "leader_change", "fullscale", "late_pss": begin
-        watchdog_cycles = 350000;
-        run_case(test_name);
-      end
       "early_pss": begin
         watchdog_cycles = 300000;
         test_early_pss();
@@ -937,7 +1002,7 @@ module iddingsite_ssb_tb;
         test_partial();
       end
       default:
-        fail($sformatf("no test named %s", test_name));
+        run_case_list(test_name);
     endcase
 
     note($sformatf("finished after %0d core cycles", cycle));
