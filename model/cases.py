@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Test case generator"""
+"""Test case generator
+
+Usage: python3 model/cases.py [NAME ...]
+       python3 model/cases.py --seeds FIRST:LAST NAME ...
+"""
 
 import math
 import os
@@ -248,7 +252,33 @@ def compare(summary, cell, burst, lmax8):
     return wrong
 
 
+def scan_seeds(name, definition, seeds):
+    """Run one case with other seeds, write nothing, and print burst 0's residual and every verdict."""
+    matched = 0
+    for seed in seeds:
+        def reseeded():
+            scenario, registers = definition()
+            scenario.seed = seed
+            return scenario, registers
+        config, packets, beats, summaries, truth, scenario = build(name, reseeded)
+        verdicts = []
+        for summary, cell in zip(summaries, truth):
+            wrong = compare(summary, cell, summary["burst"], scenario.lmax8)
+            verdicts.append("matches" if not wrong else "differs")
+        residual = residual_hz(truth[0], config, summaries[0]) if summaries[0].get("found") else float("nan")
+        matched += all(verdict == "matches" for verdict in verdicts)
+        print(f"{name} seed {seed}: residual {residual:.0f} Hz in burst 0, {', '.join(verdicts)}", flush=True)
+    print(f"{name}: {matched} of {len(seeds)} seeds match in every burst")
+
+
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--seeds":
+        first, last = (int(value) for value in sys.argv[2].split(":"))
+        for name, definition in CASES:
+            if name in sys.argv[3:]:
+                scan_seeds(name, definition, range(first, last))
+        return 0
+
     names = sys.argv[1:] or [name for name, _ in CASES]
     failures = 0
     misses = 0
