@@ -67,60 +67,62 @@ extraction, so that no SSS would be found.
 Listed misses
 ~~~~~~~~~~~~~
 
-Two tests of the self-test show open cases of the design review, and they
-are kept as listed misses. Each sends one noise-free burst of cell 301 with
-SSB index 5 (L_max 8, ``PSS_SHIFT`` 21 as ``model/cases.py`` would choose)
-and asserts that the search reports the cell and the index that were sent.
-Both fail on the design as it stands. The self-test prints them as
-``XFAIL`` with the review row, and ``pytest`` reports them as expected
-failures. A listed miss that passes is printed as ``XPASS`` and fails the
-run, so the listing must be removed together with the fix.
+A listed miss is a test that fails on the design as it stands and is kept
+so that the failure stays in view. The self-test prints one as ``XFAIL``
+with its reason, and ``pytest`` reports it as an expected failure. A listed
+miss that passes is printed as ``XPASS`` and fails the run, so the listing
+must be removed together with the fix. ``model/cases.py`` keeps its own
+list in the same way: it prints the reason under the case, and it exits
+with 1 when a listed case finds the transmitted cell.
 
-Each test prints what it sent and found, the residual frequency (the sent
-offset minus the coarse frequency ``phi_c``) and the DMRS lane sums of the
-reported cell. The sums are scaled so that a coherent sum over all 144 REs
-reads 144.
+The self-test has no listed miss at present. Its two tests of design review
+S1 and S3 pass since the model pairs a PSS on an odd sample and searches
+the DMRS phase step. Each sends one noise-free burst of cell 301 with SSB
+index 5 (L_max 8, ``PSS_SHIFT`` 21) and prints the residual frequency (the
+sent offset minus the coarse frequency ``phi_c``) and the DMRS lane sums of
+the reported cell, scaled so that a coherent sum over all 144 REs reads
+144:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 7 19 11 12 12 13
+   :widths: 30 22 11 12 12 13
 
    * - Test
-     - Review
      - Signal
      - Residual
      - Sum of index 5
      - Best other index
      - Reported
    * - ``test_pss_on_odd_sample``
-     - S1
      - PSS at sample 413, 7.5 kHz
-     - -2,109 Hz
-     - 11.5 of 144
-     - 28.7 of 144 (index 1)
-     - cell 301, index 1, timing 412
+     - 1,758 Hz
+     - 142.4 of 144
+     - 22.7 of 144 (index 6)
+     - cell 301, index 5, timing 413
    * - ``test_residual_frequency_at_dmrs_null``
-     - S3
      - PSS at sample 412, 17,975 Hz
-     - -3,939 Hz
-     - 0.4 of 144
-     - 14.7 of 144 (index 6)
-     - cell 301, index 6, timing 412
+     - -423 Hz
+     - 141.7 of 144
+     - 24.5 of 144 (index 6)
+     - cell 301, index 5, timing 412
 
-An odd PSS start also moves the coarse frequency. The offset of 7.5 kHz
-in the S1 test gave the smallest residual in a scan from -6 to 12 kHz, so
-the loss comes mainly from the window that is one sample off. With
-``PSS_SHIFT`` 22 the residual is about 14 kHz and the SSS no longer finds
-the cell. With the
-PSS moved to sample 412 and the rest unchanged, the search reports index 5
-(71.7 of 144 at a residual of -6,152 Hz).
+Note that the S3 test no longer lies at the DMRS null. Its offset was chosen
+when the lag products were clamped at 7, and with the clamp at 31 the
+residual is -423 Hz where it was -3,939 Hz. The null is covered by
+``test_dmrs_over_residual_range``, which sets ``phi_c`` directly for
+residuals from -7 to 7 kHz, 3.95 kHz included, and by the bench case
+``residual_null``.
 
-Without noise the coarse estimate is biased by several kilohertz, so the
-offset of the S3 test was chosen to bring the residual near 3.95 kHz. The
-phase then advances 101 degrees a symbol. In a scan of the sent offset
-from 12 to 20 kHz at this shift, the index was wrong at every residual
-reached between -3.66 and -4.21 kHz, and the cell was right at every
-point.
+Case ``basic`` is a listed miss of the model's detection. At 10 dB the
+coarse estimate of the sent candidate (slot 3, timing 412, root 2) reads
+13,066 Hz for the 1.2 kHz sent, so it is 11.9 kHz high and past the
+7 kHz that the SSS search holds (specification, Coarse frequency). A noise
+candidate at timing 583 then leads the detect sweep, and the model reports
+cell 842 with SSB index 7. This is the noise limit of the lag-one estimate
+at 10 dB (design review R3). The case is kept unchanged, because the runs
+``reset_core``, ``reset_apb``, ``backpressure``, ``commands`` and
+``partial`` send its samples and check every result beat against the
+model, whichever cell it reports.
 
 Test case files
 ---------------
@@ -188,14 +190,66 @@ Cases
        ``N_ID^(1)`` 255, which runs on lane 15 of SSS pass 10 (cell 766 on
        root 1, SSB index 6, -19 kHz on the signal, -20 kHz in ``NCO_FREQ``,
        10 dB)
+   * - ``odd_pss``
+     - one burst with the PSS body on the odd window sample 517, whose
+       peak falls on the later pair (cell 455 on root 2, SSB index 3,
+       1.5 kHz, 12 dB)
+   * - ``odd_track``
+     - two bursts with the timing moving from 700 to 701, so that the track
+       burst pairs an odd body, whose peak falls on the earlier pair (cell
+       187 on root 1, SSB index 6, -3 kHz, ``BURST_INTERVAL`` of 4,096,
+       12 dB)
+   * - ``residual_null``
+     - two bursts, a residual frequency at the DMRS null in the detect burst
+       and at -7 kHz in the track burst (cell 512, SSB index 1, timing 300,
+       2.5 kHz and -0.143 Hz a sample, 12 dB)
+   * - ``residual_low``
+     - two bursts, a residual of -7 kHz in the detect burst and 7 kHz in the
+       track burst (cell 36, SSB index 4, timing 820, -6 kHz and 0.182 Hz a
+       sample, 12 dB)
+   * - ``residual_high``
+     - two bursts, a residual of 7 kHz in the detect burst and at the DMRS
+       null in the track burst (cell 979, SSB index 7, timing 90, 9 kHz and
+       -0.040 Hz a sample, 12 dB)
 
 SNR is the mean power of a PBCH symbol over the noise power per sample at
 3.84 Msps. Every case has noise, and its 16-slot candidate list is full.
 ``PSS_SHIFT`` is chosen so that the rms lag-one product of the first window
 is close to 6 after the shift (21 or 22, and 27 in ``fullscale``).
 
-The model finds the transmitted cell in every burst of every case, and the
-transmitted SSB index in all but ``fullscale``:
+The residual frequency of a burst is the frequency sent at its SSS symbol
+less the NCO frequency and the coarse frequency ``phi_c`` (taken as signed,
+times 1.92 MHz / 65,536). The specification gives the range that the SSS
+search and the DMRS decision hold as about -7 to 7 kHz, with the null of a
+plain three-symbol DMRS sum at 3.95 kHz. ``model/cases.py`` prints for every
+burst the residual, ``phi_c``, the DMRS phase step and the pairing ``a`` of
+the timing (0 for an even ``T``).
+
+In a detect burst the coarse estimate sets the residual. At 12 dB its error
+is several kilohertz and depends on the noise, so each residual case takes
+a seed whose detect burst lands within 300 Hz of its target. A track burst
+keeps the locked ``phi_c``, and the signal's frequency rate moves the
+residual to the second target at the default ``BURST_INTERVAL`` of 76,800
+with ``NCO_DRIFT`` at 0. The rate moves the frequency by at most 200 Hz
+across one SSB. You can run a case with other seeds, which writes no file:
+
+.. code-block:: text
+
+   python3 model/cases.py --seeds 0:300 residual_null
+
+Over seeds 0 to 299 the model finds the sent cell and SSB index in both
+bursts at every seed whose detect burst lands within 300 Hz of the target
+(13 seeds for ``residual_null``, 7 for ``residual_low``, 5 for
+``residual_high``), and at 230, 250 and 281 of the 300 seeds in all.
+An odd PSS start keeps about half the correlation magnitude, and
+``odd_pss`` finds the sent cell and index at 184 of the 300 seeds.
+``odd_track``, whose detect burst has an even timing, finds them in both
+bursts at 289.
+
+The model finds the transmitted cell and SSB index in every burst of every
+case but ``basic``, which is a listed miss (Listed misses above). The
+half-frame is unresolved in every case but ``lmax4``, which reports
+half-frame 1 as sent.
 
 .. list-table::
    :header-rows: 1
@@ -204,72 +258,125 @@ transmitted SSB index in all but ``fullscale``:
      - Burst
      - Cell ID
      - SSB index
-     - Half-frame
      - Timing
      - Drift bin
+     - Residual
+     - Step
    * - ``basic``
      - 0
-     - 302
-     - 5
-     - unresolved
-     - 412
+     - 842 (302 sent)
+     - 7 (5 sent)
+     - 583 (412 sent)
      - 0
+     - not the sent cell
+     - 4
    * - ``workload``
      - 0 to 3
      - 597
      - 2
-     - unresolved
-     - 500, 500, 502, 502
+     - 500, 501, 502, 503
      - 0, 1, 1, 1
+     - -6,621 Hz
+     - 4
    * - ``freq_offset``
      - 0
      - 89
      - 7
-     - unresolved
      - 236
+     - 0
+     - -457 Hz
      - 0
    * - ``lmax4``
      - 0
      - 655
      - 0
-     - 1
      - 150
      - 0
+     - -3,027 Hz
+     - 6
    * - ``leader_change``
      - 0, 1
      - 121, 634
      - 1, 6
-     - unresolved
      - 620
-     - 0
+     - 0, 5
+     - -4,012 Hz
+     - 6
    * - ``fullscale``
      - 0
      - 904
-     - 0 (4 sent)
-     - unresolved
+     - 4
      - 330
      - 0
+     - 2,172 Hz
+     - 1
    * - ``late_pss``
      - 0
      - 430
      - 3
-     - unresolved
      - 970
      - 0
+     - 6,431 Hz
+     - 4
    * - ``early_pss``
      - 0
      - 766
      - 6
-     - unresolved
      - 0
      - 0
+     - -11,305 Hz
+     - 2
+   * - ``odd_pss``
+     - 0
+     - 455
+     - 3
+     - 517
+     - 0
+     - 826 Hz
+     - 0
+   * - ``odd_track``
+     - 0, 1
+     - 187
+     - 6
+     - 700, 701
+     - 0, 5
+     - -1,066 Hz
+     - 7
+   * - ``residual_null``
+     - 0, 1
+     - 512
+     - 1
+     - 300
+     - 0, 4
+     - 3,943 Hz, -7,007 Hz
+     - 2, 4
+   * - ``residual_low``
+     - 0, 1
+     - 36
+     - 4
+     - 820
+     - 0, 3
+     - -7,016 Hz, 6,984 Hz
+     - 4, 4
+   * - ``residual_high``
+     - 0, 1
+     - 979
+     - 7
+     - 90
+     - 0, 0
+     - 7,036 Hz, 3,986 Hz
+     - 4, 2
 
-In ``fullscale`` the coarse frequency is 9 kHz off, and the DMRS sum of the
-transmitted SSB index cancels (design review S3). The case is kept for its
-saturation, which the bench checks bit for bit. The timing of a case is
-even, because the correlator places ``T`` on even samples and a one-sample
-error turns the DMRS REs by up to 170 degrees across the band (design
-review S1). Only ``workload`` has odd timings, in bursts 1 and 3.
+Note that a residual near 7 kHz and one near -7 kHz both take step 4, since
+the symbols then turn by about 180 degrees. The residual of ``early_pss`` is
+past the stated range, and the model still finds its cell and index at
+10 dB. ``fullscale`` is kept for its saturation, which the bench checks bit
+for bit.
+
+Odd timings are paired from the energies beside the peak. In these cases
+root 2 peaks on the later pair of an odd body and takes ``a = +1``
+(``odd_pss``), and roots 0 and 1 peak on the earlier pair and take
+``a = -1`` (``workload`` bursts 1 and 3, ``odd_track`` burst 1).
 
 Testbench
 ---------
@@ -280,7 +387,11 @@ engine as ``dut`` with its default parameters and drives only its ports.
 otherwise), and ``pclk`` runs at 25 ns with no fixed phase to it. The bench
 reads the case files by paths relative to the repository root, so you must
 start it from there. Every run is chosen with
-``+test=NAME``, and ``backpressure`` also takes ``+seed=N``.
+``+test=NAME``, and ``backpressure`` also takes ``+seed=N``. A run of cases
+that need no special sequence takes a comma-separated list
+(``+test=late_pss,odd_pss,odd_track``) and runs one search for each case in
+turn, with a watchdog of its own. The sign-off allows twelve bench runs,
+so the new cases share runs in this way.
 
 You run all of them with
 
@@ -320,6 +431,11 @@ Every run makes these checks wherever they apply:
 * ``s_axis_tready`` is low when no search runs, and ``s_axis_tready``,
   ``m_axis_tvalid`` and ``irq`` are low while ``rst_n`` is low.
 * ``pready`` is low while ``presetn`` is low.
+* After every result that reports a cell, ``DMRS_CYCLES`` reads at least
+  27,648 cycles (the 27 transforms of the trial passes and the DMRS pass,
+  each at least 1,024 cycles), less than the cycles from the last sample of
+  the burst to its result, and zero above bit 23. The bench prints each
+  value as ``FIGURE dmrs_cycles``.
 * Assertions hold both streams to the AXI4-Stream rule (``tvalid`` stays
   high and the payload stays stable until the beat moves) and find no unknown
   value on ``s_axis_tready``, ``m_axis_tvalid``, ``irq`` and ``pready`` after
@@ -344,13 +460,15 @@ Runs
      - The four-burst case at the real sample rate (one sample every 30 and
        31 cycles in turn). Reads ``SWEEP_CYCLES``, checks that the count
        fits between the end of burst 0 and its result packet, and prints
-       ``FIGURE candidate_cycles`` (cycles divided by sweeps).
+       ``FIGURE candidate_cycles`` (cycles divided by sweeps), and
+       ``FIGURE dmrs_cycles`` after each of the four results.
      - cycle budget and goal ``bench_candidate_cycles`` (R1), RE packing
        (R2), L_max 8 flag (R4), timing drift (R5), drift bins (R6), NCO on
        elapsed time (S6), activity for power
-   * - ``freq_offset``
-     - Its case, samples at full rate.
-     - coarse frequency limit (R3)
+   * - ``freq_offset,residual_null,residual_low,residual_high``
+     - The four cases in turn, samples at full rate.
+     - coarse frequency limit (R3), DMRS phase step over the residual range
+       in detect and track bursts (S3)
    * - ``lmax4``
      - Its case, samples at full rate.
      - L_max 4 seeds and flag (R4, S4)
@@ -361,9 +479,10 @@ Runs
    * - ``fullscale``
      - Its case, samples at full rate.
      - saturation in the NCO and FFT (R15)
-   * - ``late_pss``
-     - Its case, samples at full rate.
-     - searched timing range and delay-line clear (R16)
+   * - ``late_pss,odd_pss,odd_track``
+     - The three cases in turn, samples at full rate.
+     - searched timing range and delay-line clear (R16), pairing of a PSS
+       on an odd sample in detect and track bursts (S1)
    * - ``early_pss``
      - Its case. A packet whose ``s_axis_tlast`` comes on its last sample
        after a pause of 100 cycles is sent first, then the whole packet at
