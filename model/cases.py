@@ -112,7 +112,7 @@ def case_early_pss():
 def case_odd_pss():
     # Root 2 peaks on the later pair of an odd body, so the pairing takes +1
     cell = Cell(cell_id=3 * 151 + 2, ssb_index=3, timing=517, freq_offset=1500.0, phase=0.5)
-    return Scenario(cells=[cell], noise_rms=snr_noise(12), seed=303), {}
+    return Scenario(cells=[cell], noise_rms=snr_noise(12), seed=61), {}
 
 
 def case_odd_track():
@@ -129,7 +129,7 @@ def case_odd_track():
 def case_residual_null():
     cell = Cell(cell_id=512, ssb_index=1, timing=300, freq_offset=2500.0, freq_rate=(-7000.0 - 3950.0) / 76800,
                 phase=0.5)
-    return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=26), {}
+    return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=73), {}
 
 
 def case_residual_low():
@@ -143,12 +143,6 @@ def case_residual_high():
                 phase=0.5)
     return Scenario(cells=[cell], bursts=2, noise_rms=snr_noise(12), seed=68), {}
 
-
-# Cases whose model result is known to differ from the transmitted cell
-LISTED_MISSES = {
-    "basic": "the coarse estimate of the sent candidate is 11.9 kHz high at 10 dB, past the 7 kHz "
-             "that the SSS search holds, so a noise candidate leads the detect sweep",
-}
 
 CASES = [
     ("basic", case_basic),
@@ -282,8 +276,6 @@ def main():
 
     names = sys.argv[1:] or [name for name, _ in CASES]
     failures = 0
-    misses = 0
-    unexpected = 0
     for name, definition in CASES:
         if name not in names:
             continue
@@ -319,16 +311,9 @@ def main():
                 print(f"  burst {burst}: nothing found")
             print(f"    sent cell {cell.cell_id} ssb {cell.ssb_index} hf {cell.half_frame} "
                   f"timing {cell.timing + burst * cell.timing_drift}: {verdict}")
-            if name in LISTED_MISSES:
-                misses += bool(wrong)
-                unexpected += not wrong
-            else:
-                failures += bool(wrong)
-        if name in LISTED_MISSES:
-            print(f"  listed miss: {LISTED_MISSES[name]}")
-    print(f"{failures} burst results differ from the transmitted cell, {misses} more in listed misses, "
-          f"{unexpected} listed-miss bursts now match")
-    return 1 if failures or unexpected else 0
+            failures += bool(wrong)
+    print(f"{failures} burst results differ from the transmitted cell")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
