@@ -71,11 +71,9 @@ A listed miss is a test that fails on the design as it stands and is kept
 so that the failure stays in view. The self-test prints one as ``XFAIL``
 with its reason, and ``pytest`` reports it as an expected failure. A listed
 miss that passes is printed as ``XPASS`` and fails the run, so the listing
-must be removed together with the fix. ``model/cases.py`` keeps its own
-list in the same way: it prints the reason under the case, and it exits
-with 1 when a listed case finds the transmitted cell.
+must be removed together with the fix.
 
-The self-test has no listed miss at present. Its two tests of design review
+No test is a listed miss at present. The two self-tests of design review
 S1 and S3 pass since the model pairs a PSS on an odd sample and searches
 the DMRS phase step. Each sends one noise-free burst of cell 301 with SSB
 index 5 (L_max 8, ``PSS_SHIFT`` 21) and prints the residual frequency (the
@@ -112,17 +110,6 @@ residual is -423 Hz where it was -3,939 Hz. The null is covered by
 ``test_dmrs_over_residual_range``, which sets ``phi_c`` directly for
 residuals from -7 to 7 kHz, 3.95 kHz included, and by the bench case
 ``residual_null``.
-
-Case ``basic`` is a listed miss of the model's detection. At 10 dB the
-coarse estimate of the sent candidate (slot 3, timing 412, root 2) reads
-13,066 Hz for the 1.2 kHz sent, so it is 11.9 kHz high and past the
-7 kHz that the SSS search holds (specification, Coarse frequency). A noise
-candidate at timing 583 then leads the detect sweep, and the model reports
-cell 842 with SSB index 7. This is the noise limit of the lag-one estimate
-at 10 dB (design review R3). The case is kept unchanged, because the runs
-``reset_core``, ``reset_apb``, ``backpressure``, ``commands`` and
-``partial`` send its samples and check every result beat against the
-model, whichever cell it reports.
 
 Test case files
 ---------------
@@ -214,8 +201,10 @@ Cases
 
 SNR is the mean power of a PBCH symbol over the noise power per sample at
 3.84 Msps. Every case has noise, and its 16-slot candidate list is full.
-``PSS_SHIFT`` is chosen so that the rms lag-one product of the first window
-is close to 6 after the shift (21 or 22, and 27 in ``fullscale``).
+``PSS_SHIFT`` is the largest shift that keeps the rms of the lag-one
+product's I and Q components in the first window at 6 or more, as the
+specification asks of software (21 in every case but ``late_pss`` with 22
+and ``fullscale`` with 27).
 
 The residual frequency of a burst is the frequency sent at its SSS symbol
 less the NCO frequency and the coarse frequency ``phi_c`` (taken as signed,
@@ -239,17 +228,16 @@ across one SSB. You can run a case with other seeds, which writes no file:
 
 Over seeds 0 to 299 the model finds the sent cell and SSB index in both
 bursts at every seed whose detect burst lands within 300 Hz of the target
-(13 seeds for ``residual_null``, 7 for ``residual_low``, 5 for
-``residual_high``), and at 230, 250 and 281 of the 300 seeds in all.
+(13 seeds for ``residual_null``, 8 for ``residual_low``, 8 for
+``residual_high``), and at 291, 283 and 284 of the 300 seeds in all.
 An odd PSS start keeps about half the correlation magnitude, and
-``odd_pss`` finds the sent cell and index at 184 of the 300 seeds.
+``odd_pss`` finds the sent cell and index at 171 of the 300 seeds.
 ``odd_track``, whose detect burst has an even timing, finds them in both
-bursts at 289.
+bursts at 290.
 
-The model finds the transmitted cell and SSB index in every burst of every
-case but ``basic``, which is a listed miss (Listed misses above). The
-half-frame is unresolved in every case but ``lmax4``, which reports
-half-frame 1 as sent.
+The model finds the transmitted cell, SSB index and timing in every burst
+of every case. The half-frame is unresolved in every case but ``lmax4``,
+which reports half-frame 1 as sent.
 
 .. list-table::
    :header-rows: 1
@@ -264,28 +252,28 @@ half-frame 1 as sent.
      - Step
    * - ``basic``
      - 0
-     - 842 (302 sent)
-     - 7 (5 sent)
-     - 583 (412 sent)
+     - 302
+     - 5
+     - 412
      - 0
-     - not the sent cell
-     - 4
+     - -8,292 Hz
+     - 3
    * - ``workload``
      - 0 to 3
      - 597
      - 2
      - 500, 501, 502, 503
      - 0, 1, 1, 1
-     - -6,621 Hz
-     - 4
+     - -5,977 Hz
+     - 5
    * - ``freq_offset``
      - 0
      - 89
      - 7
      - 236
      - 0
-     - -457 Hz
-     - 0
+     - 2,121 Hz
+     - 1
    * - ``lmax4``
      - 0
      - 655
@@ -299,8 +287,8 @@ half-frame 1 as sent.
      - 121, 634
      - 1, 6
      - 620
-     - 0, 5
-     - -4,012 Hz
+     - 0, 0
+     - -3,133 Hz
      - 6
    * - ``fullscale``
      - 0
@@ -324,15 +312,15 @@ half-frame 1 as sent.
      - 6
      - 0
      - 0
-     - -11,305 Hz
-     - 2
+     - -7,086 Hz
+     - 4
    * - ``odd_pss``
      - 0
      - 455
      - 3
      - 517
      - 0
-     - 826 Hz
+     - 211 Hz
      - 0
    * - ``odd_track``
      - 0, 1
@@ -340,15 +328,15 @@ half-frame 1 as sent.
      - 6
      - 700, 701
      - 0, 5
-     - -1,066 Hz
-     - 7
+     - 223 Hz
+     - 0
    * - ``residual_null``
      - 0, 1
      - 512
      - 1
      - 300
      - 0, 4
-     - 3,943 Hz, -7,007 Hz
+     - 4,001 Hz, -6,949 Hz
      - 2, 4
    * - ``residual_low``
      - 0, 1
@@ -368,15 +356,17 @@ half-frame 1 as sent.
      - 4, 2
 
 Note that a residual near 7 kHz and one near -7 kHz both take step 4, since
-the symbols then turn by about 180 degrees. The residual of ``early_pss`` is
-past the stated range, and the model still finds its cell and index at
-10 dB. ``fullscale`` is kept for its saturation, which the bench checks bit
-for bit.
+the symbols then turn by about 180 degrees. The residuals of ``basic`` and
+``early_pss`` lie past the stated range, and the model still finds their
+cells and indexes at 10 dB. ``fullscale`` is kept for its saturation, which
+the bench checks bit for bit.
 
-Odd timings are paired from the energies beside the peak. In these cases
-root 2 peaks on the later pair of an odd body and takes ``a = +1``
-(``odd_pss``), and roots 0 and 1 peak on the earlier pair and take
-``a = -1`` (``workload`` bursts 1 and 3, ``odd_track`` burst 1).
+Odd timings are paired from the energies beside the peak, and the coarse
+frequency of an odd detect burst is taken at the earlier of the two peaks.
+In these cases root 2 peaks on the later pair of an odd body and takes
+``a = +1`` (``odd_pss``, whose phase then comes from ``n - 1``), and roots 0
+and 1 peak on the earlier pair and take ``a = -1`` (``workload`` bursts 1
+and 3, ``odd_track`` burst 1).
 
 Testbench
 ---------
