@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r40). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r42). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -375,6 +375,18 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
      - \-
      - \-
+   * - `r42 <r42_rebuilt_with_fixes.rst>`_
+     - rebuilt from the RTL with the S1 and S3 fixes and 21 lanes at the
+       frozen outline (53.7%), trim of early registers in centred groups;
+       GDS and whole sign-off run: SIGNOFF FAIL on one SRAM output pin
+       (64.48 fF, limit 64); tree 2.669 ns, skew 0.548 ns; idle 12.8%,
+       PSS-only 38.9%
+     - +0.143 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0 (router), 0 (decks)
+     - 1,560,700
 
 How the clock tree, the repair and the routing came about
 ---------------------------------------------------------
