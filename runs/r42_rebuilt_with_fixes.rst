@@ -120,5 +120,7 @@ the larger candidate energies, and it now leaves 1.1 points to its limit.
 least +0.044 ns at the fast corner (``u_wb0.u_macro/A_ADDR[7]``) and
 +0.180 ns at the slow corner.
 
-Not run on r42: the read-back of the views (``make read-views``) and the
-floorplan check on the placed design.
+After the sign-off run, ``make read-views`` read r42's views back and
+passed at both corners (smallest port slack +2.647 ns at the fast corner's
+result outputs), and ``make floorplan-check`` passed on the placed design
+(utilization 59.9% after placement).
