@@ -6,10 +6,12 @@ Iddingsite-SSB is delivered to the chip as a flat hard macro of 2471.04 x
 one APB clock (``pclk``, 40 MHz), supply straps on TopMetal1 and every
 signal pin on Metal2 or Metal3 at its edge. TopMetal2 is left free for the
 chip grid. Every figure in these notes comes from run r40, whose GDS passed
-the whole sign-off run. The block is not yet signed off at its final form,
-because the RTL will change and the block will be built again. The figures
-will then change, and the views and tables are rebuilt by the same
-commands.
+the whole sign-off run. That GDS predates the RTL changes made after the
+freeze (21 lanes, odd PSS starts, the DMRS phase step). Run r42 holds those
+changes and passed every sign-off check but one capacitance pin, so the
+block is not yet signed off at its final form, and these notes keep r40's
+figures until a rebuilt GDS signs off. The views and tables are then
+rebuilt by the same commands. r42's own figures are in its run record.
 
 Views
 -----
