@@ -238,10 +238,15 @@ flop where that is lower. A round takes these steps:
    a chain after it: delay cells, the longest first, ``sg13g2_buf_1`` for
    the rest, and an ``sg13g2_buf_1`` (``sg13g2_buf_2`` for more than two
    loads) to drive the loads.
+#. In a unit gate copy's group that is centred within 0.06 ns, bring the
+   registers of each gate below the copy that lead the target by more than
+   0.06 ns up to it, by a chain after that gate, and the copy's own
+   registers by a chain on their net. Centring the group as a whole left
+   its first registers about 0.3 ns early (run r41).
 #. Give every SRAM that leads the target by more than about 0.25 ns such a
    chain after its gate.
 #. Pad the registers that hang on a tap buffer with no gate between,
-   together ahead of them, when they lead.
+   grouped by their own net, when they lead.
 #. Put the new pads by their loads and legalize them before the next round
    measures.
 
@@ -652,17 +657,19 @@ Known faults of the repair
   wires, corrects most of that on a tree of light taps (run r40), but it
   widened a tree whose taps each carry up to eight unit gate copies (run
   r39).
-- The second trim pads only the registers whose clock net the tap buffer
-  drives, so registers that the first round had padded can stay ahead of
-  the target. In run r40 two such registers (``u_ctrl.lanes_start`` and
-  ``u_ctrl.gate_lanes``) set the skew at 0.648 ns against 0.6 ns (the
-  ``clock-tree`` row of ``signoff/pending``). Grouping them by their own
-  net (run r41, not in the flow) leaves the skew at 0.624 ns, set by the
-  register gates inside unit gate copies' groups, which the trim does not
-  balance against each other.
-- The SRAM clock pins lead the mean flop by 0.16 ns at the slow corner in
-  run r40, where the plan asks for about 0.4 ns. The skew limit, which
-  counts them with the flops, leaves no room for more.
+- Bringing early registers up to the target adds pads (4,352 trim pads in
+  run r42 against 2,541 in r40) and moves the tree's latest arrival close
+  to the insertion limit: 2.669 ns against 2.7 ns at the slow corner in
+  run r42, with a skew of 0.548 ns.
+- The SRAM clock pins lead the mean flop by 0.17 ns at the slow corner in
+  run r42, where the plan asked for about 0.4 ns. The skew limit, which
+  counts them with the flops, leaves no room for more, and delay cells on
+  the SRAM data paths give the rest of the write hold (run r40's record
+  of instance growth and SRAM pin hold).
+- Placement does not hold the SRAM read capture flops at their pins. In
+  run r42 one of them stood 267 um from its pin, which then drove 64.48 fF
+  against the macro's limit of 64 fF (the ``electrical`` row of
+  ``signoff/pending``).
 
 Running the flow
 ----------------
