@@ -31,7 +31,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan global-place place check-constraints cts route eco capture finish views read-views pin-table count picture netlist-checks clock-report floorplan-check signoff ci clean
+.PHONY: cases synth floorplan global-place place check-constraints cts route eco finish views read-views pin-table count picture netlist-checks clock-report floorplan-check signoff ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -118,13 +118,8 @@ eco: route
 		export ECO_INPUT=$$input; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final'
 
-# Move the SRAM read capture flops that placement left far from their pins
-# back to them (flow/capture_eco.tcl)
-capture: eco
-	$(STAGE) capture eco flow/capture_eco.tcl -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/capture_eco.tcl RUN_LOG_NAME_STEM=5_5_capture
-
-finish: capture
-	$(STAGE) finish capture -- $(ORFS) do-finish do-gds
+finish: eco
+	$(STAGE) finish eco -- $(ORFS) do-finish do-gds
 	ln -sfn $(RESULTS)/6_final.odb $(WORK)/final.odb
 	ln -sfn $(RESULTS)/6_final.gds $(WORK)/final.gds
 	ln -sfn $(RESULTS)/6_final.v $(WORK)/final.v
