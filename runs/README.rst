@@ -387,6 +387,17 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (router), 0 (decks)
      - 1,560,700
+   * - `r43 <r43_capture_flops_moved.rst>`_
+     - r42's repaired database with the 22 SRAM output loads farther than
+       200 um moved to their pins and routed again (stage taken out);
+       latest flop 2.861 ns, skew 0.734 ns; sign-off stopped after
+       electrical, slack and clocks failed
+     - -0.264 (sign-off)
+     - \-
+     - -0.006 (sign-off)
+     - 0
+     - 0 (router)
+     - \-
 
 How the clock tree, the repair and the routing came about
 ---------------------------------------------------------

@@ -98,9 +98,9 @@ flop ``u_sb1.rdata[42]`` at x = 815 um, 267 um from the pin at x = 548 um,
 and the pin drives that wire. The plan puts every read capture flop at its
 pin, but no step of the flow holds it there. The fix is to place the
 capture flops at their pins before global placement, or to move them
-there after it. That takes a new run from placement, which did not fit in
-this run's time, so the row ``electrical`` in ``signoff/pending`` names the
-pin and its cause.
+there after it. Moving the far loads after routing (run r43) cleared the pin but broke
+the clock tree and setup, so the fix takes a new run from placement, and
+the row ``electrical`` in ``signoff/pending`` names the pin and its cause.
 
 Own checks
 ----------
