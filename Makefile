@@ -65,8 +65,23 @@ cts: place
 	$(STAGE) cts place $(BUILD)/clock_tree.txt flow/stage_cts.mk flow/clock_trunk.tcl flow/post_cts.tcl -- $(ORFS) do-cts
 	ln -sfn $(RESULTS)/4_cts.odb $(WORK)/cts.odb
 
+# With TRUNK_ROUTE=own the trunk is routed alone at its rule after global
+# routing and held aside while the other nets are routed
+# (flow/trunk_route.py); by default detailed routing routes it at the
+# default rule (flow/pre_detail_route.tcl). The post-route repair does not
+# hold the trunk yet, so its detailed routing reads the trunk back as run
+# r27 did (runs/trunk_wide_rule_trial.rst).
+TRUNK_ROUTE ?= default
 route: cts
-	$(STAGE) route cts flow/stage_route.mk flow/fastroute.tcl flow/pre_detail_route.tcl flow/supply.tcl -- $(ORFS) do-route
+	echo "$(TRUNK_ROUTE)" | cmp -s - $(BUILD)/trunk_route.txt || echo "$(TRUNK_ROUTE)" > $(BUILD)/trunk_route.txt
+	$(STAGE) route cts $(BUILD)/trunk_route.txt flow/stage_route.mk flow/fastroute.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl flow/trunk_route.py scripts/spef_opens.py flow/supply.tcl -- bash -c 'set -eo pipefail; \
+		if [ "$(TRUNK_ROUTE)" = own ]; then \
+			$(ORFS) do-5_1_grt; \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk; \
+			$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+		else \
+			$(ORFS) do-route; \
+		fi'
 	ln -sfn $(RESULTS)/5_route.odb $(WORK)/routed.odb
 
 # Repair timing, limits and antennas on the routed database

@@ -21,8 +21,13 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Connect and check the supplies once more before detailed routing, and
-# route the trunk at the default rule (flow/pre_detail_route.tcl)
+# route the trunk at the default rule (flow/pre_detail_route.tcl) unless
+# flow/trunk_route.py has routed it at its own rule already
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+
+# Attach the trunk's wires again after detailed routing, when
+# flow/trunk_route.py has set them aside
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
