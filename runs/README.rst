@@ -375,6 +375,18 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
      - \-
      - \-
+   * - `trunk rule <trunk_wide_rule_trial.rst>`_
+     - r40's global route with the trunk routed alone at its wide rule
+       and held while the other nets were routed; route stage and ten more
+       passes only; every net whole, two net pairs below the minimum
+       spacing to a rib over the left SRAM column, 18 trunk nets over an
+       antenna ratio
+     - \-
+     - \-
+     - \-
+     - 0 (trunk alone)
+     - 325, then 23 after ten more passes
+     - \-
 
 How the clock tree, the repair and the routing came about
 ---------------------------------------------------------
