@@ -110,8 +110,8 @@ def case_early_pss():
 
 
 def case_odd_pss():
-    # Root 2 peaks on the later pair of an odd body, so the pairing takes +1
-    cell = Cell(cell_id=3 * 151 + 2, ssb_index=3, timing=517, freq_offset=1500.0, phase=0.5)
+    # Root 2 peaks on the later pair of an odd body, so the pairing takes +1. N_ID1 141 runs on lane 15 of 21.
+    cell = Cell(cell_id=3 * 141 + 2, ssb_index=3, timing=517, freq_offset=1500.0, phase=0.5)
     return Scenario(cells=[cell], noise_rms=snr_noise(12), seed=61), {}
 
 
