@@ -103,7 +103,7 @@ def case_late_pss():
 
 
 def case_early_pss():
-    # N_ID1 255 runs on lane 15 of its SSS pass, and the PSS body starts on window sample 0
+    # N_ID1 255 runs on lane 3 of its SSS pass (lane 15 with 24 lanes), and the PSS body starts on window sample 0
     cell = Cell(cell_id=3 * 255 + 1, ssb_index=6, timing=0, freq_offset=-19000.0, phase=-0.5)
     scenario = Scenario(cells=[cell], noise_rms=snr_noise(10), seed=108)
     return scenario, {"nco_freq": nco_units(-20000.0)}
