@@ -174,13 +174,13 @@ Cases
        overlap there moves the coarse frequency of the first)
    * - ``early_pss``
      - a PSS body on window sample 0, the first timing searched, and
-       ``N_ID^(1)`` 255, which runs on lane 15 of SSS pass 10 (cell 766 on
+       ``N_ID^(1)`` 255, which runs on lane 3 of SSS pass 12 (cell 766 on
        root 1, SSB index 6, -19 kHz on the signal, -20 kHz in ``NCO_FREQ``,
        10 dB)
    * - ``odd_pss``
      - one burst with the PSS body on the odd window sample 517, whose
-       peak falls on the later pair (cell 455 on root 2, SSB index 3,
-       1.5 kHz, 12 dB)
+       peak falls on the later pair (cell 425 on root 2, ``N_ID^(1)`` 141
+       on lane 15, SSB index 3, 1.5 kHz, 12 dB)
    * - ``odd_track``
      - two bursts with the timing moving from 700 to 701, so that the track
        burst pairs an odd body, whose peak falls on the earlier pair (cell
@@ -231,7 +231,7 @@ bursts at every seed whose detect burst lands within 300 Hz of the target
 (13 seeds for ``residual_null``, 8 for ``residual_low``, 8 for
 ``residual_high``), and at 291, 283 and 284 of the 300 seeds in all.
 An odd PSS start keeps about half the correlation magnitude, and
-``odd_pss`` finds the sent cell and index at 171 of the 300 seeds.
+``odd_pss`` finds the sent cell and index at 188 of the 300 seeds.
 ``odd_track``, whose detect burst has an even timing, finds them in both
 bursts at 290.
 
@@ -316,7 +316,7 @@ which reports half-frame 1 as sent.
      - 4
    * - ``odd_pss``
      - 0
-     - 455
+     - 425
      - 3
      - 517
      - 0
@@ -480,7 +480,7 @@ Runs
        the NCO in its third quadrant, so the reload at the restart moves the
        NCO phase by about half a turn. The search must give the result of
        ``early_pss``.
-     - lane 15, lowest timing (R16), NCO reloaded at a restart in a
+     - lane 3, lowest timing (R16), NCO reloaded at a restart in a
        single cycle (R9)
    * - ``reset_core``
      - With ``basic``, ``rst_n`` is asserted alone after 1,000 samples of
@@ -519,6 +519,39 @@ Runs
        result.
      - dropped partial window, packet longer than the window (R9, S2)
 
+Figures
+~~~~~~~
+
+On commit 5b12ee0 the sign-off run given under Mutants passed all twelve
+bench runs in 13.0 s of simulation, and the runs together reached 99.5% of
+the RTL's lines (2,692 of 2,705) and 98.3% of its branches (1,262 of
+1,284), against 90% each. The ``workload`` run printed these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Figure
+     - Value
+     - Note
+   * - ``candidate_cycles``
+     - 2,039.1
+     - 34,665 cycles in 17 sweeps, goal at most 2,050
+   * - ``dmrs_cycles``
+     - 38,093
+     - the same in each of the four bursts
+
+Every other run also read 38,093 cycles of DMRS work in every burst, except
+``lmax4`` with 38,061. This is about 8,000 cycles above the specification's
+estimate of 30,000 for the 27 transforms. At 38,093 cycles the DMRS work
+of a burst takes 324 us, well inside the default burst interval of 20 ms.
+
+The candidate figure was 2,007.8 in run r40 and is now 2,039.1, because
+the merged RTL has 21 lanes in place of 24. A copy of commit 5b12ee0 with
+``LANES`` set to 24, built outside the repository, printed 2,008.1 (34,137
+cycles), so the pairing rule and the step search add 4 or 5 cycles to the
+17 sweeps of the candidate window.
+
 A ``START`` written in the first ``pclk`` cycle after a core reset meets
 the end of the core-reset flag, so either outcome is correct. The bench
 takes the ``pslverr`` of that write as it comes and checks that the effect
@@ -540,18 +573,31 @@ Mutants
 -------
 
 The mutant check of ``signoff`` (``--only mutants``) runs every bench run
-on each drawn mutant of the RTL. Two survivors of the default draw are
-caught by ``early_pss``. The lane 15 first flag stuck at 1 changes the SSS
-sum of hypotheses 15, 39 and so on up to 327, and only a case whose cell has
-``N_ID^(1) mod 24 = 15`` shows it. The inverted sample strobe of the
-capture's quadrant register gives the first sample after a one-cycle
-restart the quadrant of the NCO phase before the reload. It shows in the
-coarse frequency only when that sample lies in the correlation of the
-winning candidate (``T = 0``) and the reload moves the quadrant, which
-``partial`` with ``NCO_FREQ`` at 0 cannot do.
+on each drawn mutant of the RTL. On commit 5b12ee0, whose RTL has the
+pairing rule, the DMRS phase-step search and 21 lanes, the run
 
-The other five survivors change no port in any sequence that the interface
-guide allows, so no test can catch them:
+.. code-block:: text
+
+   signoff run signoff/iddingsite_ssb.toml --only lock,design,bench,mutants,coverage
+
+caught 26 of 30 mutants over all modules (86.7%, bar 85%) and 18 of 20 in
+control logic (90%, bar 70%), with 6 and 2 more proved equivalent.
+
+A lane's first flag stuck at 1 clears its accumulator on every RE pair, so
+its SSS sums hold only the last pair. It shows only when the cell of a case
+has its ``N_ID^(1)`` on that lane (``N_ID^(1) mod 21``). With 21 lanes no
+case led on lane 15, and the mutant of its flag survived the first run on
+the merged RTL. Case ``odd_pss`` now sends cell 425 (``N_ID^(1)`` 141), and
+the run ``late_pss,odd_pss,odd_track`` catches it. The cases lead on lanes
+1, 2, 3, 7, 8, 10, 11, 12, 15, 16, 17, 19 and 20, so the flags of lanes 0,
+4, 5, 6, 9, 13, 14 and 18 show only in the DMRS passes (lanes 0 to 7) or
+not at all. In an earlier draw, the inverted sample strobe of the capture's
+quadrant register was caught by ``early_pss`` alone, because it shows only
+for a winning candidate at ``T = 0`` after a one-cycle restart that moves
+the NCO quadrant.
+
+The six survivors change no port in any sequence that the interface guide
+allows, so no test can catch them:
 
 .. list-table::
    :header-rows: 1
@@ -586,6 +632,14 @@ guide allows, so no test can catch them:
        the second. The ranking is drained there, so both loads take the
        same ``lead_d``, and the combiner reads ``lead_drift`` only while a
        DMRS frame is active.
+   * - ``u_pss.track_energy`` bit 0 inverted while it is held in a track
+       burst
+     - Every correlation energy is even. Each sign reference ``D_u[i]`` has
+       I and Q of +1 or -1, so every term of ``C_u`` has I and Q of equal
+       parity, the sums keep it, and ``E = Re^2 + Im^2`` is even. A held
+       maximum of ``E + 1`` then decides every comparison with a later even
+       energy as ``E`` does. The model's correlations of the cases
+       ``basic`` to ``fullscale`` hold no odd value among 22,528 energies.
    * - ``SCE`` of the WB1 capture gate stuck at 1
      - The capture register then loads the macro output in every cycle.
        The macro output changes only on a read, so the register differs
