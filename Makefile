@@ -52,14 +52,14 @@ floorplan: synth
 
 # Global placement ends with the scan chains stitched (flow/stitch.tcl)
 global-place: floorplan
-	$(STAGE) global-place floorplan flow/stage_place.mk flow/stitch.tcl -- \
+	$(STAGE) global-place floorplan flow/stage_place.mk flow/capture_place.tcl flow/stitch.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sfn $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 
 # Run the rest of the flow's do-place: resizing with the setup repair, and
 # detailed placement
 place: global-place
-	$(STAGE) place global-place flow/stage_place.mk flow/place_repair.tcl flow/constraints_check.tcl -- \
+	$(STAGE) place global-place flow/stage_place.mk flow/capture_release.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
 		bash -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
 
 CHECK_PLACED ?= $(WORK)/placed.odb
