@@ -17,7 +17,22 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
+# The halo is the placement blockage that flow/keepout.tcl put round each
+# macro: read it back from the blockages
+proc halo_of {macro} {
+  set mbox [$macro getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$mbox xMin] && [$box yMin] <= [$mbox yMin] && [$box xMax] >= [$mbox xMax] && [$box yMax] >= [$mbox yMax]} {
+      set margins {}
+      if {[$mbox yMin] > [$core yMin]} {lappend margins [expr {[$mbox yMin] - [$box yMin]}]}
+      if {[$mbox yMax] < [$core yMax]} {lappend margins [expr {[$box yMax] - [$mbox yMax]}]}
+      return [tcl::mathfunc::max {*}$margins]
+    }
+  }
+  error "capture: no placement blockage covers [$macro getName]"
+}
 set rows_per_edge 2
 
 # Rows by their lower edge, each with its extent and orientation
@@ -51,6 +66,7 @@ set worst 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set mbox [$macro getBBox]
+  set halo [halo_of $macro]
   # Pins on the upper edge face up (MX), on the lower edge down (R0)
   set pins {}
   foreach iterm [$macro getITerms] {

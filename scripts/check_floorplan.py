@@ -11,6 +11,10 @@ import odb
 
 REPO = Path(__file__).resolve().parent.parent
 MACRO_TOLERANCE_UM = 1.0
+# A read capture flop stands at its SRAM data pin (architecture: memories):
+# flow/capture_place.tcl puts it within 20 um, and legalization may move it
+# a little further
+CAPTURE_LIMIT_UM = 40.0
 
 
 def flow_settings():
@@ -77,6 +81,42 @@ def halo_intruders(block, plan):
     return intruders
 
 
+def center(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def capture_faults(block):
+    """Each SRAM data output drives one flop's D alone, within CAPTURE_LIMIT_UM of the pin."""
+    dbu = block.getDbUnitsPerMicron()
+    faults = []
+    count = 0
+    worst = 0.0
+    for macro in block.getInsts():
+        if not macro.getMaster().isBlock():
+            continue
+        for iterm in macro.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT"):
+                continue
+            pin = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            loads = [load for load in (net.getITerms() if net else []) if load.getInst().getName() != macro.getName()]
+            if len(loads) != 1 or loads[0].getMTerm().getName() != "D" or loads[0].getInst().findITerm("CLK") is None:
+                faults.append(f"{pin} does not drive one flop's D alone ({len(loads)} loads)")
+                continue
+            px, py = center(iterm.getBBox())
+            fx, fy = center(loads[0].getBBox())
+            distance = (abs(px - fx) + abs(py - fy)) / dbu
+            count += 1
+            worst = max(worst, distance)
+            if distance > CAPTURE_LIMIT_UM:
+                faults.append(f"capture flop {loads[0].getInst().getName()} stands {distance:.1f} um from its pin {pin} "
+                              f"(at most {CAPTURE_LIMIT_UM:.0f})")
+    print(f"check: {count} SRAM data outputs, each capture flop at most {worst:.1f} um from its pin")
+    if not count:
+        faults.append("no SRAM data output found")
+    return faults
+
+
 def check(block, plan, settings, limits, legal):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -137,6 +177,9 @@ def check(block, plan, settings, limits, legal):
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
     print(f"check: utilization in this database {100 * (cell_area + macro_area) / core_area:.1f}% "
           f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros)")
+
+    # Check the read capture flops at their SRAM pins
+    faults.extend(capture_faults(block))
 
     # Check the pin sides
     for bterm in block.getBTerms():
@@ -241,7 +284,14 @@ def damage(block, plan):
     odb.dbBox.create(pin, layer, 0, dbu * 50, pin_box.dx() or dbu, dbu * 50 + (pin_box.dy() or dbu))
     pin.setPlacementStatus("FIRM")
 
-    expected = ["orientation R180", f"die {(die.dx() + site.getWidth()) / dbu:.3f} x", f"blockage covers the halo of {macros[1].getName()}",
+    # Move one read capture flop 200 um from its pin, along its channel
+    capture = next(iterm for iterm in macros[2].getITerms() if iterm.getMTerm().getName() == "A_DOUT[5]")
+    flop = next(load.getInst() for load in capture.getNet().getITerms() if load.getInst().getName() != macros[2].getName())
+    fx, fy = flop.getLocation()
+    flop.setPlacementStatus("PLACED")
+    flop.setLocation(fx + 200 * dbu, fy)
+
+    expected = [f"capture flop {flop.getName()} stands", "orientation R180", f"die {(die.dx() + site.getWidth()) / dbu:.3f} x", f"blockage covers the halo of {macros[1].getName()}",
                 "port irq is on the left edge"]
     return expected, (cell.getName(), macros[0].getName())
 
@@ -292,7 +342,7 @@ else:
         print(f"check: not judged on the {stage}: {item}")
     judged = ("outline, macro places and orientation, halo blockages, "
               + ("cells in halos, " if legal else "")
-              + "pin edges, routing layers, scan enables and scan outputs")
+              + "read capture flops at their SRAM pins, pin edges, routing layers, scan enables and scan outputs")
     print(f"check: judged on the {stage}: {judged}")
     if faults:
         sys.exit(f"check: FAIL, {len(faults)} floorplan targets missed")
