@@ -43,7 +43,7 @@ foreach row [$block getRows] {
 }
 
 # Cells already placed (rows' occupants other than the capture flops)
-set occupied {}
+set ::occupied {}
 proc overlaps {x0 y0 x1 y1} {
   foreach box $::occupied {
     lassign $box a0 b0 a1 b1
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
     set box [$inst getBBox]
-    lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
@@ -134,7 +134,7 @@ foreach macro [$block getInsts] {
     $flop setOrient $orient
     $flop setLocation $x $y0
     $flop setPlacementStatus FIRM
-    lappend occupied [list $x $y0 [expr {$x + $width}] [expr {$y0 + $height}]]
+    lappend ::occupied [list $x $y0 [expr {$x + $width}] [expr {$y0 + $height}]]
     set distance [expr {abs($x + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
     set worst [expr {max($worst, $distance)}]
     incr placed

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   set d [$inst findITerm D]
   if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
   foreach iterm [[$d getNet] getITerms] {
-    if {[[$iterm getInst] getMaster] isBlock} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
       incr released
       break
