@@ -31,7 +31,7 @@ STAGE = scripts/stage.sh
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = $(wildcard constraints/$(DESIGN)_*.sdc)
 
-.PHONY: cases synth floorplan global-place place check-constraints cts route eco finish views read-views pin-table count picture netlist-checks clock-report floorplan-check signoff ci clean
+.PHONY: cases synth floorplan global-place place check-constraints cts route eco finish views read-views pin-table trunk-current count picture netlist-checks clock-report floorplan-check signoff ci clean
 PICTURE_ODB ?= $(WORK)/placed.odb
 PICTURE_PNG ?= $(WORK)/placed.png
 
@@ -220,6 +220,12 @@ clock-report:
 		env CLOCK_ODB=$(CHECK_TREE) CLOCK_CORNER=$$corner $${spef:+CLOCK_SPEF=$$spef} $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl | tee $(WORK)/clock_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# Current on the clock trunk's wires against the LEF's density limits, with
+# the self-test that must fail on capacitances scaled by 20
+trunk-current:
+	$(OPENROAD) -python -exit -no_splash scripts/trunk_current.py --tree $(WORK)/cts.odb --routed $(WORK)/final.odb --spef $(RESULTS)/6_final.spef
+	$(OPENROAD) -python -exit -no_splash scripts/trunk_current.py --tree $(WORK)/cts.odb --routed $(WORK)/final.odb --spef $(RESULTS)/6_final.spef --self-test
 
 # Floorplan targets on the placed design
 floorplan-check:
