@@ -284,3 +284,45 @@ values, detect and track bursts, a leader change and the cycle budget.
      - minor
      - The specification names the shifts that drop bits without rounding.
      - FFT and PSS unit tests against the model
+
+Changes to the plan after layout
+--------------------------------
+
+These rows change the plan itself, for a reason that layout runs showed.
+Each names what the change gives up and how that is measured now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - The plan routes the clock trunk's spine and ribs at a wide rule
+       (twice the width and spacing). Detailed routing left nets of that
+       rule open without reporting them (runs r27 and r28). Routing the
+       trunk alone at its rule and holding it while the other nets route
+       left every net whole, but two net pairs stayed below minimum spacing
+       at a rib over the left SRAM column and 18 trunk nets stayed over the
+       antenna ratio. The post-route repair also reads the trunk back as
+       run r27 did (trial on run r40's global route).
+     - minor
+     - The trunk is routed at the default rule. It keeps the rule through
+       the tree and global routing, where its balance and resources were
+       planned. It meets clock slew at sign-off, and insertion delay and
+       skew by ``scripts/clock_tree.tcl`` at both corners. The trim after
+       routing balances the narrower wires as extracted.
+
+       The wide rule guarded two things that sign-off does not measure.
+       One is coupling onto the trunk from neighbours at minimum spacing,
+       since no crosstalk analysis is run. The other is electromigration
+       in the trunk's wires and cuts. ``make trunk-current`` estimates
+       the second: it takes the charge that each trunk net draws in a
+       cycle at 1.32 V as one-way current through its narrowest wire and
+       one cut, and compares that with the LEF's average current limits.
+       Coupling stays unmeasured.
+     - ``scripts/clock_tree.tcl`` at both corners, sign-off's clock slew,
+       ``make trunk-current``
