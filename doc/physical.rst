@@ -492,7 +492,14 @@ before detailed routing (``flow/pre_detail_route.tcl``). The detailed
 router's later passes over existing routes of that rule left trunk nets
 open without reporting them (runs r27 and r28), and no net of the default
 rule was found open. The trim after routing balances the narrower wires as
-extracted. This is the ``trunk-rule`` row of ``signoff/pending``.
+extracted. Routing the trunk alone at its rule and holding it
+(``make route TRUNK_ROUTE=own``, off by default) left every trunk net whole
+but broke spacing at a rib and antenna ratios
+(``runs/trunk_wide_rule_trial.rst``), so the plan now routes the trunk at
+the default rule (row L1 of the design review). What the wide rule guarded
+and sign-off does not measure is coupling onto the trunk and
+electromigration in its wires. ``make trunk-current`` estimates the second
+against the LEF's average current limits; coupling is not measured.
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
