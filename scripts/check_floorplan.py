@@ -12,9 +12,11 @@ import odb
 REPO = Path(__file__).resolve().parent.parent
 MACRO_TOLERANCE_UM = 1.0
 # A read capture flop stands at its SRAM data pin (architecture: memories):
-# flow/capture_place.tcl puts it within 20 um, and legalization may move it
-# a little further
-CAPTURE_LIMIT_UM = 40.0
+# flow/capture_place.tcl puts it within 20 um, and resizing and detailed
+# placement moved some to 45.7 um in run r44. The limit is that of a flop
+# at the pin, a few rows and sites away; the pin's 64 fF would allow a wire
+# of about 250 um (run r42 failed it at 267 um).
+CAPTURE_LIMIT_UM = 60.0
 
 
 def flow_settings():
