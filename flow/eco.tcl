@@ -217,7 +217,11 @@ if {$repair} {
     eco_read_spef
   }
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  # Without buffer removal: removing a buffer merges its two nets' global
+  # routes, which stopped run r44 (GRT-0703) on a buffer whose pin no
+  # segment of the incremental route reached, such as the pads and port
+  # buffers that odb placed in this round
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
   # After the timing repairs: made ahead of them, the buffers stopped the
   # incremental global route inside repair_timing (GRT-0703, run r35)
