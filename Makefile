@@ -9,6 +9,7 @@ OPENROAD ?= openroad
 # Threads for every stage, fixed so that a run repeats exactly
 NUM_CORES ?= 14
 CLOCK_TREE ?= trunk
+CAPTURE_REACH_UM ?= 150
 
 DESIGN = iddingsite_ssb
 BUILD = build/$(DESIGN)
@@ -51,16 +52,19 @@ floorplan: synth
 		bash -c 'mkdir -p $(PLAN) && $(OPENROAD) -python -exit -no_splash flow/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(PLAN) && $(ORFS) do-floorplan'
 
 # Global placement ends with the scan chains stitched (flow/stitch.tcl)
+# CAPTURE_REACH_UM: how far a read capture flop may stand from its SRAM
+# pin (flow/stage_place.mk); 0 holds it at the pin
 global-place: floorplan
-	$(STAGE) global-place floorplan flow/stage_place.mk flow/capture_place.tcl flow/stitch.tcl -- \
-		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	echo "$(CAPTURE_REACH_UM)" | cmp -s - $(BUILD)/capture_reach.txt || echo "$(CAPTURE_REACH_UM)" > $(BUILD)/capture_reach.txt
+	$(STAGE) global-place floorplan $(BUILD)/capture_reach.txt flow/stage_place.mk flow/capture_place.tcl flow/capture_reach.tcl flow/stitch.tcl -- \
+		$(ORFS) CAPTURE_REACH_UM=$(CAPTURE_REACH_UM) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ln -sfn $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 
 # Run the rest of the flow's do-place: resizing with the setup repair, and
 # detailed placement
 place: global-place
 	$(STAGE) place global-place flow/stage_place.mk flow/capture_release.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
-		bash -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
+		bash -c '$(ORFS) CAPTURE_REACH_UM=$(CAPTURE_REACH_UM) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
 
 CHECK_PLACED ?= $(WORK)/placed.odb
 CHECK_LOG ?= place

@@ -1,5 +1,11 @@
 # Scan chain stitching
 
+# Bring the SRAM read capture flops within reach of their pins first, so
+# that the chains are ordered by the flops' places
+if {$::env(CAPTURE_REACH_UM) > 0} {
+  source [file join [file dirname [info script]] capture_reach.tcl]
+}
+
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 

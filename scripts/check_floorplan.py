@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
@@ -11,19 +12,20 @@ import odb
 
 REPO = Path(__file__).resolve().parent.parent
 MACRO_TOLERANCE_UM = 1.0
-# A read capture flop stands at its SRAM data pin (architecture: memories):
-# flow/capture_place.tcl puts it within 20 um, and resizing and detailed
-# placement moved some to 45.7 um in run r44. The limit is that of a flop
-# at the pin, a few rows and sites away; the pin's 64 fF would allow a wire
-# of about 250 um (run r42 failed it at 267 um).
-CAPTURE_LIMIT_UM = 60.0
+# A read capture flop stands near its SRAM data pin: within the flow's
+# CAPTURE_REACH_UM after global placement (flow/capture_reach.tcl), or at
+# the pin (flow/capture_place.tcl, within 20 um) with a reach of 0. Resizing
+# and detailed placement then move it by up to about 26 um (45.7 um from
+# its pin at most in run r44), so 30 um more is allowed. The pin's 64 fF
+# would allow a wire of about 250 um (run r42 failed it at 267 um).
+LEGALIZATION_UM = 30.0
 
 
 def flow_settings():
     settings = {}
     for path in sorted((REPO / "flow").glob("*.mk")):
         for line in path.read_text().splitlines():
-            match = re.match(r"export\s+(\w+)\s*=\s*(.*)$", line)
+            match = re.match(r"(?:export\s+)?(\w+)\s*\??=\s*(.*)$", line)
             if match:
                 settings[match[1]] = match[2].strip()
     return settings
@@ -87,9 +89,11 @@ def center(box):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-def capture_faults(block):
-    """Each SRAM data output drives one flop's D alone, within CAPTURE_LIMIT_UM of the pin."""
+def capture_faults(block, settings):
+    """Each SRAM data output drives one flop's D alone, within the flow's reach of the pin."""
     dbu = block.getDbUnitsPerMicron()
+    reach = float(os.environ.get("CAPTURE_REACH_UM") or settings["CAPTURE_REACH_UM"])
+    limit = max(reach, 20.0) + LEGALIZATION_UM
     faults = []
     count = 0
     worst = 0.0
@@ -110,9 +114,9 @@ def capture_faults(block):
             distance = (abs(px - fx) + abs(py - fy)) / dbu
             count += 1
             worst = max(worst, distance)
-            if distance > CAPTURE_LIMIT_UM:
+            if distance > limit:
                 faults.append(f"capture flop {loads[0].getInst().getName()} stands {distance:.1f} um from its pin {pin} "
-                              f"(at most {CAPTURE_LIMIT_UM:.0f})")
+                              f"(at most {limit:.0f})")
     print(f"check: {count} SRAM data outputs, each capture flop at most {worst:.1f} um from its pin")
     if not count:
         faults.append("no SRAM data output found")
@@ -181,7 +185,7 @@ def check(block, plan, settings, limits, legal):
           f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros)")
 
     # Check the read capture flops at their SRAM pins
-    faults.extend(capture_faults(block))
+    faults.extend(capture_faults(block, settings))
 
     # Check the pin sides
     for bterm in block.getBTerms():
@@ -286,12 +290,12 @@ def damage(block, plan):
     odb.dbBox.create(pin, layer, 0, dbu * 50, pin_box.dx() or dbu, dbu * 50 + (pin_box.dy() or dbu))
     pin.setPlacementStatus("FIRM")
 
-    # Move one read capture flop 200 um from its pin, along its channel
+    # Move one read capture flop 400 um along its channel
     capture = next(iterm for iterm in macros[2].getITerms() if iterm.getMTerm().getName() == "A_DOUT[5]")
     flop = next(load.getInst() for load in capture.getNet().getITerms() if load.getInst().getName() != macros[2].getName())
     fx, fy = flop.getLocation()
     flop.setPlacementStatus("PLACED")
-    flop.setLocation(fx + 200 * dbu, fy)
+    flop.setLocation(fx + 400 * dbu, fy)
 
     expected = [f"capture flop {flop.getName()} stands", "orientation R180", f"die {(die.dx() + site.getWidth()) / dbu:.3f} x", f"blockage covers the halo of {macros[1].getName()}",
                 "port irq is on the left edge"]
