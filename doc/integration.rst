@@ -362,4 +362,21 @@ These rows of ``signoff/pending`` were open at r40:
      - the DMRS sum cancels at 3.95 kHz of residual frequency error
 
 The fixes of S1 and S3 change the RTL, and with them every figure in these
-notes.
+notes. In the rebuilt design the clock tree meets its limits (run r42:
+2.669 ns and 0.548 ns skew at the slow corner) and S1 and S3 are closed.
+The trunk is routed at the default rule by a change of plan (row L1 of the
+design review): coupling onto it is not measured, and its current, taken
+one way through its narrowest wire and one cut, reads at most 30% of the
+LEF's average limit (27% in run r44's route). One row stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - State
+   * - ``electrical``
+     - r42's ``u_sb1.u_macro/A_DOUT[42]`` drives 64.48 fF against 64 fF,
+       its capture flop 267 um away. Moving the flops after routing (r43)
+       broke the tree; holding them at their pins (r44) put 1.5 mm of wire
+       behind them and stalled routing. The flow now brings every capture
+       flop within 150 um of its pin after global placement (run r45).

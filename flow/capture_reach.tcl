@@ -2,8 +2,11 @@
 #
 # After global placement, each capture flop that stands farther than
 # CAPTURE_REACH_UM (Manhattan, pin centre to flop centre) from its SRAM data
-# pin is moved back along the line to its pin until it stands at that
-# distance; detailed placement then legalizes it.
+# pin is moved back along the line to its pin until it stands 40 um inside
+# that distance, which leaves detailed placement room to legalize it: moved
+# to the reach itself, two flops came out 31 and 32 um beyond it (run r45's
+# first placement), and resizing and legalization moved flops by up to
+# 26 um in run r44.
 #
 # Run r42 left the flops where global placement put them, up to 267 um
 # away, and u_sb1.u_macro/A_DOUT[42] drove 64.48 fF against its 64 fF.
@@ -19,6 +22,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(CAPTURE_REACH_UM) * $dbu)}]
+set target [expr {max($reach - round(40 * $dbu), 0)}]
 set moved 0
 set count 0
 set worst 0
@@ -51,7 +55,7 @@ foreach macro [$block getInsts] {
     set worst [expr {max($worst, $distance)}]
     incr count
     if {$distance <= $reach} continue
-    set scale [expr {double($reach) / $distance}]
+    set scale [expr {double($target) / $distance}]
     set x [expr {round($px + ($fx - $px) * $scale) - ([$fbox xMax] - [$fbox xMin]) / 2}]
     set y [expr {round($py + ($fy - $py) * $scale) - ([$fbox yMax] - [$fbox yMin]) / 2}]
     $flop setLocation $x $y
@@ -61,5 +65,5 @@ foreach macro [$block getInsts] {
 if {!$count} {
   error "capture_reach: no SRAM data output found"
 }
-puts [format "capture_reach: %d capture flops, farthest %.1f um from its pin after global placement; %d moved back to %.0f um" \
-  $count [expr {double($worst) / $dbu}] $moved [expr {double($reach) / $dbu}]]
+puts [format "capture_reach: %d capture flops, farthest %.1f um from its pin after global placement; %d beyond %.0f um moved back to %.0f um" \
+  $count [expr {double($worst) / $dbu}] $moved [expr {double($reach) / $dbu}] [expr {double($target) / $dbu}]]

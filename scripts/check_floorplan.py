@@ -13,12 +13,12 @@ import odb
 REPO = Path(__file__).resolve().parent.parent
 MACRO_TOLERANCE_UM = 1.0
 # A read capture flop stands near its SRAM data pin: within the flow's
-# CAPTURE_REACH_UM after global placement (flow/capture_reach.tcl), or at
-# the pin (flow/capture_place.tcl, within 20 um) with a reach of 0. Resizing
-# and detailed placement then move it by up to about 26 um (45.7 um from
-# its pin at most in run r44), so 30 um more is allowed. The pin's 64 fF
-# would allow a wire of about 250 um (run r42 failed it at 267 um).
-LEGALIZATION_UM = 30.0
+# CAPTURE_REACH_UM (flow/capture_reach.tcl moves a farther one to 40 um
+# inside it, for the legalization), or at the pin with a reach of 0
+# (flow/capture_place.tcl, within 20 um, and up to 45.7 um once resized and
+# legalized in run r44). The pin's 64 fF would allow a wire of about 250 um
+# (run r42 failed it at 267 um).
+AT_PIN_UM = 60.0
 
 
 def flow_settings():
@@ -93,7 +93,7 @@ def capture_faults(block, settings):
     """Each SRAM data output drives one flop's D alone, within the flow's reach of the pin."""
     dbu = block.getDbUnitsPerMicron()
     reach = float(os.environ.get("CAPTURE_REACH_UM") or settings["CAPTURE_REACH_UM"])
-    limit = max(reach, 20.0) + LEGALIZATION_UM
+    limit = reach if reach > 0 else AT_PIN_UM
     faults = []
     count = 0
     worst = 0.0
