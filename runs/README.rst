@@ -398,6 +398,16 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (router)
      - \-
+   * - `r44 <r44_capture_flops_held.rst>`_
+     - r42's synthesis and floorplan with every capture flop held at its
+       SRAM pin through global placement; stopped in the first post-route
+       round, whose routing stalled at 104 to 135 shorts over WB1
+     - -1.316 (first round, extracted, before repair)
+     - -11.202
+     - -0.066
+     - 0
+     - 341 (route stage), 135 (first round)
+     - \-
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule
        and held while the other nets were routed; route stage and ten more
