@@ -326,3 +326,21 @@ Each names what the change gives up and how that is measured now.
        Coupling stays unmeasured.
      - ``scripts/clock_tree.tcl`` at both corners, sign-off's clock slew,
        ``make trunk-current``
+   * - L2
+     - The plan puts every SRAM read capture flop at its pin. Held there
+       through global placement (run r44), the flops left about 1.5 mm of
+       wire to the FFT's butterfly behind their own outputs (setup
+       -1.316 ns before the post-route repair), and the post-route routing
+       stalled with shorts over WB1. Left where global placement puts them
+       (run r42), one flop stood 267 um away and its SRAM output drove
+       64.48 fF against 64 fF.
+     - serious
+     - A capture flop stands within 150 um of its pin:
+       ``flow/capture_reach.tcl`` moves any flop farther than that after
+       global placement back along the line to its pin. The SRAM output
+       then drives part of the way, as its read path has time for, and its
+       wire loads it with about 36 fF at r42's 0.24 fF a um. A reach of 0
+       (``CAPTURE_REACH_UM=0``) holds the flops at the pins as planned.
+     - ``make floorplan-check`` (every SRAM data output drives one flop
+       within the reach), sign-off's capacitance check; run r45 placed
+       every flop within 149.9 um and is not yet routed
