@@ -114,6 +114,20 @@ pin edge this leaves 130 um of rows (34 rows) in each channel, where the
 capture flop of each read data pin is placed. The 10 um strip gives the
 router room to reach the pins from Metal2 and Metal3.
 
+Global placement places the capture flops with the rest, and
+``flow/capture_reach.tcl`` (run from ``flow/stitch.tcl``, before the
+chains are stitched) then moves any flop farther than
+``CAPTURE_REACH_UM`` (150 um) from its pin back along the line to its pin,
+to 40 um inside the reach, for legalization to finish. The SRAM output
+thus drives at most about 150 um of wire (about 36 fF of its 64 fF), and
+the flop drives the rest of the way to its logic; the read path leaves the
+SRAM output time for that wire. With ``CAPTURE_REACH_UM=0`` the flops are
+held at their pins through global placement instead
+(``flow/capture_place.tcl``), which run r44 showed to leave 1.5 mm of wire
+behind the flops of the work buffer (row L2 of the design review). The
+floorplan check judges every SRAM data output to drive one flop's D alone
+within the reach.
+
 Pins
 ----
 
