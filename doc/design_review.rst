@@ -343,4 +343,4 @@ Each names what the change gives up and how that is measured now.
        (``CAPTURE_REACH_UM=0``) holds the flops at the pins as planned.
      - ``make floorplan-check`` (every SRAM data output drives one flop
        within the reach), sign-off's capacitance check; run r45 placed
-       every flop within 149.9 um and is not yet routed
+       every flop within 149.9 um and has no GDS yet

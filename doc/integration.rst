@@ -379,4 +379,5 @@ LEF's average limit (27% in run r44's route). One row stays open:
        its capture flop 267 um away. Moving the flops after routing (r43)
        broke the tree; holding them at their pins (r44) put 1.5 mm of wire
        behind them and stalled routing. The flow now brings every capture
-       flop within 150 um of its pin after global placement (run r45).
+       flop within 150 um of its pin after global placement; run r45 did
+       so and has no GDS yet.

@@ -408,6 +408,17 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 341 (route stage), 135 (first round)
      - \-
+   * - `r45 <r45_capture_flops_within_reach.rst>`_
+     - r42's synthesis and floorplan with every capture flop within 150 um
+       of its SRAM pin (149.9 um at most); run to the third post-route
+       round, no GDS; a trunk rib over the fanout limit (14, antenna
+       diodes on it)
+     - -0.462 (third round, extracted, before repair)
+     - -5.665
+     - +0.008
+     - 0
+     - 459 (route stage), 0 (first round)
+     - \-
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule
        and held while the other nets were routed; route stage and ten more
