@@ -86,8 +86,15 @@ fanout buffer of the repairs:
    ...
   10.460  u_fft.u_butterfly.operand_q[15]$_DFFE_PN0P_/D   slack -0.462
 
-The third round repairs from this state; it had not ended when the run
-stopped.
+The third round's repair resized two cells and read setup +0.028 ns and
+hold +0.051 ns on its estimates, with 8 hold buffers added:
+
+.. code-block:: text
+
+   final |  0 |  2 |  0 |  0 |  1 | +0.0% |  0.028 | -27.1 | 0.0 |  0 | u_fft.u_butterfly.operand_i_inverse\[16\]$_DFFE_PN1P_
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+
+Its routing of the 14 nets that changed followed.
 
 The report before the third round also lists one fanout over the limit,
 on a trunk rib:
