@@ -342,5 +342,5 @@ Each names what the change gives up and how that is measured now.
        wire loads it with about 36 fF at r42's 0.24 fF a um. A reach of 0
        (``CAPTURE_REACH_UM=0``) holds the flops at the pins as planned.
      - ``make floorplan-check`` (every SRAM data output drives one flop
-       within the reach), sign-off's capacitance check; run r45 placed
-       every flop within 149.9 um and has no GDS yet
+       within the reach), sign-off's capacitance check; in run r45
+       (every flop within 149.9 um) sign-off's electrical check passes

@@ -366,8 +366,8 @@ notes. In the rebuilt design the clock tree meets its limits (run r42:
 2.669 ns and 0.548 ns skew at the slow corner) and S1 and S3 are closed.
 The trunk is routed at the default rule by a change of plan (row L1 of the
 design review): coupling onto it is not measured, and its current, taken
-one way through its narrowest wire and one cut, reads at most 30% of the
-LEF's average limit (27% in run r44's route). One row stays open:
+one way through its narrowest wire and one cut, reads at most 35% of the
+LEF's average limit (run r45). One row stays open:
 
 .. list-table::
    :header-rows: 1
@@ -379,5 +379,5 @@ LEF's average limit (27% in run r44's route). One row stays open:
        its capture flop 267 um away. Moving the flops after routing (r43)
        broke the tree; holding them at their pins (r44) put 1.5 mm of wire
        behind them and stalled routing. The flow now brings every capture
-       flop within 150 um of its pin after global placement; run r45 did
-       so and has no GDS yet.
+       flop within 150 um of its pin after global placement; in run r45 the
+       pin passes, and setup misses by 0.244 ns on six endpoints.

@@ -410,14 +410,15 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - \-
    * - `r45 <r45_capture_flops_within_reach.rst>`_
      - r42's synthesis and floorplan with every capture flop within 150 um
-       of its SRAM pin (149.9 um at most); run to the third post-route
-       round, no GDS; a trunk rib over the fanout limit (14, antenna
-       diodes on it)
-     - -0.462 (third round, extracted, before repair)
-     - -5.665
-     - +0.008
+       of its SRAM pin (149.9 um at most); GDS and views; sign-off's
+       parasitics, slack, electrical and clocks only: electrical and
+       clocks pass (the r42 pin included), setup misses on six butterfly
+       endpoints; tree 2.510 ns, skew 0.585 ns
+     - -0.244 (sign-off)
+     - -0.900
+     - +0.001 (sign-off)
      - 0
-     - 459 (route stage), 0 (first round)
+     - 0 (router)
      - \-
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule

@@ -7,9 +7,11 @@ capture flops with the rest, and ``flow/capture_reach.tcl`` then moves
 each flop farther than 150 um from its SRAM data pin back along the line
 to its pin, to 110 um, for legalization to finish (row L2 of the design
 review). Setup repair after routing runs without buffer removal (run
-r44). This record covers the run as far as it had reached when the
-session's time ran out: the third post-route round had begun, and there
-is no GDS and no sign-off run yet.
+r44). The run went through the post-route repair, the GDS and the views. There
+was no time for a whole sign-off run, so only sign-off's parasitics,
+slack, electrical and clocks checks were run on its GDS
+(``signoff run --only parasitics,slack,electrical,clocks``), with the own
+clock tree and trunk current checks.
 
 Placement
 ---------
@@ -94,7 +96,8 @@ hold +0.051 ns on its estimates, with 8 hold buffers added:
    final |  0 |  2 |  0 |  0 |  1 | +0.0% |  0.028 | -27.1 | 0.0 |  0 | u_fft.u_butterfly.operand_i_inverse\[16\]$_DFFE_PN1P_
    [INFO RSZ-0032] Inserted 8 hold buffers.
 
-Its routing of the 14 nets that changed followed.
+Its routing of the 14 nets that changed left every net whole
+(``spef_opens: 87160 nets, 0 open``).
 
 The report before the third round also lists one fanout over the limit,
 on a trunk rib:
@@ -105,10 +108,52 @@ on a trunk rib:
 
 Its 14 loads are six tap buffers, a trim pad, the next rib buffer and six
 antenna diodes (``ANTENNA_70`` to ``ANTENNA_75``) that the post-route
-antenna repair put on the rib's long wire. Clock nets are left out of
-the repair of slew, capacitance and fanout, so this net stays over the
-limit unless the antenna repair is kept off the trunk or the rib is
-split. This is open.
+antenna repair put on the rib's long wire. Sign-off counts antenna diodes
+as capacitance and not as fanout, and its electrical check passed (below).
+
+Sign-off checks on the GDS
+--------------------------
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 122 s
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  parasitics   3 of 3 items passed, 123 s
+   FAIL  slack        38 of 39 items passed, 124 s
+           fail setup/func/slow_1p08V_125C: -0.24402 ns (at least 0), u_wb1.rdata[11]$_DFF_PN0_/Q to
+           u_fft.u_butterfly.operand_i_inverse[16]$_DFFE_PN1P_/D; 6 of 29065 endpoints miss, by 0.9002 ns in all
+   PASS  clocks       16 of 16 items passed, 246 s
+   figures: period_ns=8.51 setup_slack_ns=-0.24402 hold_slack_ns=0.000761
+
+The SRAM output pin that failed r42 now passes, and so does every other
+capacitance, slew and fanout item. Setup misses on six butterfly
+registers fed from WB1 at the slow corner in ``func``. The path's wire is
+driven by three single-strength gates:
+
+.. code-block:: text
+
+   2.302  u_wb1.rdata[11]$_DFF_PN0_/CLK                            clock arrival
+   0.788  u_wb1.rdata[11]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)   188 fF
+   1.049  _050543_/Y (sg13g2_o21ai_1)                      109 fF, slew 1.056
+   1.110  _050544_/Y (sg13g2_a221oi_1)                      46 fF, slew 0.975
+   1.157  _050548_/Y (sg13g2_nand4_1)                       47 fF, slew 0.976
+  10.245  u_fft.u_butterfly.operand_i_inverse[16]$_DFFE_PN1P_/D    arrival
+  10.539  capture clock at the register; slack -0.244 ns
+
+The flow's last repair read +0.028 ns on its own estimates, so on these
+long-wire nets it sees about 0.27 ns less delay than sign-off's
+extraction. Upsizing those three gates or buffering their outputs on
+the routed database, as a scripted post-route stage, is the next step.
+Hold passes by 0.8 ps.
+
+Own checks on the final database:
+
+.. code-block:: text
+
+   clock: insertion delay 2.510 ns (limit 2.7), skew 0.585 ns (limit 0.6)   slow, PASS
+   clock: insertion delay 1.136 ns (limit 2.7), skew 0.305 ns (limit 0.6)   fast, PASS
+   trunk_current: worst clock_rib_3_up_0_net_e532_e545_e578_e595_e628_e633, 0.360 pF, 0.056 mA on Metal1
+                  against 0.160 mA (35% of the limit)
 
 Instance growth
 ---------------
@@ -167,8 +212,11 @@ missed.
 State
 -----
 
-The capture flops meet their reach. The post-route setup repair did not
-converge over its rounds as in r42, and the rib's fanout is a new miss
-that sign-off's fanout check would report. The build cache holds r45's
-stages through routing, so the next run starts from its post-route
-repair.
+The capture flops meet their reach, and the pin that failed r42 passes.
+r45 misses setup by 0.244 ns on six endpoints at sign-off, and hold
+passes by 0.8 ps. Skew leaves 15 ps at the slow corner. The scan, power,
+DRC, LVS, antenna, IR and simulation checks were not run on this GDS. The
+build cache holds r45 through its views.
+
+.. image:: r45_final.png
+   :width: 480
