@@ -169,9 +169,12 @@ Clocking
 The clock enters at the lower-left corner, beside the capture channel. A
 trunk of strong buffers carries ``clk`` to taps near the middle of each
 region, where the unit gates sit, and the subtrees are built below them.
-The SRAM clocks should lead their capture registers by about 0.4 ns,
-because the macros' write-side hold at the slow corner reaches 1 ns.
-Insertion delay must be at most 2.7 ns and skew at most 0.6 ns across flops
+The SRAM clocks lead the mean register by what the tree gives them, about
+0.14 ns at the slow corner (run r47), and delay cells on the SRAM data
+paths give the rest of the macros' write-side hold, which reaches 0.99 ns
+at the slow corner. The lead of about 0.4 ns first planned would leave only
+0.2 ns of the skew limit for the registers, since that limit counts the
+SRAM clock pins with them (review finding R17). Insertion delay must be at most 2.7 ns and skew at most 0.6 ns across flops
 and SRAM clock pins. ``make cts`` builds the designed trunk, and
 ``make cts CLOCK_TREE=stock`` selects the stock builder instead.
 
@@ -266,9 +269,8 @@ flop where that is lower. A round takes these steps:
 
 The trim runs in the first two rounds of the post-route repair. The first
 measures its new pads by their placement estimates and the second on the
-first round's extracted wires. The SRAM lead is short of the planned
-0.4 ns, because with 0.4 ns the SRAM pins alone would take the skew to its
-limit.
+first round's extracted wires. The lead of 0.25 ns on the SRAM pins keeps
+them inside the skew limit with the registers (Clocking, above).
 
 Clock gates
 ~~~~~~~~~~~
