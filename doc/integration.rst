@@ -5,15 +5,9 @@ Iddingsite-SSB is delivered to the chip as a flat hard macro of 2471.04 x
 1651.86 um with eight SRAMs inside, one core clock (``clk``, 117.5 MHz),
 one APB clock (``pclk``, 40 MHz), supply straps on TopMetal1 and every
 signal pin on Metal2 or Metal3 at its edge. TopMetal2 is left free for the
-chip grid. Every figure in these notes comes from run r40, whose GDS passed
-the whole sign-off run. That GDS predates the RTL changes made after the
-freeze (21 lanes, odd PSS starts, the DMRS phase step). Run r46 holds those
-changes and passed the whole sign-off run, but its clock tree misses the
-specification's insertion delay and skew at the slow corner (Open items),
-so the block is not yet signed off at its final form, and these notes keep
-r40's figures until a rebuilt GDS passes sign-off and every own check. The
-views and tables are then rebuilt by the same commands. r46's own figures
-are in its run record.
+chip grid. Every figure in these notes comes from run r47 (RTL at commit
+8df5278, flow at commit 91b3ea9), the release database, whose GDS passed
+the whole sign-off run and every check of the project's own.
 
 Views
 -----
@@ -65,7 +59,7 @@ The block's origin is its lower-left corner. The core is inset by 10.08 um
 on the left and right and by 11.34 um at the bottom and top. Each signal
 pin is a 0.2 x 0.72 um shape at the edge: horizontal pins (left edge) on
 Metal3, vertical pins (top and bottom edges) on Metal2. The right edge has
-no pins. The table below is generated from r40's abstract LEF.
+no pins. The table below is generated from r47's abstract LEF.
 
 .. include:: integration_pins.rst
 
@@ -94,18 +88,22 @@ with each corner's SPEF) gives for ``clk``:
 .. list-table::
    :header-rows: 1
 
-   * - Corner (r40)
+   * - Corner (r47)
      - Flops (ns)
      - SRAM clock pins (ns)
      - Skew (ns)
    * - slow, 1.08 V, 125 C
-     - 1.847 to 2.495
-     - 1.890 to 2.242
-     - 0.648
+     - 2.001 to 2.537
+     - 1.966 to 2.353
+     - 0.571
    * - fast, 1.32 V, -40 C
-     - 0.808 to 1.136
-     - 0.861 to 0.955
-     - 0.328
+     - 0.868 to 1.143
+     - 0.858 to 1.000
+     - 0.286
+
+The specification's limits are 2.7 ns of insertion delay and 0.6 ns of
+skew at every corner. The SRAM clock pins lead the mean flop by 0.138 ns
+at the slow corner and 0.076 ns at the fast one.
 
 The report applies the constraints' derates of 0.95 and 1.05 on cells and
 wires. The timing models carry the insertion as their clock tree path,
@@ -114,15 +112,15 @@ without the derates:
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree path in the model (r40)
+   * - Clock tree path in the model (r47)
      - Slow, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk``
-     - 1.759 to 2.376
-     - 0.770 to 1.082
+     - 1.873 to 2.417
+     - 0.817 to 1.089
    * - ``pclk``
-     - 0.801 to 1.049
-     - 0.342 to 0.452
+     - 0.839 to 1.176
+     - 0.354 to 0.502
 
 ``pclk`` is asynchronous to ``clk``. Every path between the two clocks ends
 on a two-flop synchronizer or on configuration and result words that a
@@ -183,42 +181,43 @@ technology LEF and each corner's Liberty beside the kit's standard cells,
 under a top level that it writes, and times each port against its budget.
 OpenSTA relates the model's arcs to the block's registers through the clock
 tree path, and the check tightens each budget by the spread of that path
-(0.617 ns slow, 0.312 ns fast), so it holds wherever in that range you
-balance. On r40's views every pin is on its planned edge and layer, and
+(0.544 ns slow, 0.272 ns fast), so it holds wherever in that range you
+balance. On r47's views every pin is on its planned edge and layer, and
 the least slacks are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports (r40)
+   * - Ports (r47)
      - Slow: figure, slack (ns)
      - Fast: figure, slack (ns)
    * - sample inputs (``s_axis_tlast``)
-     - setup 1.182, +0.719
-     - setup 0.331, +2.984
+     - setup 1.505, +0.417
+     - setup 0.518, +2.811
    * - ``m_axis_tready``
-     - setup 1.303, +0.765
-     - setup 0.348, +3.024
-   * - result outputs (``m_axis_tdata[29]``)
-     - clock-to-output 4.919, +0.800
-     - clock-to-output 1.969, +2.761
+     - setup 1.747, +0.237
+     - setup 0.500, +2.851
+   * - result outputs (``m_axis_tdata[23]``)
+     - clock-to-output 5.237, +0.596
+     - clock-to-output 2.076, +2.701
    * - ``s_axis_tready``
-     - clock-to-output 3.176, +2.543
-     - clock-to-output 1.338, +3.392
+     - clock-to-output 3.345, +2.488
+     - clock-to-output 1.384, +3.392
    * - ``irq``
-     - clock-to-output 3.118, +2.601
-     - clock-to-output 1.318, +3.412
+     - clock-to-output 3.392, +2.440
+     - clock-to-output 1.392, +3.385
    * - APB inputs (``paddr[10]``)
-     - setup 3.971, +7.224
-     - setup 1.407, +10.389
+     - setup 4.236, +6.827
+     - setup 1.450, +10.294
    * - APB outputs (``pready``)
-     - clock-to-output 1.585, +11.466
-     - clock-to-output 0.665, +11.927
+     - clock-to-output 1.722, +11.367
+     - clock-to-output 0.711, +11.894
 
 Setup is counted from the block's ``clk`` pin and clock-to-output at 10 fF
 from the same pin, both as the model gives them. Hold at the ports, the
 scan ports, the resets and the ``shift`` mode are not read back (the run
-record "r40: hand-off views read back").
+record "r40: hand-off views read back" gives the method; the figures above
+are r47's).
 
 Resets
 ------
@@ -267,14 +266,14 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - chain inputs and outputs, on the bottom edge
 
-The block has eight chains, stitched by location. In r40 they hold 1,403,
-1,404, 1,402, 1,406, 1,407, 1,397, 1,403 and 1,403 flops (11,225 in all).
+The block has eight chains, stitched by location. In r47 they hold 1,491,
+1,490, 1,491, 1,497, 1,487, 1,487, 1,491 and 1,490 flops (11,924 in all).
 Chain 7 ends on the ``pclk`` flops through one lockup latch
-(``scan_lockup_7``), and the other chains stay on ``clk``. All 4,502 clock
+(``scan_lockup_7``), and the other chains stay on ``clk``. All 4,489 clock
 gates take ``scan_en`` on their test enable, so a shift reaches every flop.
 The shift runs at 25 MHz (40 ns) with ``clk`` and ``pclk`` driven in phase,
 ``scan_en`` and ``scan_mode`` held at 1 (constraints of the ``shift``
-mode). The netlist checks of r40 shifted a pattern through every chain and
+mode). The netlist checks of r47 shifted a pattern through every chain and
 got it back.
 
 Power grid
@@ -291,90 +290,82 @@ connect them to the TopMetal1 straps of the same net where they cross.
 Sign-off assumed ``VDD`` and ``VSS`` taking turns every 75 um, so each net
 has a strap every 150 um, ``VDD`` centred at y = 48.84 + 150 k um and
 ``VSS`` at y = 123.84 + 150 k um in the block's coordinates. That gives 352
-feed points on ``VDD`` and 363 on ``VSS``. With these, r40's static IR drop
-over the full candidate sweep (63.8 mW at the typical corner) was 0.077%
-on ``VDD`` (0.93 mV) and 0.048% on ``VSS`` (0.58 mV), against the
+feed points on ``VDD`` and 363 on ``VSS``. With these, r47's static IR drop
+over the full candidate sweep (66.0 mW at the typical corner) was 0.085%
+on ``VDD`` (1.02 mV) and 0.094% on ``VSS`` (1.13 mV), against the
 specification's 3% a rail. If the chip grid has another pitch or offset,
 run ``scripts/supply_sources.py`` with it and sign the block off again.
 
 Power by load state
 -------------------
 
-``scripts/power_states.py`` measured r40's final netlist with the flow's
+``scripts/power_states.py`` measured r47's final netlist with the flow's
 SPEF, the activity of the ``workload`` run and the typical corner (1.2 V,
 25 C) in ``func``:
 
 .. list-table::
    :header-rows: 1
 
-   * - State (r40)
+   * - State (r47)
      - Standard cells (mW)
      - of which the clock network (mW)
      - SRAMs (mW)
      - Cells over the sweep
      - Limit
    * - full candidate sweep
-     - 55.096
-     - 28.124
-     - 8.457
+     - 56.975
+     - 29.890
+     - 8.832
      -
      -
    * - PSS-only acquisition
-     - 18.613
-     - 13.913
+     - 22.058
+     - 15.845
      - 0.026
-     - 33.8%
+     - 38.7%
      - 40%
    * - idle
-     - 6.962
-     - 6.564
+     - 7.451
+     - 7.041
      - 0.003
-     - 12.6%
+     - 13.1%
      - 15%
 
 The clock network is the Clock group of ``report_power``: the clock
 buffers, delay pads and clock gates with their nets. The SRAMs' Liberty
 gives their internal power for each access and their leakage, so outside
 the sweep they show little more than leakage. The ratios count standard
-cells only. Of the 10,928 ``clk`` flops 10,866 are behind a clock gate,
-and 11,138 of all 11,225 flops (99.2%, at least 90%). Glitches are not
+cells only. Of the 11,600 ``clk`` flops 11,537 are behind a clock gate,
+and 11,836 of all 11,924 flops (99.3%, at least 90%). Glitches are not
 counted, because the cells switch without delay in that simulation.
 
 Open items
 ----------
 
-These rows of ``signoff/pending`` were open at r40:
+The block is signed off: run r47's GDS passed the whole sign-off run with
+nothing pending, and every check of the project's own. What the chip team
+should know about its margins and what was not measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
+   * - Item
      - State
-   * - ``clock-tree``
-     - ``clk`` skew 0.648 ns at the slow corner against the project's
-       0.6 ns, set by ``u_ctrl.lanes_start`` and ``u_ctrl.gate_lanes``;
-       insertion 2.495 ns (2.7 ns) and the fast corner are met. The SRAM
-       clocks lead the mean flop by 0.16 ns where 0.4 ns was planned.
-   * - ``trunk-rule``
-     - the trunk's nets are routed at the default rule, not the planned
-       wide rule
-   * - ``review-S1``
-     - a PSS on an odd sample is not searched at -1, 0 and +1 sample
-   * - ``review-S3``
-     - the DMRS sum cancels at 3.95 kHz of residual frequency error
-
-The fixes of S1 and S3 change the RTL, and with them every figure in these
-notes. Run r46 rebuilt the design with them and passed the whole sign-off
-run (its record in ``runs/``), S1 and S3 closed, the SRAM output of r42
-within its capacitance and setup met after a repair on the design's own
-extraction. Its own clock check misses at the slow corner: the registers
-arrive from 1.878 to 2.734 ns (limit 2.7 ns, skew 0.856 ns against 0.6 ns;
-fast corner 1.143 ns and 0.326 ns). The flow now brings such registers
-back inside the limits on the extraction; in a scratch run of that stage
-on r46's repaired database the tree read 2.537 ns and a skew of 0.571 ns,
-but that result has not been through the finish stage and sign-off. These
-notes keep r40's figures until a rebuilt GDS passes sign-off and every own
-check. The trunk is routed at the default rule by a change of plan (row L1
-of the design review): coupling onto it is not measured, and its current,
-taken one way through its narrowest wire and one cut, reads at most 34% of
-the LEF's average limit (run r46).
+   * - Hold margin
+     - +0.032 ns at the fast corner (``u_pss.select_odd[20]`` to the scan
+       input of ``u_pss.slot_energy[362]``) and +0.050 ns at the slow
+       corner, at the SRAM data pin ``u_wb0.u_macro/A_DIN[44]``; the SRAM
+       pins hold at least +0.059 ns fast and +0.050 ns slow.
+   * - PSS-only power
+     - 38.7% of the sweep against 40%, at the typical corner, without
+       glitches.
+   * - Clock trunk
+     - routed at the default rule by a change of plan (row L1 of the design
+       review): coupling onto the trunk is not measured, and its current,
+       taken one way through its narrowest wire and one cut, reads at most
+       34% of the LEF's average limit (run r47).
+   * - Port hold, scan ports, resets and ``shift``
+     - signed off inside the block with the budgets above, but not read
+       back from the views (Read-back).
+   * - SRAM contents
+     - the kit's SRAM layouts are black boxes to DRC and LVS.

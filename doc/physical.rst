@@ -290,17 +290,18 @@ As built
 
 ``make clock-report`` measures the rising arrival at every ``clk`` flop and
 SRAM clock pin at both corners (``scripts/clock_tree.tcl``), with the
-extracted SPEF scaled to each corner. On run r40's final database (the
-block is not yet signed off at its final form):
+extracted SPEF scaled to each corner. On run r47's final database, the
+release:
 
 .. code-block:: text
 
-   clock: corner slow, flops from 1.847 to 2.495 ns, SRAM pins from 1.890 to 2.242 ns
-   clock: insertion delay 2.495 ns (limit 2.7), skew 0.648 ns (limit 0.6)
-   clock: corner fast, insertion delay 1.136 ns (limit 2.7), skew 0.328 ns (limit 0.6)
+   clock: corner slow, flops from 2.001 to 2.537 ns, SRAM pins from 1.966 to 2.353 ns
+   clock: insertion delay 2.537 ns (limit 2.7), skew 0.571 ns (limit 0.6)
+   clock: corner fast, insertion delay 1.143 ns (limit 2.7), skew 0.286 ns (limit 0.6)
 
-The tree has 719 unit gate copies, 533 buffers after them and 174 taps
-(run r38's tree step, which r40 repaired).
+The tree of r47 has 422 trunk, rib, tap and tree buffers, 1,477 unit gate
+copies and their drive buffers, 3,275 register gate copies and 3,875 trim
+pads (``scripts/growth_classes.py``).
 
 Power grid
 ----------
@@ -453,7 +454,7 @@ directly ahead of it, so that a synchronizer's first stage feeds its
 second stage and nothing else, and no chain ends on a first stage. Such a
 run of flops stays whole, so each chain ends at the run boundary nearest
 its share of the flops. The scan check allows a spread of 2% of the chain
-length (28 flops), and r40's chains hold 1,397 to 1,407.
+length (28 flops), and r47's chains hold 1,487 to 1,497.
 
 Routing
 -------
@@ -687,9 +688,11 @@ insertion limit, where it costs the fewest changes, and brings the
 registers outside into it. A late register loses the trim pad that drives
 it alone, and an early one gets ``sg13g2_buf_1`` pads of its own ahead of
 its clock pin, one for each 0.12 ns that it lacks. The SRAM clock pins,
-which lead the registers on purpose, are left where they are. In run r46
+which lead the registers on purpose, are left where they are. In run r47
 the trim had left the registers from 1.878 to 2.734 ns once extracted, with
-only 25 sinks outside the window from 2.000 to 2.540 ns. Hold is repaired
+only 25 sinks outside the window from 2.000 to 2.540 ns; the step removed 4
+pads and added 21, and the next extraction read 2.001 to 2.537 ns for the
+registers and a skew of 0.571 ns with the SRAM pins. Hold is repaired
 at the fast corner only where the changes bring it under 0.01 ns.
 Only the new and resized cells are legalized, and only the nets that they
 touch are routed again, so that the extraction stays true for every other
@@ -721,19 +724,20 @@ Known faults of the repair
   wires, corrects most of that on a tree of light taps (run r40), but it
   widened a tree whose taps each carry up to eight unit gate copies (run
   r39).
-- Bringing early registers up to the target adds pads (4,352 trim pads in
-  run r42 against 2,541 in r40) and moves the tree's latest arrival close
-  to the insertion limit: 2.669 ns against 2.7 ns at the slow corner in
-  run r42, with a skew of 0.548 ns.
-- The SRAM clock pins lead the mean flop by 0.17 ns at the slow corner in
-  run r42, where the plan asked for about 0.4 ns. The skew limit, which
-  counts them with the flops, leaves no room for more, and delay cells on
-  the SRAM data paths give the rest of the write hold (run r40's record
-  of instance growth and SRAM pin hold).
-- Placement does not hold the SRAM read capture flops at their pins. In
-  run r42 one of them stood 267 um from its pin, which then drove 64.48 fF
-  against the macro's limit of 64 fF (the ``electrical`` row of
-  ``signoff/pending``).
+- Bringing early registers up to the target adds pads (3,875 trim pads in
+  run r47) and moves the tree's latest arrival towards the insertion
+  limit. The trim's last round ends on placement estimates for its new
+  pads, so once routed a few registers can stand outside the limits
+  (1.878 to 2.734 ns in run r46); the clock step of the timing-eco stage
+  brings them back on the extraction (2.001 to 2.537 ns in run r47).
+- The SRAM clock pins lead the mean flop by 0.138 ns at the slow corner in
+  run r47. The skew limit, which counts them with the flops, leaves no
+  room for more, and delay cells on the SRAM data paths give the rest of
+  the write hold (Clocking, above).
+- Global placement alone does not hold the SRAM read capture flops at
+  their pins; ``flow/capture_reach.tcl`` moves them back within
+  ``CAPTURE_REACH_UM`` (150 um) of their pins after it (Keep-outs,
+  above).
 
 Running the flow
 ----------------

@@ -689,7 +689,9 @@ three pass: 5,364 gates, and chains of 1,397 to 1,407 flops. On that of
 run r31, whose repair split clock gates for the clock slew, they pass with
 5,461 gates and the same chains, and on that of run r40, whose unit gates
 are copied once for up to eight register gates, with 4,502 gates and the
-same chains. They passed on the routed netlists of r21 and r25 as well, whose
+same chains. On that of run r47, the release database, all three pass: 4,489 gates
+with SCE on ``scan_en``, no unknown control output after reset, and chains
+of 1,487 to 1,497 flops that return their patterns. They passed on the routed netlists of r21 and r25 as well, whose
 trees were the stock one.
 
 Each script writes to its own folder under
@@ -902,21 +904,19 @@ gates are not free of function.
 The script prints, for each window, the internal, switching and leakage
 power of the standard cells, their total, the part of it in the clock
 network (the Clock group of ``report_power``: clock buffers, pads and
-gates with their nets) and the SRAMs apart. Run again on a copy of run
-r40's final netlist, database and the flow's SPEF (the block is not yet
-signed off at its final form), it printed the same figures as r40's own
-run, with the new column:
+gates with their nets) and the SRAMs apart. On the final netlist, database
+and the flow's SPEF of run r47, the release database, it printed:
 
 .. code-block:: text
 
    state                   internal  switching   leakage     cells     clock    macros  mW
-   PSS-only acquisition      11.823      6.771    0.0192    18.613    13.913     0.026
-   full candidate sweep      35.686     19.391    0.0195    55.096    28.124     8.457
-   idle                       3.689      3.254    0.0196     6.962     6.564     0.003
-   idle / full candidate sweep: 12.6% (limit 15%) met
-   PSS-only acquisition / full candidate sweep: 33.8% (limit 40%) met
+   PSS-only acquisition      14.247      7.791    0.0198    22.058    15.845     0.026
+   full candidate sweep      36.673     20.282    0.0201    56.975    29.890     8.832
+   idle                       3.930      3.501    0.0202     7.451     7.041     0.003
+   idle / full candidate sweep: 13.1% (limit 15%) met
+   PSS-only acquisition / full candidate sweep: 38.7% (limit 40%) met
 
-and 11,138 of 11,225 flops (99.2%) behind a clock gate. The figures of
+and 11,836 of 11,924 flops (99.3%) behind a clock gate. The figures of
 earlier runs are listed in the runs index. The ``open`` copy gave 32.0%
 and 41.8% and failed, and the ``bypass`` copy gave a gated share of 0% and
 failed.

@@ -7,7 +7,7 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r42). It
+``signoff.csv`` holds the figures of the last whole sign-off run (r47). It
 is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
 
 .. list-table::
@@ -432,6 +432,18 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (sign-off)
      - \-
+   * - `r47 <r47_clock_step_signed_off.rst>`_
+     - r46's repaired database through the timing-eco stage with its
+       clock step (flow at 91b3ea9: 4 trim pads removed, 21 added), the
+       finish stage, views, the whole sign-off run (SIGNOFF PASS) and
+       every own check (PASS; clock 2.537 ns and skew 0.571 ns slow); the
+       release database
+     - +0.100 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,554,430
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule
        and held while the other nets were routed; route stage and ten more
@@ -641,7 +653,9 @@ after the gates, 20.2% and 42.3% of 64.5 mW; run r36, r31's tree with the
 trim's pads measured with their wires, 21.2% and 40.5% of 60.1 mW; and run
 r40, with unit gate copies of up to eight register gates behind a buffer
 (719 copies and 174 taps, against 1,592 and 274) and the gate-only taps'
-pads after the gates, 12.6% and 33.8% of 55.1 mW, both met. On the routed
+pads after the gates, 12.6% and 33.8% of 55.1 mW, both met; run r47,
+the release database with the S1 and S3 fixes and 21 lanes, 13.1% and
+38.7% of 57.0 mW, with 11,836 of 11,924 flops (99.3%) gated. On the routed
 netlist of run r25, with the stock tree, the figures were 6.9%, 24.6% and
 59.1 mW; run r21, whose wires were twice as long, gave 6.3%, 22.8% and
 69.8 mW; and the clock-tree netlist of run r04, with estimated parasitics,
