@@ -710,8 +710,11 @@ go right to both rotator channels.
 The clock enters at the lower-left corner. A trunk of strong buffers on the
 upper layers carries it to taps near the middle of each region, where the
 unit gates sit, and clock tree synthesis builds the subtrees below them. The
-SRAM clocks lead their capture registers by about 0.4 ns, because the
-macros' write-side hold at the slow corner reaches 1 ns. Insertion delay
+macros' write-side hold at the slow corner reaches 0.99 ns. The SRAM clocks
+lead the mean register by what the tree gives them (about 0.14 ns at the
+slow corner), and delay cells on the SRAM data, address and enable paths
+give the rest, because a lead of 0.4 ns would leave only 0.2 ns of the skew
+limit for the registers (review finding R17). Insertion delay
 must be at most 2.7 ns and skew at most 0.6 ns across flops and SRAM clock
 pins.
 

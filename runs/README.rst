@@ -437,7 +437,7 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
        clock step (flow at 91b3ea9: 4 trim pads removed, 21 added), the
        finish stage, views, the whole sign-off run (SIGNOFF PASS) and
        every own check (PASS; clock 2.537 ns and skew 0.571 ns slow); the
-       release database
+       release run, SIGNOFF PASS; release 1.0
      - +0.100 (sign-off)
      - 0
      - +0.032 (sign-off)

@@ -220,11 +220,33 @@ drop 0.085% on VDD (1.02 mV) and 0.094% on VSS (1.13 mV) at 66.0 mW.
 The rtl check's equivalence rests on 20,000 random cycles for 15 of its
 39,387 compare points (``u_pss.energy``), as the run's note says.
 
+Release run
+-----------
+
+``signoff run signoff/iddingsite_ssb.toml --release -j 8`` on the same
+GDS and views, with ``runs/signoff.csv`` as the record run above wrote it
+(commit e646284):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1835 s
+   PASS  lvs          11 of 11 items passed, 2396 s
+   PASS  drc          3 of 3 items passed, 3294 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 4717 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS iddingsite_ssb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in the record run; the run took 79 minutes
+beside a flow run at 14 threads.
+
 State
 -----
 
 r47 is the first GDS with the fixes of review cases S1 and S3 that passes
-sign-off and every own check. It is the release database.
+sign-off and every own check, and the release run. It is release 1.0.
 
 .. image:: r47_final.png
    :width: 480
