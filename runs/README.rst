@@ -444,6 +444,17 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (sign-off)
      - 1,554,430
+   * - `clean clone <clean_clone_trial.rst>`_
+     - the flow's inputs of release 1.0 from a clean clone at another
+       path: the same netlist numbered in another order, a layout that
+       differs a little from global placement on; stopped in the second
+       post-route round, before its repair
+     - -0.368 (extracted)
+     - -2.444
+     - -0.135 (extracted)
+     - 0
+     - 473 (route stage)
+     - \-
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule
        and held while the other nets were routed; route stage and ten more
