@@ -6,7 +6,7 @@ from which release 1.0 was built) was made at another path on the same
 machine, with its own build folder, and ``make timing-eco NUM_CORES=14``
 was started there at 04:50, beside the release run of r47 for its first
 80 minutes. The aim was to see whether a new user reaches release 1.0's
-figures. The run was stopped by hand in the second post-route round at
+figures. The run was stopped in the second post-route round at
 08:17, because it could not reach the end of the flow, the finish stage
 and sign-off within the working time left; it reached no GDS and no
 sign-off figure.
