@@ -61,10 +61,12 @@ global-place: floorplan
 	ln -sfn $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 
 # Run the rest of the flow's do-place: resizing with the setup repair, and
-# detailed placement
+# detailed placement. The floorplan check runs here as well, so that a
+# capture flop that legalization moved out of reach stops the run before
+# the tree.
 place: global-place
-	$(STAGE) place global-place flow/stage_place.mk flow/capture_release.tcl flow/place_repair.tcl flow/constraints_check.tcl -- \
-		bash -c '$(ORFS) CAPTURE_REACH_UM=$(CAPTURE_REACH_UM) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints'
+	$(STAGE) place global-place flow/stage_place.mk flow/capture_release.tcl flow/place_repair.tcl flow/constraints_check.tcl scripts/check_floorplan.py -- \
+		bash -c '$(ORFS) CAPTURE_REACH_UM=$(CAPTURE_REACH_UM) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && ln -sfn $(RESULTS)/3_place.odb $(WORK)/placed.odb && $(MAKE) --no-print-directory check-constraints && $(MAKE) --no-print-directory floorplan-check'
 
 CHECK_PLACED ?= $(WORK)/placed.odb
 CHECK_LOG ?= place

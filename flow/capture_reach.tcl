@@ -1,23 +1,18 @@
 # SRAM read capture flops within reach of their pins
 #
 # After global placement, each capture flop that stands farther than
-# CAPTURE_REACH_UM (Manhattan, pin centre to flop centre) from its SRAM data
-# pin is moved back along the line to its pin until it stands 40 um inside
-# that distance, which leaves detailed placement room to legalize it: moved
-# to the reach itself, two flops came out 31 and 32 um beyond it (run r45's
-# first placement), and resizing and legalization moved flops by up to
-# 26 um in run r44.
+# 40 um inside CAPTURE_REACH_UM (Manhattan, pin centre to flop centre) from
+# its SRAM data pin is moved back along the line to its pin, to 40 um
+# inside the reach. The 40 um leave detailed placement room to legalize
+# it: flops placed at the reach itself came out up to 32 um beyond it, and
+# one that global placement left 142.8 um away was legalized 16 um farther
+# out (run r48).
 #
-# Run r42 left the flops where global placement put them, up to 267 um
-# away, and u_sb1.u_macro/A_DOUT[42] drove 64.48 fF against its 64 fF.
-# Run r44 held every flop at its pin (flow/capture_place.tcl), which put
-# the whole wire to the FFT's butterfly, about 1.5 mm, behind the flop's
-# own weak output (setup -1.316 ns before the post-route repair) and
-# crowded the macro edges, where the post-route routing stalled with
-# 104 to 135 shorts over WB1. Within reach, the SRAM output still drives
-# part of the way, as in r42, while its wire stays well under the pin's
-# limit: r42 read about 0.24 fF a um on that pin, so 150 um of wire loads
-# it with about 36 fF.
+# A flop held at its pin (flow/capture_place.tcl) puts the whole wire to
+# the FFT's butterfly, about 1.5 mm, behind the flop's own weak output and
+# crowds the macro edges. Within reach, the SRAM output still drives part
+# of the way, while its wire stays well under the pin's limit: about
+# 0.24 fF a um, so 150 um of wire loads it with about 36 fF.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +49,7 @@ foreach macro [$block getInsts] {
     set distance [expr {abs($fx - $px) + abs($fy - $py)}]
     set worst [expr {max($worst, $distance)}]
     incr count
-    if {$distance <= $reach} continue
+    if {$distance <= $target} continue
     set scale [expr {double($target) / $distance}]
     set x [expr {round($px + ($fx - $px) * $scale) - ([$fbox xMax] - [$fbox xMin]) / 2}]
     set y [expr {round($py + ($fy - $py) * $scale) - ([$fbox yMax] - [$fbox yMin]) / 2}]
@@ -65,5 +60,5 @@ foreach macro [$block getInsts] {
 if {!$count} {
   error "capture_reach: no SRAM data output found"
 }
-puts [format "capture_reach: %d capture flops, farthest %.1f um from its pin after global placement; %d beyond %.0f um moved back to %.0f um" \
-  $count [expr {double($worst) / $dbu}] $moved [expr {double($reach) / $dbu}] [expr {double($target) / $dbu}]]
+puts [format "capture_reach: %d capture flops, farthest %.1f um from its pin after global placement; %d beyond %.0f um moved back to it, for a reach of %.0f um" \
+  $count [expr {double($worst) / $dbu}] $moved [expr {double($target) / $dbu}] [expr {double($reach) / $dbu}]]

@@ -166,7 +166,8 @@ module iddingsite_ssb #(
     .core_busy          (core_busy),
     .core_done          (core_done),
     .result_update      (result_update),
-    .result_data        (result_data)
+    .result_data        (result_data),
+    .irq                (irq)
   );
 
   // Control
@@ -253,7 +254,6 @@ module iddingsite_ssb #(
     .core_done      (core_done),
     .result_update  (result_update),
     .result_data    (result_data),
-    .irq            (irq),
     .gate_capture   (gate_capture),
     .gate_pss       (gate_pss),
     .gate_fft       (gate_fft),

@@ -31,7 +31,8 @@ module ssb_apb (
   input  logic         core_busy,
   input  logic         core_done,
   input  logic         result_update,
-  input  logic [180:0] result_data
+  input  logic [180:0] result_data,
+  output logic         irq
 );
 
   localparam logic [9:0] WORD_ID             = 10'h000;
@@ -147,6 +148,19 @@ module ssb_apb (
   // synchronized core_busy is already high, so BUSY has no gap.
   assign busy = start_pending | busy_seen;
   assign done = done_seen & ~start_pending & ~clear_pending;
+
+  // Show the end of a search to the core
+  // irq waits for this flag, so that a STATUS read or a configuration write that starts as irq
+  // rises already samples BUSY 0 and DONE 1 in its first wait cycle.
+  logic ended_shown;
+
+  always_ff @(posedge pclk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      ended_shown <= 1'b0;
+    end else begin
+      ended_shown <= done & ~busy;
+    end
+  end
 
   // Register decode
   logic [9:0] word;
@@ -363,6 +377,21 @@ module ssb_apb (
   assign cmd_start      = start_seen & ~start_seen_last;
   assign cmd_abort      = abort_seen & ~abort_seen_last;
   assign cmd_done_clear = clear_seen & ~clear_seen_last;
+
+  // Raise irq once DONE is set on both sides
+  logic ended_seen;
+
+  ssb_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_ended_seen (
+    .clk (clk), .rst_n (core_rst_n), .d (ended_shown), .q (ended_seen)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= core_done & ended_seen;
+    end
+  end
 
   // Result handshake
   logic result_ack;

@@ -16,7 +16,6 @@ module ssb_ctrl (
   output logic          core_done,
   output logic          result_update,
   output logic [180:0]  result_data,
-  output logic          irq,
 
   // Unit gates and abort
   output logic          gate_capture,
@@ -138,6 +137,7 @@ module ssb_ctrl (
   logic [1:0]  bursts;
   logic        found;
   logic        abort_armed;
+  logic        done;
   logic        gap_active;
   logic        capture_seen;
   logic        pss_seen;
@@ -259,7 +259,7 @@ module ssb_ctrl (
       gap_active     <= 1'b0;
       capture_seen   <= 1'b0;
       pss_seen       <= 1'b0;
-      irq            <= 1'b0;
+      done           <= 1'b0;
       nco_init       <= 1'b0;
       capture_start  <= 1'b0;
       gap_start      <= 1'b0;
@@ -329,9 +329,9 @@ module ssb_ctrl (
         gap_active <= 1'b0;
       end
 
-      // An APB reset returns DONE to 0, so irq follows it
+      // Clear DONE on its write and on an APB reset
       if (cmd_done_clear | apb_in_reset) begin
-        irq <= 1'b0;
+        done <= 1'b0;
       end
 
       if (abort_request) begin
@@ -352,7 +352,7 @@ module ssb_ctrl (
               pss_shift  <= (cfg_pss_shift == 5'd0) ? 5'd1 : cfg_pss_shift;
               burst      <= 2'd0;
               found      <= 1'b1;
-              irq        <= 1'b0;
+              done       <= 1'b0;
             end
           end
 
@@ -566,7 +566,7 @@ module ssb_ctrl (
             if (sent) begin
               if (final_burst) begin
                 state <= IDLE;
-                irq   <= 1'b1;
+                done  <= 1'b1;
               end else begin
                 state <= WAIT_BURST;
                 burst <= burst + 2'd1;
@@ -662,6 +662,25 @@ module ssb_ctrl (
     end
   end
 
+  // Latch the counts with the packet
+  // An aborted search's packet can still be waiting at the sink when the next START clears the
+  // counters, so the result words take the counts as they stood when the packet was sent.
+  logic [23:0] packet_sweep_cycles;
+  logic [4:0]  packet_sweep_total;
+  logic [23:0] packet_dmrs_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_sweep_cycles <= 24'd0;
+      packet_sweep_total  <= 5'd0;
+      packet_dmrs_cycles  <= 24'd0;
+    end else if (send) begin
+      packet_sweep_cycles <= sweep_cycles;
+      packet_sweep_total  <= sweep_total;
+      packet_dmrs_cycles  <= dmrs_cycles;
+    end
+  end
+
   // Status towards the APB side
   logic [53:0] beat0;
 
@@ -677,8 +696,8 @@ module ssb_ctrl (
     end
   end
 
-  assign core_done     = irq;
+  assign core_done     = done;
   assign result_update = m_axis_tvalid & m_axis_tready & m_axis_tlast;
-  assign result_data   = {dmrs_cycles, sweep_total, sweep_cycles, m_axis_tdata, 10'd0, beat0};
+  assign result_data   = {packet_dmrs_cycles, packet_sweep_total, packet_sweep_cycles, m_axis_tdata, 10'd0, beat0};
 
 endmodule

@@ -78,7 +78,7 @@ reason = "flow/stitch.tcl puts an sg13g2_dllrq_1 where a chain passes from clk f
 # Command strobes and status between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.abort_req", "u_apb.clear_req", "u_apb.result_req", "u_apb.start_req", "u_apb.u_abort_seen.q", "u_apb.u_clear_seen.q", "u_apb.u_result_req_seen.q", "u_apb.u_start_seen.q", "u_ctrl.core_busy", "u_ctrl.core_done"]
+from = ["u_apb.abort_req", "u_apb.clear_req", "u_apb.ended_shown", "u_apb.result_req", "u_apb.start_req", "u_apb.u_abort_seen.q", "u_apb.u_clear_seen.q", "u_apb.u_result_req_seen.q", "u_apb.u_start_seen.q", "u_ctrl.core_busy", "u_ctrl.core_done"]
 reason = "level requests and acknowledges of the four-phase handshakes, each through a two-flop ssb_sync"
 
 # Resets
