@@ -62,9 +62,9 @@ the window. They are accepted and dropped when the next capture starts,
 through their ``s_axis_tlast``.
 
 While the engine sweeps, the symbol buffer is in use, so ``s_axis_tready``
-is low. It is also low when no search is running. The next capture starts
-only after the previous result packet has been accepted and the NCO gap
-advance has ended.
+is low. It is also low when no search is running. Within a search, the
+next capture starts only after the previous result packet has been accepted
+and the NCO gap advance has ended.
 
 Load states
 ~~~~~~~~~~~
