@@ -493,9 +493,17 @@ Runs
        ``START`` ends with ``pslverr`` and the configuration is kept. An
        access is made in the first ``pclk`` cycle after each release (a
        read, then a ``START``). A full search with the kept configuration
-       must give the result of ``basic``.
+       must give the result of ``basic``. Then six searches of a window
+       of zero samples each begin an access at the first ``pclk`` edge
+       after ``irq`` rises, a ``STATUS`` read and an ``NCO_FREQ`` write in
+       turn. The packet of each search is sent one core cycle later after
+       the start than in the search before, so ``irq`` meets ``pclk`` at a
+       different phase in each try, and the bench prints that phase. Because the search has ended once
+       ``irq`` is high, every read must return ``DONE`` without ``BUSY``,
+       and every write must end OKAY and read back its value. The tries are
+       judged after the last one, so a failing run shows every phase.
      - core reset alone, write decision at a core reset, capture restart
-       (R8, R9, S2, S5)
+       (R8, R9, S2, S5), status and write decision as ``irq`` rises
    * - ``reset_apb``
      - With ``basic``, ``presetn`` is asserted alone in the sweep. The
        search must stop without a result, a write in the first ``pclk``
@@ -517,14 +525,23 @@ Runs
        nothing. A new start after the finished search must drop ``irq``,
        and ``ABORT`` in its sweep must stop it without a result. The next
        search must give the result of ``basic``, and clearing ``DONE`` must
-       drop ``irq``. Then 14 searches of a window of zero samples each hold
-       their ``found = 0`` packet, write ``ABORT``, and release
-       ``m_axis_tready`` 0 to 13 cycles after the first wait cycle of the
-       write. The sweep spans searches that end before the abort arrives,
+       drop ``irq``. Its ``SWEEP_CYCLES`` and ``DMRS_CYCLES`` are kept. A
+       search of ``basic`` then holds its result packet with
+       ``m_axis_tready`` low and is aborted, and a new search is configured
+       and started while the packet waits. The new search gets no samples,
+       so no sweep of its own can reach the counters first. The packet is
+       released 4,500 cycles after the start. Both beats must move, the
+       ``RESULT`` words and ``STATUS`` must show the packet, and
+       ``SWEEP_CYCLES`` and ``DMRS_CYCLES`` must equal the kept figures.
+       The new search is then aborted. Last, 14 searches of a window of
+       zero samples each hold their ``found = 0`` packet, write ``ABORT``,
+       and release ``m_axis_tready`` 0 to 13 cycles after the first wait
+       cycle of the write. The sweep spans searches that end before the abort arrives,
        a release in the cycle that the abort arrives, and releases after
        it. Both beats must move every time, with nothing after them.
      - requests that meet (interface guide), abort and restart (S2), a
-       held packet at an abort
+       held packet at an abort, work counters of a packet completed after a
+       new start
    * - ``partial``
      - With ``basic``, a packet whose ``s_axis_tlast`` comes on sample 700
        is sent, then the window with 100 more samples behind it, then the

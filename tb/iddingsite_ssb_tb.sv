@@ -42,6 +42,8 @@ module iddingsite_ssb_tb;
   localparam int ZERO_WINDOW = 2048;
   localparam int ABORT_RELEASES = 14;
   localparam int PRESETN_RELEASES = 10;
+  localparam int IRQ_EDGE_TRIES = 6;
+  localparam int HELD_RESTART_CYCLES = 4500;
 
   // Eight trial passes and the DMRS pass take 27 transforms of at least 1,024 cycles
   localparam int DMRS_CYCLES_MIN = 27 * 1024;
@@ -169,6 +171,11 @@ module iddingsite_ssb_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  realtime pclk_rise_time = 0.0;
+
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
 
   // Watchdog
   always @(posedge clk)
@@ -770,6 +777,9 @@ module iddingsite_ssb_tb;
     join_none
     finish_search();
     clear_done();
+
+    // STATUS read and NCO_FREQ write begun as irq rises
+    irq_edge_sweep();
   endtask
 
   task automatic test_reset_apb();
@@ -836,6 +846,8 @@ module iddingsite_ssb_tb;
 
   task automatic test_commands();
     logic [31:0] status;
+    logic [31:0] sweep_reference;
+    logic [31:0] dmrs_reference;
     load_case("basic");
 
     // Idle register behaviour
@@ -893,13 +905,20 @@ module iddingsite_ssb_tb;
     if (beats_seen != 0 || irq)
       fail("the aborted search still reports");
 
-    // Search after the abort
+    // Search after the abort, whose work figures the held packet below must report
     start_search(1'b1);
     fork
       send_packets(0, 1);
     join_none
     finish_search();
+    read_work_figures(sweep_reference, dmrs_reference);
+    if (sweep_reference[28:24] < 2 || sweep_reference[23:0] == 0 || dmrs_reference < DMRS_CYCLES_MIN)
+      fail($sformatf("SWEEP_CYCLES %h and DMRS_CYCLES %0d after the search are no counts of its work",
+                     sweep_reference, dmrs_reference));
     clear_done();
+
+    // Packet of an aborted search completed after a new start
+    held_result_restart(sweep_reference, dmrs_reference);
 
     // ABORT with a packet held, beat 0 released across the cycle in which the abort arrives
     load_zero_window();
@@ -1014,6 +1033,151 @@ module iddingsite_ssb_tb;
       clear_done();
     end
     search_may_run = 1'b0;
+  endtask
+
+  task automatic read_work_figures(output logic [31:0] sweep, output logic [31:0] dmrs);
+    apb_read(ADDR_SWEEP_CYCLES, 1'b0);
+    sweep = response_data;
+    apb_read(ADDR_DMRS_CYCLES, 1'b0);
+    dmrs = response_data;
+  endtask
+
+  // Hold the found = 1 packet of a search, abort it, start a new search, then release the packet.
+  // The new search gets no samples, so that its own sweep cannot reach the work counters before the
+  // old packet has moved.
+  task automatic held_result_restart(input logic [31:0] sweep_reference, input logic [31:0] dmrs_reference);
+    logic [31:0] status;
+    logic [31:0] sweep;
+    logic [31:0] dmrs;
+    watchdog_cycles = watchdog_cycles + BURST_CYCLES_MAX;
+    m_axis_tready = 1'b0;
+    configure(1'b0);
+    start_search(1'b1);
+
+    // Count one beat more, so that the held packet's last beat leaves the checks armed for the new search
+    expect_total = expected_beats + 1;
+    fork
+      send_packets(0, 1);
+    join_none
+    wait (m_axis_tvalid === 1'b1);
+    note("result packet offered and held");
+
+    // Abort, then configure and start while the packet waits
+    apb_write(ADDR_COMMAND, COMMAND_ABORT, 1'b0);
+    wait_status(32'h0, 32'h1, "BUSY to clear after ABORT with a packet held");
+    if (m_axis_tvalid !== 1'b1 || beats_seen != 0)
+      fail("the held packet was dropped or moved by the ABORT");
+    configure(1'b1);
+    apb_write(ADDR_COMMAND, COMMAND_START, 1'b0);
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE])
+      fail($sformatf("STATUS %h after a start with the old packet held, expected BUSY without DONE", status));
+    note("search aborted and a new one started with the packet held");
+
+    // Release the packet
+    repeat (HELD_RESTART_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    m_axis_tready = 1'b1;
+    repeat (40)
+      @(posedge clk);
+    if (beats_seen != expected_beats)
+      fail($sformatf("%0d of %0d beats of the held packet moved after the new start", beats_seen, expected_beats));
+    expect_total = expected_beats;
+    note($sformatf("held packet moved %0d cycles after the new start", HELD_RESTART_CYCLES));
+
+    // Registers show the held packet
+    repeat (16)
+      @(posedge pclk);
+    check_result_registers(0);
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[5:3] != {expected_mem[0][49:48], expected_mem[0][15]})
+      fail($sformatf("STATUS %h after the held packet moved, expected BUSY, FOUND %b, burst %0d",
+                     status, expected_mem[0][15], expected_mem[0][49:48]));
+    read_work_figures(sweep, dmrs);
+    if (sweep !== sweep_reference || dmrs !== dmrs_reference)
+      fail($sformatf("held packet moved after a new start: SWEEP_CYCLES %h and DMRS_CYCLES %0d, expected %h and %0d from the same search without the abort",
+                     sweep, dmrs, sweep_reference, dmrs_reference));
+    else
+      note($sformatf("held packet reports its own work: %0d sweeps in %0d cycles, DMRS work %0d cycles",
+                     sweep[28:24], sweep[23:0], dmrs));
+
+    // Abort the new search
+    apb_write(ADDR_COMMAND, COMMAND_ABORT, 1'b0);
+    wait_status(32'h0, 32'h1, "BUSY to clear after ABORT of the new search");
+    search_may_run = 1'b0;
+    repeat (2000)
+      @(posedge clk);
+    if (beats_seen != expected_beats || irq)
+      fail("the aborted search still reports");
+    note("new search aborted");
+  endtask
+
+  // Begin a STATUS read or an NCO_FREQ write at the first pclk edge after irq rises.
+  // The master drives the setup phase at the next falling pclk edge, which the slave samples at the
+  // same rising edge as a setup phase driven at the first edge of either kind.
+  task automatic access_at_irq(input bit write, input int try, output bit correct);
+    logic [31:0] status;
+    logic [31:0] frequency;
+    bit refused;
+    longint unsigned limit;
+    realtime phase;
+    configure(1'b0);
+    start_search(1'b1);
+
+    // Move the end of the search against pclk
+    repeat (try)
+      @(posedge clk);
+    fork
+      send_packets(0, 1);
+    join_none
+    limit = cycle + BURST_CYCLES_MAX;
+    wait (irq === 1'b1 || cycle > limit);
+    if (irq !== 1'b1)
+      fail($sformatf("no irq within %0d cycles of the start", BURST_CYCLES_MAX));
+    phase = $realtime - pclk_rise_time;
+
+    if (write) begin
+      frequency = config_mem[1] ^ (32'h0001_0000 + 32'(try));
+      request_any_error = 1'b1;
+      apb_write(ADDR_NCO_FREQ, frequency, 1'b0);
+      refused = request_error;
+      apb_read(ADDR_NCO_FREQ, 1'b0);
+      correct = !refused && response_data == frequency;
+      note($sformatf("try %0d, irq %0.2f ns after a rising pclk edge: NCO_FREQ write of %h ends %s, reads back %h%s",
+                     try, phase, frequency, refused ? "with pslverr" : "OKAY", response_data, correct ? "" : ", wrong"));
+    end else begin
+      read_status(status);
+      correct = (status & STATUS_MASK) == 32'h2;
+      note($sformatf("try %0d, irq %0.2f ns after a rising pclk edge: STATUS reads %h%s",
+                     try, phase, status, correct ? "" : ", wrong"));
+    end
+
+    finish_search();
+    clear_done();
+  endtask
+
+  // Alternate reads and writes, each at its own phase, and judge them all at the end
+  task automatic irq_edge_sweep();
+    bit correct;
+    int reads_wrong;
+    int writes_wrong;
+    watchdog_cycles = cycle + CASE_CYCLES_MAX;
+    reads_wrong = 0;
+    writes_wrong = 0;
+    load_zero_window();
+    for (int try = 0; try < IRQ_EDGE_TRIES; try++) begin
+      access_at_irq(1'(try % 2), try, correct);
+      if (!correct && try % 2 == 1)
+        writes_wrong++;
+      else if (!correct)
+        reads_wrong++;
+    end
+    if (reads_wrong != 0 || writes_wrong != 0)
+      fail($sformatf("accesses begun as irq rises see the search running: STATUS read wrong in %0d of %0d tries, NCO_FREQ write in %0d of %0d",
+                     reads_wrong, IRQ_EDGE_TRIES / 2, writes_wrong, IRQ_EDGE_TRIES / 2));
+    else
+      note("STATUS reads and NCO_FREQ writes begun as irq rises see the search ended");
   endtask
 
   task automatic test_early_pss();
