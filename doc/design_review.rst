@@ -336,8 +336,9 @@ Each names what the change gives up and how that is measured now.
        64.48 fF against 64 fF.
      - serious
      - A capture flop stands within 150 um of its pin:
-       ``flow/capture_reach.tcl`` moves any flop farther than that after
-       global placement back along the line to its pin. The SRAM output
+       ``flow/capture_reach.tcl`` moves any flop farther than 110 um after
+       global placement back along the line to its pin, to 110 um, which
+       leaves legalization 40 um. The SRAM output
        then drives part of the way, as its read path has time for, and its
        wire loads it with about 36 fF at r42's 0.24 fF a um. A reach of 0
        (``CAPTURE_REACH_UM=0``) holds the flops at the pins as planned.

@@ -153,6 +153,9 @@ has a setup phase and an access phase of three ``pclk`` cycles, and
 from flops. The first wait cycle samples the core-reset flag, ``BUSY`` and
 ``DONE``, each through two flops, and these sampled values decide the
 status that a read returns, ``pslverr`` and whether a write takes effect.
+``irq`` rises only after the APB side shows ``DONE`` 1 and ``BUSY`` 0, so a
+read or write that starts at any ``pclk`` edge after ``irq`` has risen sees
+the search ended.
 
 Registers
 ---------

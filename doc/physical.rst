@@ -116,9 +116,11 @@ router room to reach the pins from Metal2 and Metal3.
 
 Global placement places the capture flops with the rest, and
 ``flow/capture_reach.tcl`` (run from ``flow/stitch.tcl``, before the
-chains are stitched) then moves any flop farther than
+chains are stitched) then moves any flop farther than 40 um inside
 ``CAPTURE_REACH_UM`` (150 um) from its pin back along the line to its pin,
-to 40 um inside the reach, for legalization to finish. The SRAM output
+to 110 um, so that legalization can move it by up to 40 um and keep it
+within reach. The place stage ends with ``make floorplan-check``, which
+stops the run if a flop has still left the reach. The SRAM output
 thus drives at most about 150 um of wire (about 36 fF of its 64 fF), and
 the flop drives the rest of the way to its logic; the read path leaves the
 SRAM output time for that wire. With ``CAPTURE_REACH_UM=0`` the flops are
@@ -757,8 +759,8 @@ Known faults of the repair
   room for more, and delay cells on the SRAM data paths give the rest of
   the write hold (Clocking, above).
 - Global placement alone does not hold the SRAM read capture flops at
-  their pins; ``flow/capture_reach.tcl`` moves them back within
-  ``CAPTURE_REACH_UM`` (150 um) of their pins after it (Keep-outs,
+  their pins; ``flow/capture_reach.tcl`` moves them back to 110 um of
+  their pins after it, 40 um inside ``CAPTURE_REACH_UM`` (Keep-outs,
   above).
 
 Running the flow

@@ -128,6 +128,16 @@ synchronizer) and ``scan_mode``. Core side, on ``clk`` with ``core_rst_n``:
      - in
      - beat 1 in 127:64, beat 0 in 63:0, ``SWEEP_CYCLES`` in 156:128,
        ``DMRS_CYCLES`` in 180:157
+   * - ``irq``
+     - port
+     - ``core_done`` once the ``pclk`` side shows ``DONE`` set and ``BUSY``
+       clear
+
+A ``pclk`` flop holds ``DONE`` set and ``BUSY`` clear as the APB side sees
+them, and crosses back into ``clk`` through an ``ssb_sync``. ``irq`` is a
+``clk`` flop, the AND of that flag and ``core_done``. It rises about three
+``pclk`` and three ``clk`` cycles after ``core_done`` and falls one cycle
+after it.
 
 Control (``ssb_ctrl``)
 ----------------------
@@ -142,7 +152,9 @@ DMRS pass at the step that the ranking reports in ``dmrs_step``. A unit gate is 
 unit and stays enabled while the unit's ``busy`` is high. ``abort``
 (from ``cmd_abort`` or ``apb_in_reset``) goes to every unit and returns it to
 idle in one cycle, except that the ranking completes a packet that it
-already offers.
+already offers. The sweep and DMRS counts in ``result_data`` are latched on
+``send``, because such a packet can still be waiting when a new start clears
+the counters.
 
 Capture (``ssb_capture``)
 -------------------------
@@ -394,4 +406,5 @@ Ranking (``ssb_rank``)
      - out
      - level
 
-``irq`` itself is a flop in ``ssb_ctrl``.
+``DONE`` is a flop in ``ssb_ctrl`` (``core_done``), and ``irq`` a flop in
+``ssb_apb``.
