@@ -293,12 +293,78 @@ proc clock_fresh {net} {
   $net rename "${name}_net"
 }
 
+# The clock sinks behind a net, through buffers and gates
+proc clock_cone {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] || ($pin eq "CLK" && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]])} {
+        lappend sinks [string map {\\ {}} "[$inst getName]/$pin"]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The nearest trim pad above a register that drives one load alone
+proc clock_upper_pad {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 6} {incr level} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    if {[string match clock_*_pad_* [$driver getName]] && [llength $loads] == 1} {
+      return [list $driver [lindex $loads 0]]
+    }
+    set input NULL
+    foreach pin {CLK A} {
+      set other [$driver findITerm $pin]
+      if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+        set input $other
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
 # Choose the changes: {late ITERM PAD} or {early ITERM COUNT}
 proc clock_plan {arrivals} {
   lassign [clock_window $arrivals] low high outside
   puts [format "timing_eco: pass %s, clock window %.3f to %.3f ns leaves %d sinks outside" $::pass $low $high $outside]
   set plan {}
   set pads_seen {}
+  set times {}
+  foreach entry $arrivals {
+    dict set times [string map {\\ {}} [lindex $entry 1]] [lindex $entry 0]
+  }
   foreach entry $arrivals {
     lassign $entry value name kind
     if {$value >= $low && $value <= $high} continue
@@ -315,7 +381,32 @@ proc clock_plan {arrivals} {
           set driver [$other getInst]
         }
       }
-      if {$driver eq "NULL" || ![string match clock_*_pad_* [$driver getName]] || [dict exists $pads_seen $driver]} {
+      if {$driver eq "NULL" || ![string match clock_*_pad_* [$driver getName]]} {
+        # Take out a single-load pad further up instead, if no register behind it leaves the window
+        # early: in run r50 the late u_pss registers stood behind a pad between a unit gate copy and
+        # its drive buffer.
+        set upper [clock_upper_pad $iterm]
+        if {![llength $upper]} {
+          puts [format "timing_eco: %-50s %.3f ns left: no pad of its own" $name $value]
+          continue
+        }
+        lassign $upper pad load
+        if {[dict exists $pads_seen $pad]} continue
+        dict set pads_seen $pad 1
+        set earliest ""
+        foreach sink [clock_cone [[$pad findITerm X] getNet]] {
+          if {[dict exists $times $sink] && ($earliest eq "" || [dict get $times $sink] < $earliest)} {
+            set earliest [dict get $times $sink]
+          }
+        }
+        if {$earliest eq "" || $earliest - $::clock_pad_ns < $low} {
+          puts [format "timing_eco: %-50s %.3f ns left: pad %s above it also feeds a register at %s ns" $name $value [$pad getName] $earliest]
+          continue
+        }
+        lappend plan [list late $load $pad $value $name]
+        continue
+      }
+      if {[dict exists $pads_seen $driver]} {
         puts [format "timing_eco: %-50s %.3f ns left: no pad of its own" $name $value]
         continue
       }
