@@ -5,10 +5,11 @@ Iddingsite-SSB is delivered to the chip as a flat hard macro of 2471.04 x
 1651.86 um with eight SRAMs inside, one core clock (``clk``, 117.5 MHz),
 one APB clock (``pclk``, 40 MHz), supply straps on TopMetal1 and every
 signal pin on Metal2 or Metal3 at its edge. TopMetal2 is left free for the
-chip grid. Every figure in these notes comes from run r49 (RTL at commit
-ada105c, flow at commit 54de0c6), whose GDS passed the whole sign-off run
-and every check of the project's own but the floorplan check of the placed
-design (Open items). Its pin positions differ from those of release 1.0.
+chip grid. Every figure in these notes comes from run r50 (RTL at commit
+35b79bd, flow at commit 4d6e6ba), whose GDS passed 29 checks of the
+sign-off's release run and failed its record check on one figure (Open
+items), and passed every check of the project's own. Its pin positions
+differ from those of release 1.0.
 
 Views
 -----
@@ -60,7 +61,7 @@ The block's origin is its lower-left corner. The core is inset by 10.08 um
 on the left and right and by 11.34 um at the bottom and top. Each signal
 pin is a 0.2 x 0.72 um shape at the edge: horizontal pins (left edge) on
 Metal3, vertical pins (top and bottom edges) on Metal2. The right edge has
-no pins. The table below is generated from r49's abstract LEF.
+no pins. The table below is generated from r50's abstract LEF.
 
 .. include:: integration_pins.rst
 
@@ -89,22 +90,22 @@ with each corner's SPEF) gives for ``clk``:
 .. list-table::
    :header-rows: 1
 
-   * - Corner (r49)
+   * - Corner (r50)
      - Flops (ns)
      - SRAM clock pins (ns)
      - Skew (ns)
    * - slow, 1.08 V, 125 C
-     - 2.077 to 2.522
-     - 2.001 to 2.257
-     - 0.522
+     - 2.048 to 2.621
+     - 2.037 to 2.424
+     - 0.584
    * - fast, 1.32 V, -40 C
-     - 0.875 to 1.140
-     - 0.866 to 0.985
-     - 0.274
+     - 0.880 to 1.225
+     - 0.928 to 0.983
+     - 0.345
 
 The specification's limits are 2.7 ns of insertion delay and 0.6 ns of
-skew at every corner. The SRAM clock pins lead the mean flop by 0.173 ns
-at the slow corner and 0.075 ns at the fast one.
+skew at every corner. The SRAM clock pins lead the mean flop by 0.069 ns
+at the slow corner and 0.048 ns at the fast one.
 
 The report applies the constraints' derates of 0.95 and 1.05 on cells and
 wires. The timing models carry the insertion as their clock tree path,
@@ -113,15 +114,15 @@ without the derates:
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree path in the model (r49)
+   * - Clock tree path in the model (r50)
      - Slow, min to max (ns)
      - Fast, min to max (ns)
    * - ``clk``
-     - 1.906 to 2.402
-     - 0.825 to 1.086
+     - 1.940 to 2.496
+     - 0.838 to 1.167
    * - ``pclk``
-     - 0.880 to 1.290
-     - 0.369 to 0.549
+     - 0.844 to 1.156
+     - 0.358 to 0.495
 
 ``pclk`` is asynchronous to ``clk``. Every path between the two clocks ends
 on a two-flop synchronizer or on configuration and result words that a
@@ -182,43 +183,43 @@ technology LEF and each corner's Liberty beside the kit's standard cells,
 under a top level that it writes, and times each port against its budget.
 OpenSTA relates the model's arcs to the block's registers through the clock
 tree path, and the check tightens each budget by the spread of that path
-(0.497 ns slow, 0.261 ns fast), so it holds wherever in that range you
-balance. On r49's views every pin is on its planned edge and layer, and
+(0.556 ns slow, 0.328 ns fast), so it holds wherever in that range you
+balance. On r50's views every pin is on its planned edge and layer, and
 the least slacks are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports (r49)
+   * - Ports (r50)
      - Slow: figure, slack (ns)
      - Fast: figure, slack (ns)
-   * - sample inputs (``s_axis_tvalid``)
-     - setup 1.625, +0.426
-     - setup 0.608, +2.763
+   * - sample inputs (``s_axis_tlast`` slow, ``s_axis_tvalid`` fast)
+     - setup 1.317, +0.538
+     - setup 0.506, +2.784
    * - ``m_axis_tready``
-     - setup 1.767, +0.278
-     - setup 0.539, +2.830
-   * - result outputs (``m_axis_tdata[27]``)
-     - clock-to-output 5.063, +0.803
-     - clock-to-output 2.026, +2.759
+     - setup 1.695, +0.258
+     - setup 0.495, +2.794
+   * - result outputs (``m_axis_tdata[47]``)
+     - clock-to-output 4.844, +1.056
+     - clock-to-output 1.935, +2.863
    * - ``s_axis_tready``
-     - clock-to-output 3.367, +2.498
-     - clock-to-output 1.416, +3.370
+     - clock-to-output 3.377, +2.523
+     - clock-to-output 1.386, +3.412
    * - ``irq``
-     - clock-to-output 3.318, +2.547
-     - clock-to-output 1.363, +3.422
-   * - APB inputs (``paddr[8]``)
-     - setup 4.011, +6.939
-     - setup 1.364, +10.333
+     - clock-to-output 3.009, +2.891
+     - clock-to-output 1.271, +3.528
+   * - APB inputs (``paddr[6]``)
+     - setup 4.536, +6.550
+     - setup 1.544, +10.208
    * - APB outputs (``pready``)
-     - clock-to-output 1.793, +11.337
-     - clock-to-output 0.759, +11.860
+     - clock-to-output 1.772, +11.322
+     - clock-to-output 0.731, +11.877
 
 Setup is counted from the block's ``clk`` pin and clock-to-output at 10 fF
 from the same pin, both as the model gives them. Hold at the ports, the
 scan ports, the resets and the ``shift`` mode are not read back (the run
 record "r40: hand-off views read back" gives the method; the figures above
-are r49's).
+are r50's).
 
 Resets
 ------
@@ -267,14 +268,14 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - chain inputs and outputs, on the bottom edge
 
-The block has eight chains, stitched by location. In r49 they hold 1,491,
-1,492, 1,490, 1,492, 1,483, 1,498, 1,491 and 1,491 flops (11,928 in all).
+The block has eight chains, stitched by location. In r50 they hold 1,498,
+1,498, 1,498, 1,498, 1,491, 1,506, 1,498 and 1,498 flops (11,985 in all).
 Chain 7 ends on the ``pclk`` flops through one lockup latch
-(``scan_lockup_7``), and the other chains stay on ``clk``. All 4,524 clock
+(``scan_lockup_7``), and the other chains stay on ``clk``. All 4,534 clock
 gates take ``scan_en`` on their test enable, so a shift reaches every flop.
 The shift runs at 25 MHz (40 ns) with ``clk`` and ``pclk`` driven in phase,
 ``scan_en`` and ``scan_mode`` held at 1 (constraints of the ``shift``
-mode). The netlist checks of r49 shifted a pattern through every chain and
+mode). The netlist checks of r50 shifted a pattern through every chain and
 got it back.
 
 Power grid
@@ -291,86 +292,87 @@ connect them to the TopMetal1 straps of the same net where they cross.
 Sign-off assumed ``VDD`` and ``VSS`` taking turns every 75 um, so each net
 has a strap every 150 um, ``VDD`` centred at y = 48.84 + 150 k um and
 ``VSS`` at y = 123.84 + 150 k um in the block's coordinates. That gives 352
-feed points on ``VDD`` and 363 on ``VSS``. With these, r49's static IR drop
-over the full candidate sweep (66.8 mW at the typical corner) was 0.047%
-on ``VDD`` (0.57 mV) and 0.048% on ``VSS`` (0.58 mV), against the
+feed points on ``VDD`` and 363 on ``VSS``. With these, r50's static IR drop
+over the full candidate sweep (65.9 mW at the typical corner) was 0.055%
+on ``VDD`` (0.66 mV) and 0.060% on ``VSS`` (0.72 mV), against the
 specification's 3% a rail. If the chip grid has another pitch or offset,
 run ``scripts/supply_sources.py`` with it and sign the block off again.
 
 Power by load state
 -------------------
 
-``scripts/power_states.py`` measured r49's final netlist with the flow's
+``scripts/power_states.py`` measured r50's final netlist with the flow's
 SPEF, the activity of the ``workload`` run and the typical corner (1.2 V,
 25 C) in ``func``:
 
 .. list-table::
    :header-rows: 1
 
-   * - State (r49)
+   * - State (r50)
      - Standard cells (mW)
      - of which the clock network (mW)
      - SRAMs (mW)
      - Cells over the sweep
      - Limit
    * - full candidate sweep
-     - 57.745
-     - 30.653
+     - 56.872
+     - 29.778
      - 8.832
      -
      -
    * - PSS-only acquisition
-     - 22.170
-     - 15.976
+     - 22.304
+     - 16.043
      - 0.026
-     - 38.4%
+     - 39.2%
      - 40%
    * - idle
-     - 7.409
-     - 6.993
+     - 7.535
+     - 7.104
      - 0.003
-     - 12.8%
+     - 13.2%
      - 15%
 
 The clock network is the Clock group of ``report_power``: the clock
 buffers, delay pads and clock gates with their nets. The SRAMs' Liberty
 gives their internal power for each access and their leakage, so outside
 the sweep they show little more than leakage. The ratios count standard
-cells only. Of the 11,600 ``clk`` flops 11,537 are behind a clock gate,
-and 11,836 of all 11,928 flops (99.2%, at least 90%). Glitches are not
+cells only. Of the 11,656 ``clk`` flops 11,590 are behind a clock gate,
+and 11,889 of all 11,985 flops (99.2%, at least 90%). Glitches are not
 counted, because the cells switch without delay in that simulation.
 
 Open items
 ----------
 
-Run r49's GDS passed the whole sign-off run with nothing pending, and every
-check of the project's own but one. What the chip team should know about
-its margins, that check and what was not measured:
+Run r50's GDS passed 29 checks of the sign-off's release run, and its
+record check failed on one figure: the run compares r50's figures with
+the record of run r49, and r50's 24,408 excepted endpoints differ from
+r49's 24,238. Every check of the project's own passed on r50. What the chip
+team should know about its margins and what was not measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Capture flop reach
-     - the floorplan check of the placed design fails: the capture flop
-       ``u_wb1.rdata[50]`` stands 152.8 um from its SRAM pin, against the
-       flow's reach of 150 um, which sets the wire that the SRAM output
-       drives; sign-off's slew and capacitance checks pass on that pin.
+   * - Release
+     - r50 is not signed off with the release bars until a ``--record``
+       run on it and its release run have passed; release 1.0 is the
+       released layout.
    * - Hold margin
-     - +0.052 ns at the fast corner (``u_pss.slot_energy[290]`` to the scan
-       input of ``u_pss.slot_energy[107]``) and +0.118 ns at the slow
-       corner, at the SRAM data pin ``u_mb2.u_macro/A_DIN[42]``; the SRAM
-       pins hold at least +0.052 ns fast (``u_wb0.u_macro/A_ADDR[1]``) and
-       +0.118 ns slow.
+     - +0.050 ns at the fast corner (``u_pss.ring_i[115]`` to the scan
+       input of ``u_pss.ring_i[163]``) and +0.156 ns at the slow corner, at
+       the SRAM data pin ``u_sb1.u_macro/A_DIN[20]``; the SRAM pins hold at
+       least +0.054 ns fast (``u_sb1.u_macro/A_DIN[36]``) and +0.156 ns
+       slow.
    * - PSS-only power
-     - 38.4% of the sweep against 40%, at the typical corner, without
+     - 39.2% of the sweep against 40%, at the typical corner, without
        glitches.
    * - Clock trunk
      - routed at the default rule by a change of plan (row L1 of the design
        review): coupling onto the trunk is not measured, and its current,
        taken one way through its narrowest wire and one cut, reads at most
-       29% of the LEF's average limit (run r49).
+       31% of the LEF's average limit (run r50).
    * - Port hold, scan ports, resets and ``shift``
      - signed off inside the block with the budgets above, but not read
        back from the views (Read-back).

@@ -710,8 +710,12 @@ limit less 0.03 ns or the skew limit less 0.02 ns, it places a window as
 wide as the skew limit less 0.06 ns, with its top at most 0.10 ns under the
 insertion limit, where it costs the fewest changes, and brings the
 registers outside into it. A late register loses the trim pad that drives
-it alone, and an early one gets ``sg13g2_buf_1`` pads of its own ahead of
-its clock pin, one for each 0.12 ns that it lacks. The SRAM clock pins,
+it alone. Without one, it loses the nearest trim pad above it that drives
+a single load, provided that every clock sink behind that pad stays 0.12 ns
+above the window's low end (in run r50 a pad between the unit gate copy
+``u_gate_pss.u_icg_copy_75`` and its drive buffer, which took the skew from
+0.607 to 0.584 ns). An early register gets ``sg13g2_buf_1`` pads of its own
+ahead of its clock pin, one for each 0.12 ns that it lacks. The SRAM clock pins,
 which lead the registers on purpose, are left where they are. In run r47
 the trim had left the registers from 1.878 to 2.734 ns once extracted, with
 only 25 sinks outside the window from 2.000 to 2.540 ns; the step removed 4

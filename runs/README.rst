@@ -7,8 +7,10 @@ and the lines of the reports that mattered. Timing is at the slow corner
 that of the placed cells and macros. A dash means
 that the run did not reach the stage that gives the figure.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (r47). It
-is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
+``signoff.csv`` holds the figures of the last whole sign-off run with
+``--record`` (r49). It is written by ``signoff run
+signoff/iddingsite_ssb.toml --record``, and a release run (r50) judges its
+own figures against it.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +479,19 @@ is written by ``signoff run signoff/iddingsite_ssb.toml --record``.
      - 0
      - 0 (sign-off); 362 (route stage)
      - 1,566,118
+   * - `r50 <r50_irq_and_counts.rst>`_
+     - whole flow from synthesis on the RTL of 35b79bd (``irq`` behind the
+       APB side, counts latched on send) with the capture reach margin
+       and the timing ECO's removal of a trim pad above late registers
+       (flow at 4d6e6ba); GDS, views, every own check passed; the release
+       run passed 29 checks and failed the record check on one count
+       against r49's record
+     - +0.149 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (sign-off); 457 (route stage)
+     - 1,567,134
    * - `trunk rule <trunk_wide_rule_trial.rst>`_
      - r40's global route with the trunk routed alone at its wide rule
        and held while the other nets were routed; route stage and ten more
