@@ -140,11 +140,11 @@ First review
    * - R17
      - DIN hold of 0.99 ns at the slow corner needs 0.71 ns of clock lead.
      - minor
-     - SRAM clocks lead by what the tree gives (0.138 ns at the slow corner
-       in run r47), and delay cells on the data paths give the rest. A lead
+     - SRAM clocks lead by what the tree gives (0.069 ns at the slow corner
+       in run r50), and delay cells on the data paths give the rest. A lead
        of 0.4 ns would leave 0.2 ns of the 0.6 ns skew limit for the flops.
-     - sign-off hold slack at the SRAM pins, at least +0.059 ns at the fast
-       and +0.050 ns at the slow corner (run r47,
+     - sign-off hold slack at the SRAM pins, at least +0.054 ns at the fast
+       and +0.156 ns at the slow corner (run r50,
        ``scripts/sram_hold.py``)
    * - R18
      - 25 - 12.5 - 12.5 - 0.25 = -0.25 ns for an APB path from input to

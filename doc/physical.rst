@@ -172,7 +172,7 @@ The clock enters at the lower-left corner, beside the capture channel. A
 trunk of strong buffers carries ``clk`` to taps near the middle of each
 region, where the unit gates sit, and the subtrees are built below them.
 The SRAM clocks lead the mean register by what the tree gives them, about
-0.14 ns at the slow corner (run r47), and delay cells on the SRAM data
+0.07 ns at the slow corner (run r50), and delay cells on the SRAM data
 paths give the rest of the macros' write-side hold, which reaches 0.99 ns
 at the slow corner. The lead of about 0.4 ns first planned would leave only
 0.2 ns of the skew limit for the registers, since that limit counts the
@@ -292,17 +292,19 @@ As built
 
 ``make clock-report`` measures the rising arrival at every ``clk`` flop and
 SRAM clock pin at both corners (``scripts/clock_tree.tcl``), with the
-extracted SPEF scaled to each corner. On run r47's final database, the
-release:
+extracted SPEF scaled to each corner. On run r50's final database:
 
 .. code-block:: text
 
-   clock: corner slow, flops from 2.001 to 2.537 ns, SRAM pins from 1.966 to 2.353 ns
-   clock: insertion delay 2.537 ns (limit 2.7), skew 0.571 ns (limit 0.6)
-   clock: corner fast, insertion delay 1.143 ns (limit 2.7), skew 0.286 ns (limit 0.6)
+   clock: flops from 2.048 to 2.621 ns, SRAM pins from 2.037 to 2.424 ns
+   clock: SRAM lead on the mean flop arrival 0.069 ns
+   clock: insertion delay 2.621 ns (limit 2.7), skew 0.584 ns (limit 0.6)
+   clock: flops from 0.880 to 1.225 ns, SRAM pins from 0.928 to 0.983 ns
+   clock: insertion delay 1.225 ns (limit 2.7), skew 0.345 ns (limit 0.6)
 
-The tree of r47 has 422 trunk, rib, tap and tree buffers, 1,477 unit gate
-copies and their drive buffers, 3,275 register gate copies and 3,875 trim
+The first three lines are the slow corner and the last two the fast one.
+The tree of r50 has 417 trunk, rib, tap and tree buffers, 1,456 unit gate
+copies and their drive buffers, 3,343 register gate copies and 4,012 trim
 pads (``scripts/growth_classes.py``).
 
 Power grid
@@ -462,7 +464,7 @@ directly ahead of it, so that a synchronizer's first stage feeds its
 second stage and nothing else, and no chain ends on a first stage. Such a
 run of flops stays whole, so each chain ends at the run boundary nearest
 its share of the flops. The scan check allows a spread of 2% of the chain
-length (28 flops), and r47's chains hold 1,487 to 1,497.
+length (29 flops in r50), and r50's chains hold 1,491 to 1,506.
 
 Routing
 -------
@@ -716,11 +718,10 @@ above the window's low end (in run r50 a pad between the unit gate copy
 ``u_gate_pss.u_icg_copy_75`` and its drive buffer, which took the skew from
 0.607 to 0.584 ns). An early register gets ``sg13g2_buf_1`` pads of its own
 ahead of its clock pin, one for each 0.12 ns that it lacks. The SRAM clock pins,
-which lead the registers on purpose, are left where they are. In run r47
-the trim had left the registers from 1.878 to 2.734 ns once extracted, with
-only 25 sinks outside the window from 2.000 to 2.540 ns; the step removed 4
-pads and added 21, and the next extraction read 2.001 to 2.537 ns for the
-registers and a skew of 0.571 ns with the SRAM pins. Hold is repaired
+which lead the registers on purpose, are left where they are. In run r50
+the first extraction read the clock sinks from 2.037 to 2.644 ns, with 29
+sinks outside the window from 2.046 to 2.586 ns. The step removed 1 pad
+and added 2, and the next extraction read a skew of 0.584 ns. Hold is repaired
 at the fast corner only where the changes bring it under 0.01 ns.
 Only the new and resized cells are legalized, and only the nets that they
 touch are routed again, so that the extraction stays true for every other
@@ -752,14 +753,15 @@ Known faults of the repair
   wires, corrects most of that on a tree of light taps (run r40), but it
   widened a tree whose taps each carry up to eight unit gate copies (run
   r39).
-- Bringing early registers up to the target adds pads (3,875 trim pads in
-  run r47) and moves the tree's latest arrival towards the insertion
+- Bringing early registers up to the target adds pads (4,012 trim pads in
+  run r50) and moves the tree's latest arrival towards the insertion
   limit. The trim's last round ends on placement estimates for its new
   pads, so once routed a few registers can stand outside the limits
-  (1.878 to 2.734 ns in run r46); the clock step of the timing-eco stage
-  brings them back on the extraction (2.001 to 2.537 ns in run r47).
-- The SRAM clock pins lead the mean flop by 0.138 ns at the slow corner in
-  run r47. The skew limit, which counts them with the flops, leaves no
+  (sinks from 2.037 to 2.644 ns in run r50); the clock step of the
+  timing-eco stage brings them back on the extraction (flops from 2.048 to
+  2.621 ns in run r50).
+- The SRAM clock pins lead the mean flop by 0.069 ns at the slow corner in
+  run r50. The skew limit, which counts them with the flops, leaves no
   room for more, and delay cells on the SRAM data paths give the rest of
   the write hold (Clocking, above).
 - Global placement alone does not hold the SRAM read capture flops at

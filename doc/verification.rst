@@ -732,9 +732,9 @@ three pass: 5,364 gates, and chains of 1,397 to 1,407 flops. On that of
 run r31, whose repair split clock gates for the clock slew, they pass with
 5,461 gates and the same chains, and on that of run r40, whose unit gates
 are copied once for up to eight register gates, with 4,502 gates and the
-same chains. On that of run r47, the release database, all three pass: 4,489 gates
+same chains. On that of run r50 all three pass: 4,534 gates
 with SCE on ``scan_en``, no unknown control output after reset, and chains
-of 1,487 to 1,497 flops that return their patterns. They passed on the routed netlists of r21 and r25 as well, whose
+of 1,491 to 1,506 flops that return their patterns. They passed on the routed netlists of r21 and r25 as well, whose
 trees were the stock one.
 
 Each script writes to its own folder under
@@ -948,18 +948,18 @@ The script prints, for each window, the internal, switching and leakage
 power of the standard cells, their total, the part of it in the clock
 network (the Clock group of ``report_power``: clock buffers, pads and
 gates with their nets) and the SRAMs apart. On the final netlist, database
-and the flow's SPEF of run r47, the release database, it printed:
+and the flow's SPEF of run r50 it printed:
 
 .. code-block:: text
 
    state                   internal  switching   leakage     cells     clock    macros  mW
-   PSS-only acquisition      14.247      7.791    0.0198    22.058    15.845     0.026
-   full candidate sweep      36.673     20.282    0.0201    56.975    29.890     8.832
-   idle                       3.930      3.501    0.0202     7.451     7.041     0.003
-   idle / full candidate sweep: 13.1% (limit 15%) met
-   PSS-only acquisition / full candidate sweep: 38.7% (limit 40%) met
+   PSS-only acquisition      14.459      7.825    0.0200    22.304    16.043     0.026
+   full candidate sweep      36.746     20.105    0.0203    56.872    29.778     8.832
+   idle                       4.002      3.513    0.0205     7.535     7.104     0.003
+   idle / full candidate sweep: 13.2% (limit 15%) met
+   PSS-only acquisition / full candidate sweep: 39.2% (limit 40%) met
 
-and 11,836 of 11,924 flops (99.3%) behind a clock gate. The figures of
+and 11,889 of 11,985 flops (99.2%) behind a clock gate. The figures of
 earlier runs are listed in the runs index. The ``open`` copy gave 32.0%
 and 41.8% and failed, and the ``bypass`` copy gave a gated share of 0% and
 failed.
