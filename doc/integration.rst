@@ -6,10 +6,9 @@ Iddingsite-SSB is delivered to the chip as a flat hard macro of 2471.04 x
 one APB clock (``pclk``, 40 MHz), supply straps on TopMetal1 and every
 signal pin on Metal2 or Metal3 at its edge. TopMetal2 is left free for the
 chip grid. Every figure in these notes comes from run r50 (RTL at commit
-35b79bd, flow at commit 4d6e6ba), whose GDS passed 29 checks of the
-sign-off's release run and failed its record check on one figure (Open
-items), and passed every check of the project's own. Its pin positions
-differ from those of release 1.0.
+35b79bd, flow at commit 4d6e6ba), which is release 1.1: its GDS passed the
+sign-off's release run (SIGNOFF PASS) and every check of the project's
+own. Its pin positions differ from those of release 1.0.
 
 Views
 -----
@@ -344,21 +343,14 @@ counted, because the cells switch without delay in that simulation.
 Open items
 ----------
 
-Run r50's GDS passed 29 checks of the sign-off's release run, and its
-record check failed on one figure: the run compares r50's figures with
-the record of run r49, and r50's 24,408 excepted endpoints differ from
-r49's 24,238. Every check of the project's own passed on r50. What the chip
-team should know about its margins and what was not measured:
+Release 1.1 is signed off, and what you should know about its margins
+and what was not measured is listed here:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Release
-     - r50 is not signed off with the release bars until a ``--record``
-       run on it and its release run have passed; release 1.0 is the
-       released layout.
    * - Hold margin
      - +0.050 ns at the fast corner (``u_pss.ring_i[115]`` to the scan
        input of ``u_pss.ring_i[163]``) and +0.156 ns at the slow corner, at

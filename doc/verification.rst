@@ -553,10 +553,10 @@ Runs
 Figures
 ~~~~~~~
 
-On commit ada105c the sign-off run given under Mutants passed all twelve
-bench runs in 46 s of simulation (beside a flow run at 14 threads, so
+On the RTL of commit 35b79bd the release run of r50 passed all twelve
+bench runs in 67 s of simulation (beside the project's own checks, so
 slower than alone), and the runs together reached 99.7% of the RTL's lines
-(2,698 of 2,707) and 98.7% of its branches (1,266 of 1,283), against 90%
+(2,717 of 2,726) and 98.7% of its branches (1,273 of 1,290), against 90%
 each. The ``workload`` run printed these figures:
 
 .. list-table::
@@ -609,14 +609,16 @@ Mutants
 -------
 
 The mutant check of ``signoff`` (``--only mutants``) runs every bench run
-on each drawn mutant of the RTL. On commit ada105c the run
+on each drawn mutant of the RTL. On the RTL of commit 35b79bd the release
+run of r50 caught 27 of 30 mutants over all modules (90%, bar 85%) and 18
+of 20 in control logic (90%, bar 70%), with 6 and 2 more proved
+equivalent, and the run
 
 .. code-block:: text
 
-   signoff run signoff/iddingsite_ssb.toml --only lock,design,bench,mutants,coverage
+   signoff run signoff/iddingsite_ssb.toml --only lock,design,bench,mutants,coverage -j 6
 
-caught 26 of 30 mutants over all modules (86.7%, bar 85%) and 18 of 20 in
-control logic (90%, bar 70%), with 6 and 2 more proved equivalent.
+gave the same figures.
 
 One of the six, ``u_wb0.rdata`` without its reset, is proved equivalent by
 an induction proof with a fixed allowance of 32 s of CPU time, and its time
@@ -639,7 +641,7 @@ quadrant register was caught by ``early_pss`` alone, because it shows only
 for a winning candidate at ``T = 0`` after a one-cycle restart that moves
 the NCO quadrant.
 
-The six survivors change no port in any sequence that the interface guide
+The five survivors change no port in any sequence that the interface guide
 allows, so no test can catch them:
 
 .. list-table::
@@ -658,12 +660,6 @@ allows, so no test can catch them:
        (2,048 samples) later. The mid-sweep reset of ``reset_core`` falls
        inside a lane pass and gives the same result with and without the
        mutant.
-   * - ``u_core_rst.synced_n`` stuck at 1 towards ``u_capture_rst``
-     - The capture leaves reset two cycles before the control, but its
-       clock gate flop is held in the control's reset and stays closed
-       while the capture is idle. The symbol buffer wrappers on the free
-       clock load a zero read strobe in those two cycles, which is their
-       reset value.
    * - ``u_rank.sss_best`` never reset
      - After a reset the held value can only reach ``sss_lead``, which
        ``rank_clear`` empties before the first SSS write-back of every
@@ -689,6 +685,12 @@ allows, so no test can catch them:
        only between a core reset and the first read after it, when it holds
        the last output instead of 0. The FFT and the lanes take WB1 data
        only in the cycle after a read, so the gate saves power only.
+
+On the RTL of commit ada105c, ``u_core_rst.synced_n`` stuck at 1 towards
+``u_capture_rst`` survived as well. The ``irq`` flop of ``ssb_apb`` now
+takes its reset from that synchronizer alone, so with the mutant it starts
+at an unknown value, and the bench run ``lmax4`` catches it with ``irq`` at
+1 during the power-on reset.
 
 Netlist checks
 --------------

@@ -7,7 +7,8 @@ NUM_CORES=14 SIGNOFF_FLAGS=--record``. Synthesis and every stage after it
 ran again, because the RTL changed. That start was stopped in the timing
 ECO (Clock skew in the timing ECO, below), and the run went on with
 ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release`` at commit 4d6e6ba,
-which kept every stage up to the post-route repair.
+which kept every stage up to the post-route repair. A ``--record`` run and
+a second release run followed on the same database (Sign-off, below).
 
 Cause, fix, result
 ------------------
@@ -179,13 +180,40 @@ no short. Static IR drop 0.055% on ``VDD`` (0.655 mV) and 0.060% on ``VSS``
 of 30 and 18 of 20. The rtl check's equivalence rests on 20,000 random
 cycles for 15 of its 39,570 compare points (``u_pss.energy``).
 
-``runs/signoff.csv`` holds r49's figures, written by r49's ``--record``
-run, and the release run compares with it. Its other 22 figures lie within
-2%, but a count must match, and r50 has 170 more excepted endpoints (the
-result-count latches and the ``irq`` flag add crossing endpoints). The
-stopped first start was to have written r50's own record. A ``--record``
-run on r50 and then its release run are still to be made; the row stands
-in ``signoff/pending`` until then.
+``runs/signoff.csv`` then held r49's figures, written by r49's
+``--record`` run, and the release run compares with it. Its other 22
+figures lay within 2%, but a count must match, and r50 has 170 more
+excepted endpoints (the result-count latches and the ``irq`` flag add
+crossing endpoints). The stopped first start was to have written r50's own
+record.
+
+On the same database, with no flow stage run again,
+``signoff run signoff/iddingsite_ssb.toml --record`` at commit e73c6e3
+wrote r50's figures to ``runs/signoff.csv`` and failed only on the pending
+row that the record made void:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/excepted_endpoints: nothing fails under the pending row iddingsite_ssb:record:excepted_endpoints: remove the row
+           note: 21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL iddingsite_ssb (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The row was removed (commit 339cc16), and ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--release`` at that commit kept every flow stage, wrote the
+views again and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1846 s
+   PASS  rtl          7 of 7 items passed, 3068 s
+           note: not a full proof: 15 of 39570 compare points rest on 20000 random cycles (u_pss.energy[11], u_pss.energy[12], u_pss.energy[13] and 12 more)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS iddingsite_ssb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals that of the first release run, and every own check
+passed again with the same figures (below). ``make signoff`` exited 0.
+r50's GDS and views are release 1.1.
 
 Own checks on the final database
 --------------------------------
@@ -222,7 +250,8 @@ Own checks on the final database
      - PASS: at most 31% of the LEF's average limit (``clock_rib_2_up_0``,
        Metal1); the self-test's scaled copy fails
 
-``make signoff`` exited 1, on the sign-off run's record check.
+The first ``make signoff`` exited 1, on the sign-off run's record check,
+and the second exited 0.
 
 Before and after
 ----------------
