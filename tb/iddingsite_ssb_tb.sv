@@ -759,6 +759,28 @@ module iddingsite_ssb_tb;
     wait (samples_moved >= 200);
     core_reset_pulse(1'b0, 1'b1);
 
+    // Reset while the sample port waits for the second sample
+    start_search(1'b0);
+    send_samples(0, 1, 1'b0);
+    wait (s_axis_tready === 1'b1);
+    core_reset_pulse(1'b0, 1'b0);
+
+    // Reset with the first result beat held at the sink, which loses the packet
+    m_axis_tready = 1'b0;
+    start_search(1'b0);
+    fork
+      send_packets(0, 1);
+    join_none
+    wait (m_axis_tvalid === 1'b1);
+    core_reset_pulse(1'b0, 1'b0);
+    @(negedge clk);
+    m_axis_tready = 1'b1;
+    repeat (200)
+      @(posedge clk);
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid is high again after the reset that lost its packet");
+    note("packet held at the sink lost by the core reset");
+
     // Reset in mid-sweep
     start_search(1'b0);
     fork
