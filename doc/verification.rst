@@ -486,7 +486,12 @@ Runs
    * - ``reset_core``
      - With ``basic``, ``rst_n`` is asserted alone after 1,000 samples of
        the window, 1 ns before the ``pclk`` edge that decides an
-       ``NCO_FREQ`` write made after 200 samples, and in the sweep. The
+       ``NCO_FREQ`` write made after 200 samples, while ``s_axis_tready``
+       waits for the second sample, while the first result beat is held by
+       ``m_axis_tready`` low, and in the sweep. At every ``clk`` edge of a
+       reset, ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` must be low.
+       The held packet must never be sent, and ``m_axis_tvalid`` must stay
+       low for 200 cycles after the release. The
        write must end with ``pslverr`` and leave ``NCO_FREQ`` as it was,
        because ``BUSY`` read 1 in its wait cycle. While the core is held,
        ``STATUS`` shows ``CORE_RESET`` without ``BUSY`` or ``DONE``,
@@ -502,7 +507,8 @@ Runs
        ``irq`` is high, every read must return ``DONE`` without ``BUSY``,
        and every write must end OKAY and read back its value. The tries are
        judged after the last one, so a failing run shows every phase.
-     - core reset alone, write decision at a core reset, capture restart
+     - core reset alone, ports low at once in a core reset and a packet in
+       flight lost, write decision at a core reset, capture restart
        (R8, R9, S2, S5), status and write decision as ``irq`` rises
    * - ``reset_apb``
      - With ``basic``, ``presetn`` is asserted alone in the sweep. The
@@ -555,7 +561,8 @@ Figures
 
 On the RTL of commit 35b79bd the release run of r50 passed all twelve
 bench runs in 67 s of simulation (beside the project's own checks, so
-slower than alone), and the runs together reached 99.7% of the RTL's lines
+slower than alone). With the testbench of commit f3c0ef0 the function
+checks above passed them in 50 s. In both runs the runs together reached 99.7% of the RTL's lines
 (2,717 of 2,726) and 98.7% of its branches (1,273 of 1,290), against 90%
 each. The ``workload`` run printed these figures:
 
@@ -612,13 +619,15 @@ The mutant check of ``signoff`` (``--only mutants``) runs every bench run
 on each drawn mutant of the RTL. On the RTL of commit 35b79bd the release
 run of r50 caught 27 of 30 mutants over all modules (90%, bar 85%) and 18
 of 20 in control logic (90%, bar 70%), with 6 and 2 more proved
-equivalent, and the run
+equivalent. With the testbench of commit f3c0ef0, whose ``reset_core``
+holds a result beat at a core reset, the run
 
 .. code-block:: text
 
    signoff run signoff/iddingsite_ssb.toml --only lock,design,bench,mutants,coverage -j 6
 
-gave the same figures.
+caught 28 of 30 (93.3%) and 18 of 20, with the same mutants proved
+equivalent, in 515 s.
 
 One of the six, ``u_wb0.rdata`` without its reset, is proved equivalent by
 an induction proof with a fixed allowance of 32 s of CPU time, and its time
@@ -641,7 +650,7 @@ quadrant register was caught by ``early_pss`` alone, because it shows only
 for a winning candidate at ``T = 0`` after a one-cycle restart that moves
 the NCO quadrant.
 
-The five survivors change no port in any sequence that the interface guide
+The four survivors change no port in any sequence that the interface guide
 allows, so no test can catch them:
 
 .. list-table::
@@ -650,16 +659,6 @@ allows, so no test can catch them:
 
    * - Mutant
      - Why the ports do not show it
-   * - ``u_lanes_rst.staged_n`` stuck at 1 (lane array never reset)
-     - A core reset only freezes the lane array, because its clock gate
-       closes. Its own busy output reopens the gate as soon as the control
-       leaves reset, and the interrupted pass ends within about 1,100
-       cycles. Its results are written into metric words that the next
-       detect sweep writes again before reading them, with the SSS ranking
-       still disabled, and the next sweep comes at least one capture
-       (2,048 samples) later. The mid-sweep reset of ``reset_core`` falls
-       inside a lane pass and gives the same result with and without the
-       mutant.
    * - ``u_rank.sss_best`` never reset
      - After a reset the held value can only reach ``sss_lead``, which
        ``rank_clear`` empties before the first SSS write-back of every
@@ -691,6 +690,22 @@ On the RTL of commit ada105c, ``u_core_rst.synced_n`` stuck at 1 towards
 takes its reset from that synchronizer alone, so with the mutant it starts
 at an unknown value, and the bench run ``lmax4`` catches it with ``irq`` at
 1 during the power-on reset.
+
+``u_lanes_rst.staged_n`` stuck at 1 leaves the lane array without any
+reset. It is caught by the step of ``reset_core`` that resets the core
+while the first result beat is held: the search of that step never
+offers its first beat, and the watchdog ends the run. The mutant check starts
+every flop at 1, and the lane array keeps those values. With every flop
+started at 0, as in the bench check, the same run passes with the mutant,
+so this catch rests on the start values.
+
+The bench runs start every flop at 0 and the mutant check at 1. With
+random start values (``+verilator+rand+reset+2``) the fault-free RTL fails
+``reset_core`` in the first ``clk`` cycle. Verilator applies an
+asynchronous reset only at its falling edge, and a unit reset net that
+starts at 0 never falls, so the unit keeps its random values while
+``rst_n`` is low. The four-state netlist check below starts from unknown
+values instead.
 
 Netlist checks
 --------------
